@@ -1,0 +1,396 @@
+Hollyhock-SDFEC design specification
+====================================
+
+Hollyhock-SDFEC is the soft-decision zipper decoder for one 76.8 Gb/s slice of
+an 800G coherent DSP. It takes 64 channel LLRs of 4 bits per cycle at 1.2 GHz,
+decodes every row of the zipper code twice in eight hardened decoder tiles, and
+sends 64 hard decisions per cycle to the deframer. The block is built in ASAP7
+with OpenROAD-flow-scripts as two levels: ``sdfec_tile``, hardened once and
+placed eight times, and ``sdfec_top``, which holds the window SRAMs, the feeder,
+the scheduler, the output stage and the registers.
+
+This document is the plan that the RTL, the reference model and the flow
+follow. What is seen at the ports and registers is specified in the interface
+specification (Hollyhock-SDFEC interface specification), and the review table in
+Hollyhock-SDFEC design review. Targets come from the block specification
+(Hollyhock-SDFEC block implementation specification).
+
+Rates
+-----
+
+A zipper row has 128 new coded bits. At 64 bits per cycle a new row arrives
+every 2 cycles, and since each row is decoded twice the array must finish one
+decode per cycle. A tile takes a row in 8 beats of 32 positions, one beat per
+cycle, and starts a new row every 8 cycles, so the 8 tiles give exactly one
+decode per cycle with no spare tile. The clock is 833 ps (1.2 GHz), which gives
+64 x 1.2 = 76.8 Gb/s of decoded output.
+
+Code
+----
+
+The component code is the extended BCH(256,239) code over GF(2^8). We use the
+primitive polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and take alpha = 0x02.
+The generator is g(x) = m1(x) m3(x) = 0x16F63 (degree 16), so the BCH part
+corrects two errors, and an overall parity bit extends it to length 256 with
+minimum distance 6.
+
+A virtual row has 256 positions. Positions 0 to 127 are the buffer half and 128
+to 255 the real half. Position p < 255 is the coefficient of x^(254-p) in the
+code polynomial, so its error locator is alpha^(254-p). Position 255 is the
+overall parity and has no locator.
+
+=====================  ==================================================
+positions              use
+=====================  ==================================================
+0 to 127               buffer half, taken from earlier rows by the map
+128 to 238             new information bits (111 a row)
+239 to 254             BCH parity, remainder of the information times x^16
+255                    overall parity, XOR of positions 0 to 254
+=====================  ==================================================
+
+LLRs are 4-bit two's complement values. A positive value means bit 0. The
+hard decision y of a value r is its sign bit (r < 0 gives 1), so a zero decides
+0. Every value that the window stores lies in -7 to +7, because the feeder
+saturates an input of -8 to -7 and every tile output is saturated to 7.
+
+Map and window
+--------------
+
+The buffer half is split into buffer tiles t = 0 to 7 of 16 positions
+(positions 16t to 16t + 15) and the real half into real tiles u = 0 to 7
+(positions 128 + 16u to 128 + 16u + 15).
+
+===============  ==========================================================
+item             rule
+===============  ==========================================================
+map              buffer tile t of row r is real tile 7 - t of row r - d(t),
+                 position for position
+delays           d(t) = 19 + 12t rows, so 19, 31, ..., 103, all odd
+storage          real tile u of row q is the word at bank 2u + (q mod 2),
+                 address (q div 2) mod 128
+word             16 positions of 4 bits; position i of the tile is bits
+                 4i + 3 to 4i
+===============  ==========================================================
+
+The 16 banks are two-port SRAMs (fakeregfile_128x64) of 128 words of 64 bits,
+so the window holds the last 256 real halves.
+
+A decode reads its row in beats b = 0 to 7. Beat b carries buffer tile 7 - b,
+whose source is real tile b of row r - d(7 - b), in lanes 0 to 15, and real tile
+b of row r in lanes 16 to 31. Both words of a beat lie in the bank pair 2b and
+2b + 1, and since every d is odd they are in different banks of that pair. We
+number the positions of a row in arrival order, a = 32b + lane, and the tile's
+least-reliable search breaks ties by this number.
+
+Rows are numbered from 0 in each stream. A stream starts after a core reset or
+a completed flush, with the first row that the block accepts. A row with a
+negative number is from before the stream.
+
+Schedule
+--------
+
+A slot counter runs modulo 8, one step a cycle. Slot j goes to tile position
+j mod 4 (0 next to the center), on the east side for j < 4 and the west side
+for j >= 4. An even slot takes the first decode of the next row, if the feeder
+holds a complete one, and the following odd slot takes the second decode of the
+row 127 older than it. With no row ready both slots stay empty, so every row
+sees the same order of decodes whatever the input rate.
+
+===============================  ========  ========
+per cycle at full rate           reads     writes
+===============================  ========  ========
+4 first decodes, one beat each   4         8
+4 second decodes, one beat each  8         8
+4 output words                   4
+total, of 16 banks               16        16
+===============================  ========  ========
+
+A first decode reads only its buffer tile, since its real tile comes from the
+feeder. It therefore uses one bank of its pair and leaves the other free, and
+that free bank holds real tile b of row r - 250 (same parity as r). The output
+stage reads it there. Decodes that started in the last 8 cycles are all at
+different beats, so reads never meet on a bank. Every lane has one register per
+hop in each direction, so a tile at position k writes back 2k cycles later than
+position 0, and slot j writes beat (c - L0 - j - 2(j mod 4)) mod 8 in cycle c.
+Since j + 2(j mod 4) takes every value modulo 8 once, writes never meet either.
+
+Each stored word (real tile u of row q) is touched by first(q), first(q + d),
+second(q) and second(q + d), with d = d(7 - u), in that order, with gaps of at
+least 38, 49 and 38 cycles. A decode writes a beat at most 31 cycles after it
+reads it, so every read sees the write before it. The last touch, second(q + d),
+is scheduled with first(q + d + 127), at most first(q + 230), and its write has
+landed 8 cycles before first(q + 250) reads the word for the output. Row
+q + 256 reuses the address only at first(q + 256). A model that runs the
+decodes and the output reads in slot order is therefore exact.
+
+Final decisions
+~~~~~~~~~~~~~~~
+
+The output takes each word after its last decode. A second decode writes its
+buffer tile as hard decisions, +7 for a decision of 0 and -7 for 1, because
+nothing but the output reads that word again and a scaled soft value can round
+to zero and lose its sign. The second decode's real tile normally stays soft,
+because second(q + d) still reads it. When second(q + d) will not decode it, the
+center writes the real tile of second(q) as hard decisions from the lane's
+decision bits instead. That happens in two cases:
+
+* during a flush, when row q + d(7 - u) is past the last row of the stream;
+* with stream_start clear, when q < 12u, because second(q + d(7 - u)) is then
+  bypassed (q + d(7 - u) < 103).
+
+Start-up
+~~~~~~~~
+
+With stream_start set (the default) the stream is taken to start from an
+all-zero state. A read of a word of a row from before the stream returns +7 in
+every position (known zero at full reliability), and no decode is bypassed.
+
+With stream_start clear, the line was already running when the stream started.
+A decode that reads a row from before the stream, which means first(r) and
+second(r) for r < 103, is bypassed. The tile returns every value unchanged, the
+signs as decisions and zero corrections. stream_start is sampled when the
+stream's first row is accepted and holds for the whole stream.
+
+Flush
+~~~~~
+
+A flush runs the schedule on with phantom rows in place of input. Phantom rows
+p = last + 1 to last + 250 take the even slots at full rate. A phantom row has
+no first decode, but its slot still reads the output word of row p - 250, and
+the odd slot after it runs second(p - 127) while p - 127 <= last. din is
+ignored while the flush runs. When the last output word has been read and the
+last write has landed, the window is empty as after a core reset and the next
+accepted row starts a new stream.
+
+Decoder tile
+------------
+
+The tile decodes one row in four steps. Its size parameter is the number of
+Chase test patterns, PATTERNS = 2^L with L = 3, 4 or 5 (8, 16 or 32 patterns).
+
+Least reliable positions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each position p has a value r_p and a magnitude |r_p| of 0 to 7. The search
+keeps the L + 1 positions with the smallest key (|r_p|, a_p), where a_p is the
+arrival number, so of two equal magnitudes the earlier arrival is less
+reliable. The first L are the least reliable positions LRP_0 to LRP_(L-1), and
+the magnitude of the last one is m_next, the (L+1)th smallest magnitude.
+
+The search also forms the hard-decision syndromes S1 = y(alpha) and
+S3 = y(alpha^3) over positions 0 to 254, the overall parity of y over all 256
+positions, and keeps |r_255| and the row (the row store).
+
+Test patterns
+~~~~~~~~~~~~~
+
+Pattern k (0 <= k < 2^L) flips LRP_l for every bit l set in k. Its syndromes are
+S1 + sum of X_l and S3 + sum of X_l^3 over the flipped positions, where X_l is
+the locator of LRP_l (zero for position 255). Each pattern then goes through
+its own double-error BCH decoder:
+
+============================  ==============================================
+syndromes                     result
+============================  ==============================================
+S1 = 0, S3 = 0                no error
+S1 != 0, S3 = S1^3            one error, locator S1
+S1 != 0, S3 != S1^3           c = (S3 + S1^3) / S1^3; if Tr(c) = 1 the pattern
+                              fails; otherwise z^2 + z = c has roots z0 and
+                              z0 + 1, and the errors are S1 z0 and S1 (z0 + 1)
+S1 = 0, S3 != 0               the pattern fails
+============================  ==============================================
+
+The candidate of a pattern that does not fail is y with the pattern's flips and
+the algebraic errors applied to positions 0 to 254, and position 255 set to the
+XOR of positions 0 to 254. Its flip set F is the set of positions where the
+candidate differs from y, and its metric is
+
+    M = sum over p in F of w_p, where w_p = |r_p| if p is one of the L least
+    reliable positions or p = 255, and w_p = m_next otherwise.
+
+An algebraic error outside the least reliable set is charged m_next because a
+lookup of an arbitrary position would need a 256-way multiplexer for each error.
+m_next is a lower bound on that position's magnitude. M is at most
+7 (L + 3), so 6 bits hold it.
+
+Selection
+~~~~~~~~~
+
+The decision D is the candidate with the smallest metric, the lowest pattern
+index winning a tie. The competitor C is the candidate with the smallest metric
+above M_D, again with the lowest index on a tie. Since the metric depends only
+on the flip set, no copy of D can be its competitor. If no pattern gives a
+candidate, the decode fails.
+
+Extrinsic values
+~~~~~~~~~~~~~~~~
+
+Let Delta = M_C - M_D when there is a competitor and 15 when there is none. For
+each position j of the row the decision d_j is the bit of D, and the soft
+magnitude is
+
+=========================================  ===========================
+position j                                 a_j
+=========================================  ===========================
+C exists and its bit differs from D's      Delta
+D's bit equals y_j otherwise               min(15, Delta + abs(r_j))
+D's bit differs from y_j otherwise         min(15, Delta)
+=========================================  ===========================
+
+The value written back is v_j = (-1)^d_j x min(7, (s a_j + 4) div 8), where s is
+the lane's scale factor in eighths (0 to 15). This rounds s a_j / 8 half away
+from zero and saturates it. A magnitude that rounds to zero is written as 0,
+whatever d_j is, which is why the real tile's decisions travel beside the
+values (decision[15:0]).
+
+In a second decode (the lane's pass bit set) the buffer tile is written as hard
+decisions, +7 for d_j = 0 and -7 for d_j = 1. The correction count is the size
+of F_D (at most L + 3). A failed or bypassed decode returns every value
+unchanged, its hard decisions as decisions (and as +7 or -7 for the buffer tile
+of a second decode), and the count 15 for a failed decode or 0 for a bypassed
+one.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+We count from the SRAM read of beat 0 (edge 0). The center registers the data
+at edge 1, and tile position k captures beat 0 at edge 2 + k and beat 7 at edge
+9 + k. The tile launches its first output beat P cycles after it captured beat
+7, so each beat spends 7 + P cycles in the tile, from its receive register to
+its output register. It returns through k + 1 registers and the write lands at
+edge 11 + 2k + P. The last beat of the farthest tile (k = 3) is written at edge
+24 + P, so the 38-cycle window loop allows P <= 14.
+
+We use P = 12, so the tile latency is 19 cycles:
+
+=======  =================================================================
+cycles   step
+=======  =================================================================
+0 to 7   receive beats; magnitude sort, syndromes and row store per beat
+8        last merge of the least reliable set
+9        locators and their cubes, pattern syndromes
+10 - 13  double-error solving: S1^3, the inverse, c, the trace and the root
+14       errors against the least reliable set, metrics
+15 - 16  decision and competitor
+17 - 19  flip masks of D and C, first extrinsic beat out
+=======  =================================================================
+
+A register added on a hop costs two cycles of P, since the lanes run both ways.
+
+Units
+-----
+
+============  ======  ======================================================
+unit          level   job
+============  ======  ======================================================
+feeder        top     takes din beats, saturates -8, assembles real halves,
+                      holds up to four and hands real tile b to a first
+                      decode at beat b
+window        top     16 SRAM banks behind one wrapper, addresses, read and
+                      write maps as three-stage rotators, start-up values,
+                      hard-decision writes
+scheduler     top     slot counter, row numbers, stream and flush state, lane
+                      start, pass, bypass and scale
+lanes         both    one register per hop in each direction, gated by valid
+output        top     reads each row's final words, restores row order, sends
+                      64 bits a cycle with the row's correction count
+registers     top     APB4 slave on apb_pclk, configuration and counters,
+                      crossings by handshake
+search        tile    least reliable set, m_next, syndromes, parity, row store
+chase         tile    2^L test patterns, each with its own double-error decoder
+select        tile    metric of each pattern, decision and competitor
+extrinsic     tile    soft outputs, scaling, rounding and saturation, the
+                      decision bits and the correction count
+============  ======  ======================================================
+
+Output
+~~~~~~
+
+At each beat b of an even slot whose row r has r >= 250 in the stream (real or
+phantom), the output stage reads the free bank of pair b, which holds real
+tile b of row r - 250 as hard decisions. It takes the sign bit of each
+position. Row r - 250 leaves on dout 8 and 9 cycles after that slot's beat 0
+read: real tiles 0 to 3 on the first cycle (with dout_row_start) and 4 to 7 on
+the second. Rows are therefore sent in order, at most one every 2 cycles.
+
+The row's correction count is that of its second decode. It arrives about 123
+rows before the row leaves, so the output stage keeps the counts of 128 rows,
+indexed by row number modulo 128.
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers sit on apb_pclk. The APB side keeps the configuration (enable,
+stream_start, the two scale factors) and sends all of it to the core in one
+four-phase handshake, after every write to it and after either reset ends. The
+core side keeps the counters and takes a snapshot of them for a read. The
+scheduler samples the scale factors, pass and bypass at each decode's start, so
+a change never splits a decode.
+
+Clocks, resets and modes
+------------------------
+
+===============  ==========================================================
+item             plan
+===============  ==========================================================
+clocks           clk (core, 833 ps) and apb_pclk (10 ns), asynchronous
+resets           rst_n and apb_presetn, each through its own two-flop reset
+                 synchronizer (asynchronous assertion), then synchronous
+                 resets; a tile takes inner_rst from one register and
+                 passes outer_rst on from another
+minimum lengths  rst_n low for 48 clk cycles and at least 4 apb_pclk cycles;
+                 apb_presetn low for 4 apb_pclk cycles
+modes            func, and shift (scan_en = 1, both clocks at 100 MHz)
+scan             every flop but the reset synchronizers, SDFH cells, chains
+                 by clock domain
+gating           ICG wrappers on lane registers, pipeline stages and feeder
+                 rows, test enable on scan_en; SRAM enables low when idle
+crossings        configuration and counter snapshots by request and
+                 acknowledge through two-flop synchronizers, data held
+===============  ==========================================================
+
+The core reset must be long enough for three things: the tile reset chain (4
+registers to the outermost tile), the pipelines behind it (flushed by the
+synchronous reset of every valid bit), and the APB side, which must see the
+core-in-reset flag through its own synchronizer (3 apb_pclk cycles). The last
+sets the minimum of 4 apb_pclk cycles, 48 clk cycles at the nominal ratio.
+
+After a core reset, din is ignored until the last tile is out of reset and the
+configuration handshake has completed, so that no row is decoded with the
+core's reset values.
+
+Floorplan
+---------
+
+The strip is about six times as wide as it is tall. The SRAMs, feeder, output
+and registers sit in the center span, with four tiles to the east and four to
+the west. West tiles are mirrored (MY). Channels are 4 um wide, hold no cell,
+and every net in them is a straight wire between facing pins.
+
+==========  =========================  =====================================
+region      first estimate             plan
+==========  =========================  =====================================
+strip       650 x 110 um               recomputed from the first synthesis
+tile        61 x 106 um                west tiles MY
+center      about 110 um wide          SRAMs in 2 rows of 8, columns in the
+                                       order 0, 4, 2, 6, 1, 5, 3, 7 from west
+                                       to east; feeder north, output and APB
+                                       south; lane registers in columns at
+                                       the east and west edges
+clock band  4 um under the tiles       top clock buffers only
+==========  =========================  =====================================
+
+Read lanes use M4 and write-back lanes M6. Bit i of read lane m sits on M4
+track 16i + 4m of the edge, so the lanes are interleaved bit by bit over the
+whole edge, and the outer edge uses the same tracks. M6 pins sit between the
+supply straps.
+
+Power
+~~~~~
+
+The tile has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
+supply pins. The top has an M7, M8 and M9 mesh, joined to the tiles' M6 where M7
+crosses them, and only M5 and M7 straps in the center so that M6 is left to the
+buses. The integration assumption for bumps is a 50 um pitch per rail over the
+tiles and 25 um over the center span. The static drop budget of 3% a rail is
+shared as 0.5% in the tile and 2.5% at the top, with 3 mW per SRAM.
