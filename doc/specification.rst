@@ -93,8 +93,9 @@ A slot counter runs modulo 8, one step a cycle. Slot j goes to tile position
 j mod 4 (0 next to the center), on the east side for j < 4 and the west side
 for j >= 4. An even slot takes the first decode of the next row, if the feeder
 holds a complete one, and the following odd slot takes the second decode of the
-row 127 older than it. With no row ready both slots stay empty, so every row
-sees the same order of decodes whatever the input rate.
+row 127 older than it (the odd slot stays empty while that row number is
+negative). With no row ready both slots stay empty, so every row sees the same
+order of decodes whatever the input rate.
 
 ===============================  ========  ========
 per cycle at full rate           reads     writes

@@ -1,0 +1,173 @@
+Hollyhock-SDFEC design review
+=============================
+
+The plan was reviewed before any design work, by reading the requirements and
+the plan and working concrete cases through it. A second review of the plan
+found three more cases, and the project adds the faults it finds itself. Each
+row gives the failing case, its severity, the fix now in the plan or the reason
+for none, and the test or run that covers it. Test names are the testbench's
+runs (``+test=NAME``); runs of the flow are recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Tiles 1 to 3 have inner read lane 3 (134 inputs) facing nothing, since
+       the outer edge carried only lanes 0 to 2. The top may not tie them, so
+       their clock gate enables float and netlist simulation goes to X.
+     - The outer edge carries read lane 3 too, driven low inside the tile,
+       with its valid low, so that lane's bank never clocks.
+     - sign-off structure check at both levels (no undriven net), the tile's
+       [[allow]] entry for the constant outputs with its reason, and the
+       bench on netlists (gate simulation, first full pass)
+   * - R2
+     - serious
+     - With a second-decode scale of 2 eighths an extrinsic of -1 rounds to 0,
+       whose sign says 0 where the decoder chose 1. At scale 0 every value
+       is 0.
+     - The write-back lane carries the real tile's decisions, and the final
+       words are written as hard decisions (+7 or -7), which the output
+       reads.
+     - run ``scales`` at (2, 0), (0, 2) and (15, 15), compared with the model
+   * - R3
+     - serious
+     - A scale written during a core reset is never acknowledged and the
+       transfer stalls. After a core-only reset the core has its defaults
+       while APB reads the old value. A reset while a counter is captured
+       returns a mixed value.
+     - A core-in-reset flag crosses into the APB domain. While it is set,
+       core-side accesses end at once with pslverr and configuration writes
+       update only the APB copy. After either reset the whole configuration
+       is sent again.
+     - runs ``core_reset_apb``, ``reset_core``, ``reset_apb``,
+       ``reset_both`` and ``handshake``
+   * - R4
+     - moderate
+     - When input stops, the last 127 rows never get their second decode and
+       never leave.
+     - A flush runs phantom rows until every row has left, then leaves the
+       window empty.
+     - runs ``flush`` and ``gapped``, and every case that ends with a flush
+   * - R5
+     - moderate
+     - A core reset in mid-traffic makes the first rows read 128 positions as
+       certain zeros, so almost every real half is miscorrected.
+     - Control bit stream_start. When it is clear, a decode that reads a row
+       from before the stream is bypassed.
+     - run ``start_clear``, compared with the model
+   * - R6
+     - serious
+     - The SRAM abstract blocks M1 to M4, so over the two SRAM rows only M6
+       runs horizontally. In natural order the middle cut carries 2,048 bank
+       bits against about 2,300 tracks.
+     - Bank pair columns in bit-reversed order, maps as three-stage rotators
+       that follow it, so every cut carries at most 1,280 bits; no M6 straps
+       in the center.
+     - the top's first global route, with its congestion map, in runs/
+   * - R7
+     - serious
+     - 48 mW of SRAM in about 0.012 mm2 gives 3.5 to 7% drop with 50 um
+       bumps, over the top's share.
+     - Bumps at 25 um per rail over the center; shares of 0.5% in the tile
+       and 2.5% at the top.
+     - sign-off ir at both levels (first full pass)
+   * - R8
+     - moderate
+     - A 100 um center cannot hold 16 SRAMs with halos, the lane columns and
+       the top's cells at 52%.
+     - Top estimate of about 16,000 cells; center width from the first
+       synthesis.
+     - first synthesis cell count and the floorplan check
+   * - R9
+     - moderate
+     - Lane pins on consecutive tracks fill a narrow band of the edge, and the
+       feedthroughs then collide with the M6 straps.
+     - Pins spread over the whole edge, lanes interleaved bit by bit (M4 track
+       16i + 4m), M6 pins between the straps.
+     - the tile's first global route, with its congestion map, in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - A word is touched by first(q), first(q + d), second(q) and
+       second(q + d), but the plan sent row q from second(q). A correction
+       that second(q + d) makes is written back and never read, so each bit
+       gets three useful decodes instead of four.
+     - Second decodes write their buffer tile as hard decisions, and the
+       output reads real tile b of row r - 250 from the bank that first(r)
+       leaves free at beat b. The flush runs on until those rows have left,
+       and a second decode writes its real tile as hard decisions where no
+       later decode will.
+     - every bench run compares dout with the model, which takes each bit
+       after its last decode; the model's own check counts the bits that a
+       second(q + d) changed after second(q)
+   * - C2
+     - serious
+     - After a core-only reset, rows arrive before the configuration returns
+       from the APB side and are decoded with the core's reset values.
+     - The core's reset configuration has enable off and no valid flag; din
+       is ignored until the handshake after the reset has completed and the
+       last tile is out of reset.
+     - run ``disabled`` (enable cleared, core reset, rows sent: none may be
+       decoded) and ``core_reset_apb`` (rows after the reset use the new
+       scales)
+   * - C3
+     - serious
+     - With stream_start clear, a tile cannot be told to pass a row through,
+       so it corrects rows read from before the stream.
+     - Each read lane carries a bypass bit (and a pass bit for the
+       hard-decision rule), sampled with start, through the feedthroughs.
+       A bypassed tile returns its input, the signs as decisions and no
+       corrections.
+     - run ``start_clear``, compared with the model
+
+Found in the project
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - moderate
+     - With hard-decision words for the output, a row whose later decode
+       second(q + d) never comes (a flush, or a bypassed start-up decode)
+       would leave with the sign of a scaled soft value, which can be zero.
+     - In those two cases the center writes the second decode's real tile as
+       hard decisions from the lane's decision bits.
+     - runs ``flush``, ``scales`` (scale 0 in the second decode) and
+       ``start_clear``
+   * - P2
+     - minor
+     - The write-back lane had no way to report a decode that found no
+       codeword, so the failure counter could not tell it from zero
+       corrections.
+     - A failed decode reports the count 15, which no decode can reach
+       (at most 8).
+     - counter checks in ``workload``, ``gapped`` and ``scales``
