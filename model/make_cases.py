@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+# Usage, from the project root: python3 model/make_cases.py rewrites every folder under tests/cases,
+# and python3 model/check_model.py checks the model and that the committed folders match it.
+# tile_rows/rows.hex has one decode a line, 581 hex digits from the left: L, scale, pass, bypass, count (one digit each), decisions (64 digits, bit p = position p), values out, values in (256 digits each, bits [4p+3:4p] = position p).
+
+import os
+import sys
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sdfec_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# The stream cases are for the tile built with 16 test patterns.
+L = 4
+
+
+class Segment:
+    def __init__(self, name, rows, seed, scales=(6, 8), stream_start=True, flush=True,
+                 counters=False, encoder=None, skip=0):
+        self.name = name
+        self.rows = rows
+        self.seed = seed
+        self.scales = scales
+        self.stream_start = stream_start
+        self.flush = flush
+        self.counters = counters
+        self.encoder = encoder
+        self.skip = skip
+
+
+# Segments run in this order; counters carry over only where a run has several segments.
+SEGMENTS = [
+    Segment("workload", 1100, 101, flush=False, counters=True),
+    Segment("idle", 300, 102, flush=False),
+    Segment("gapped", 400, 103, counters=True),
+    Segment("scale_a", 300, 104, scales=(2, 0)),
+    Segment("scale_b", 300, 105, scales=(0, 2)),
+    Segment("scale_c", 300, 106, scales=(15, 15), counters=True),
+    Segment("flush_a", 200, 107),
+    Segment("flush_b", 100, 108),
+    Segment("reset_core_a", 300, 109),
+    Segment("reset_core_b", 300, 110),
+    Segment("reset_apb", 400, 111),
+    Segment("reset_both_a", 300, 112),
+    Segment("reset_both_b", 300, 113),
+    Segment("handshake", 150, 114, scales=(5, 7)),
+    Segment("core_reset_apb", 150, 115, scales=(3, 9)),
+    Segment("start_clear_a", 400, 116, encoder="E"),
+    Segment("start_clear_b", 300, 116, stream_start=False, encoder="E", skip=400),
+    Segment("disabled_b", 100, 117),
+]
+
+# counters run on over these segments
+COUNTER_RUNS = [("scale_a", "scale_b", "scale_c")]
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.files = {}
+        self.sent = None
+        self.llrs = None
+        self.result = None
+
+
+def din_line(llrs):
+    return "".join(format(int(v) & 0xF, "x") for v in reversed(llrs))
+
+
+def dout_line(decisions, count):
+    value = count << 128
+    for index, bit in enumerate(decisions):
+        value |= int(bit) << index
+    return format(value, "033x")
+
+
+def text(lines):
+    return "".join(line + "\n" for line in lines)
+
+
+# one encoder stream and its channel, shared by the segments that name it
+def stream_data(seed, rows):
+    rng = np.random.default_rng(seed)
+    info = rng.integers(0, 2, (rows, model.INFO_BITS))
+    sent = model.zipper_encode(info)
+    llrs = model.channel(sent, rng)
+    return sent, llrs
+
+
+def build_stream_cases():
+    cases = []
+    encoders = {}
+    totals = {}
+    for segment in SEGMENTS:
+        if segment.encoder is None:
+            sent, llrs = stream_data(segment.seed, segment.rows)
+        else:
+            if segment.encoder not in encoders:
+                length = max(s.skip + s.rows for s in SEGMENTS if s.encoder == segment.encoder)
+                encoders[segment.encoder] = stream_data(segment.seed, length)
+            sent, llrs = encoders[segment.encoder]
+            sent = sent[segment.skip:segment.skip + segment.rows]
+            llrs = llrs[segment.skip:segment.skip + segment.rows]
+
+        result = model.decode_stream(llrs, segment.scales[0], segment.scales[1],
+                                     segment.stream_start, segment.flush, L)
+
+        run = next((r for r in COUNTER_RUNS if segment.name in r), (segment.name,))
+        start = totals.get(run, (0, 0, 0))
+        totals[run] = model.counters(result.counts, start)
+
+        case = Case(segment.name)
+        case.sent, case.llrs, case.result = sent, llrs, result
+        case.files["din.hex"] = text(din_line(row) for row in llrs)
+        case.files["dout.hex"] = text(dout_line(d, c) for d, c in zip(result.decisions, result.counts))
+        if segment.counters:
+            case.files["counters.hex"] = text(format(v, "08x") for v in totals[run])
+        cases.append(case)
+    return cases
+
+
+# tile vectors
+def pack_tile_line(L_value, scale, second, bypass, values, decoded):
+    out, decisions, count = decoded
+    value = 0
+    for index, field in enumerate((values, out)):
+        for position, v in enumerate(field):
+            value |= (int(v) & 0xF) << (1024 * index + 4 * position)
+    for position, bit in enumerate(decisions):
+        value |= int(bit) << (2048 + position)
+    for index, field in enumerate((count, int(bypass), int(second), scale, L_value)):
+        value |= field << (2304 + 4 * index)
+    return format(value, "0581x")
+
+
+def unpack_tile_line(line):
+    value = int(line, 16)
+
+    def signed(nibble):
+        return nibble - 16 if nibble >= 8 else nibble
+
+    values = [signed((value >> (4 * p)) & 0xF) for p in range(256)]
+    out = [signed((value >> (1024 + 4 * p)) & 0xF) for p in range(256)]
+    decisions = [(value >> (2048 + p)) & 1 for p in range(256)]
+    count, bypass, second, scale, L_value = [(value >> (2304 + 4 * i)) & 0xF for i in range(5)]
+    return L_value, scale, bool(second), bool(bypass), count, decisions, out, values
+
+
+# syndromes for which every test pattern of a least reliable set fails
+ALL_S1 = np.repeat(np.arange(256), 256)
+ALL_S3 = np.tile(np.arange(256), 256)
+_cube = model.gf_cube(ALL_S1)
+_c = model.gf_div(ALL_S3 ^ _cube, np.where(_cube == 0, 1, _cube))
+PATTERN_FAILS = (((ALL_S1 == 0) & (ALL_S3 != 0))
+                 | ((ALL_S1 != 0) & (ALL_S3 != _cube) & (model.TRACE[_c] == 1)))
+
+
+def failing_syndromes(least):
+    s1, s3, fails = ALL_S1, ALL_S3, PATTERN_FAILS
+    every = np.ones(65536, dtype=bool)
+    for k in range(1 << len(least)):
+        chosen = [p for bit, p in enumerate(least) if (k >> bit) & 1]
+        o1 = int(np.bitwise_xor.reduce(model.LOCATOR[chosen])) if chosen else 0
+        o3 = int(np.bitwise_xor.reduce(model.LOCATOR_CUBE[chosen])) if chosen else 0
+        every &= fails[((s1 ^ o1) << 8) | (s3 ^ o3)]
+    return np.flatnonzero(every)
+
+
+def weight_three_error(rng, target):
+    s1_target, s3_target = target
+    while True:
+        first = int(rng.integers(0, 255))
+        s1 = s1_target ^ int(model.LOCATOR[first])
+        s3 = s3_target ^ int(model.LOCATOR_CUBE[first])
+        cube = int(model.gf_cube(s1))
+        if s1 == 0 or s3 == cube:
+            continue
+        c = int(model.gf_div(s3 ^ cube, cube))
+        if model.TRACE[c]:
+            continue
+        z0 = int(model.ROOT[c])
+        others = [int(model.POSITION[int(model.gf_mul(s1, z))]) for z in (z0, z0 ^ 1)]
+        if first not in others:
+            return [first] + others
+
+
+def failing_row(rng, L_value):
+    while True:
+        # Position 255 has no locator, so putting it in the set halves the distinct patterns.
+        least = sorted(rng.choice(255, L_value - 1, replace=False).tolist()) + [255]
+        found = failing_syndromes(least)
+        if len(found):
+            break
+    pick = int(found[rng.integers(0, len(found))])
+    errors = weight_three_error(rng, (pick >> 8, pick & 0xFF))
+    word = model.bch_encode(rng.integers(0, 2, 239))
+    word[errors] ^= 1
+    word[255] = int(rng.integers(0, 2))
+    magnitude = rng.integers(2, 8, 256)
+    magnitude[least] = rng.integers(0, 2, L_value)
+    return np.where(word == 1, -magnitude, magnitude)
+
+
+def random_row(rng, style):
+    if style == 0:
+        return rng.integers(-7, 8, 256)
+    if style == 1:
+        return rng.integers(-2, 3, 256)
+    word = model.bch_encode(rng.integers(0, 2, 239))
+    noisy = (1 - 2 * word) * 3.5 + rng.normal(0, 2.0 if style == 2 else 1.0, 256)
+    return np.clip(np.round(noisy), -7, 7).astype(np.int64)
+
+
+def build_tile_case():
+    rng = np.random.default_rng(200)
+    lines = []
+    for L_value in (3, 4, 5):
+        inputs = []
+
+        # decodes of a short stream
+        traced = []
+        _, llrs = stream_data(300 + L_value, 260)
+        model.decode_stream(llrs, 6, 8, True, True, L_value,
+                            trace=lambda *args: traced.append(args))
+        for index in rng.choice(len(traced), 48, replace=False):
+            _, _, values, scale, second, bypass, _ = traced[index]
+            inputs.append((scale, second, bypass, values))
+
+        # rows of every kind at every scale
+        for index in range(40):
+            values = random_row(rng, index % 4)
+            inputs.append((index % 16, bool(index % 2), index % 13 == 5, values))
+
+        # constant rows, where small scales meet a Delta above 15
+        for fill in (7, 0, -7, 1, -1):
+            for scale in (2, 3, 8):
+                for second in (False, True):
+                    inputs.append((scale, second, False, np.full(256, fill)))
+
+        # decodes that fail
+        for index in range(6):
+            inputs.append((int(rng.integers(0, 16)), bool(index % 2), False,
+                           failing_row(rng, L_value)))
+
+        for scale, second, bypass, values in inputs:
+            decoded = model.decode_row(values, scale, second, bypass, L_value)
+            lines.append(pack_tile_line(L_value, scale, second, bypass, values, decoded))
+    case = Case("tile_rows")
+    case.files["rows.hex"] = text(lines)
+    return case
+
+
+def build_cases():
+    return build_stream_cases() + [build_tile_case()]
+
+
+def main():
+    for case in build_cases():
+        folder = os.path.join(CASES, case.name)
+        os.makedirs(folder, exist_ok=True)
+        for file_name, contents in case.files.items():
+            with open(os.path.join(folder, file_name), "w") as handle:
+                handle.write(contents)
+        print(f"{case.name:16} {', '.join(sorted(case.files))}")
+
+
+if __name__ == "__main__":
+    main()
