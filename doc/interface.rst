@@ -218,5 +218,5 @@ inner edge has 1,163 pins and the outer edge 1,012.
 
 A tile captures read beat b of its own lane in its receive register and
 launches write-back beat b of the same decode from its output register exactly
-19 cycles later. inner_rst is a synchronous reset; it reaches the tile's logic
+20 cycles later. inner_rst is a synchronous reset; it reaches the tile's logic
 one register later and leaves on outer_rst one register after that.

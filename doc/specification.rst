@@ -120,7 +120,7 @@ second(q) and second(q + d), with d = d(7 - u), in that order, with gaps of at
 least 38, 49 and 38 cycles. A decode writes a beat at most 31 cycles after it
 reads it, so every read sees the write before it. The last touch, second(q + d),
 is scheduled with first(q + d + 127), at most first(q + 230), and its write has
-landed 8 cycles before first(q + 250) reads the word for the output. Row
+landed 9 cycles before first(q + 250) reads the word for the output. Row
 q + 256 reuses the address only at first(q + 256). A model that runs the
 decodes and the output reads in slot order is therefore exact.
 
@@ -262,19 +262,29 @@ its output register. It returns through k + 1 registers and the write lands at
 edge 11 + 2k + P. The last beat of the farthest tile (k = 3) is written at edge
 24 + P, so the 38-cycle window loop allows P <= 14.
 
-We use P = 12, so the tile latency is 19 cycles:
+We use P = 13, so the tile latency is 20 cycles:
 
 =======  =================================================================
-cycles   step
+cycle    step (cycle 0: the receive register holds beat 0)
 =======  =================================================================
-0 to 7   receive beats; magnitude sort, syndromes and row store per beat
-8        last merge of the least reliable set
-9        locators and their cubes, pattern syndromes
-10 - 13  double-error solving: S1^3, the inverse, c, the trace and the root
-14       errors against the least reliable set, metrics
-15 - 16  decision and competitor
-17 - 19  flip masks of D and C, first extrinsic beat out
+b        rank of each lane within its half, syndrome and parity updates
+b + 1    the L + 1 smallest of each half
+b + 2    merge into the running least reliable list (last merge in 9)
+10       locators from arrival numbers, and their cubes
+11       pattern syndromes, S1^3 and S3 + S1^3
+12       inverse (in a tower field, mapped to 0x11D at the edges)
+13       ratio c, trace test and root
+14       error locators against the least reliable set
+15       metrics
+16       decision D
+17       competitor C
+18       Delta, flip masks and the scaled magnitude table
+19 - 26  write-back beats 0 to 7 leave the output register
 =======  =================================================================
+
+P = 12 missed 833 ps by 149 ps in the search and metric stages at the first
+synthesis (all LVT, no wires), so we took a thirteenth cycle. The window loop
+is then 37 of 38 cycles.
 
 A register added on a hop costs two cycles of P, since the lanes run both ways.
 

@@ -9,7 +9,7 @@ package sdfec_pkg;
   localparam int LANES = 4;
 
   // tile timing: receive register of beat b to output register of beat b
-  localparam int TILE_PIPE = 12;
+  localparam int TILE_PIPE = 13;
   localparam int TILE_LATENCY = 7 + TILE_PIPE;
 
   // window
