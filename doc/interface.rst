@@ -128,7 +128,7 @@ Resets
 =============  =================  =========================================
 reset          minimum length     what it clears
 =============  =================  =========================================
-rst_n          48 clk cycles and  the whole core: feeder, scheduler, lanes,
+rst_n          49 clk cycles and  the whole core: feeder, scheduler, lanes,
                4 apb_pclk cycles  tiles, output, counters; the window
                                   becomes empty and a new stream starts
 apb_presetn    4 apb_pclk cycles  APB copy of the configuration (back to

@@ -349,7 +349,7 @@ resets           rst_n and apb_presetn, each through its own two-flop reset
                  synchronizer (asynchronous assertion), then synchronous
                  resets; a tile takes inner_rst from one register and
                  passes outer_rst on from another
-minimum lengths  rst_n low for 48 clk cycles and at least 4 apb_pclk cycles;
+minimum lengths  rst_n low for 49 clk cycles and at least 4 apb_pclk cycles;
                  apb_presetn low for 4 apb_pclk cycles
 modes            func, and shift (scan_en = 1, both clocks at 100 MHz)
 scan             every flop but the reset synchronizers, SDFH cells, chains
@@ -364,7 +364,7 @@ The core reset must be long enough for three things: the tile reset chain (4
 registers to the outermost tile), the pipelines behind it (flushed by the
 synchronous reset of every valid bit), and the APB side, which must see the
 core-in-reset flag through its own synchronizer (3 apb_pclk cycles). The last
-sets the minimum of 4 apb_pclk cycles, 48 clk cycles at the nominal ratio.
+sets the minimum of 4 apb_pclk cycles, 49 clk cycles at the nominal ratio (40 ns is 48.02 cycles of 833 ps).
 
 After a core reset, din is ignored until the last tile is out of reset and the
 configuration handshake has completed, so that no row is decoded with the

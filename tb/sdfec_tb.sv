@@ -1,9 +1,4 @@
-// Self-checking testbench of sdfec_top
-//
-// One test runs per simulation, chosen with +test=NAME. Rows are read from
-// the case folders, sent on din and compared bit for bit with the expected
-// rows on dout, while the registers are exercised over APB. Inputs change a
-// little after the rising edge of their clock, outputs are sampled at the edge.
+// Self-checking testbench of sdfec_top, one test a run (+test=NAME)
 module sdfec_tb;
 
   // register map
@@ -131,17 +126,25 @@ module sdfec_tb;
   // errors and end of run
   int errors = 0;
   int protocol_errors = 0;
+  bit stopping = 1'b0;
 
   function automatic void fail(input string message);
+    if (stopping) return;
     errors++;
     if (errors <= 30) $display("ERROR at %0.3f ns: %s", $realtime, message);
     else if (errors == 31) $display("ERROR: further errors not shown");
   endfunction
 
+  // A run stops only at the end of the time step of $finish, so the calling
+  // process is held here and later messages are dropped.
   task automatic fatal(input string message);
-    $display("ERROR at %0.3f ns: %s", $realtime, message);
-    $display("BENCH FAIL");
-    $finish;
+    if (!stopping) begin
+      stopping = 1'b1;
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    forever @(posedge clk);
   endtask
 
   task automatic finish_run();
@@ -150,6 +153,7 @@ module sdfec_tb;
                      protocol_errors));
     $display("test %s: %0d clk cycles, %0d apb_pclk cycles, %0d errors",
              test_name, clk_cycles, pclk_cycles, errors);
+    stopping = 1'b1;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -940,8 +944,7 @@ module sdfec_tb;
     int waits;
     logic [11:0] addresses [3] = '{ROWS_ADDR, CORRECTIONS_ADDR, FAILED_ADDR};
 
-    @(posedge clk);
-    #0.1;
+    wait_reset_edge();
     rst_n = 1'b0;
     wait_status(4'b0001, 4'b0001, "core_in_reset");
 
@@ -959,7 +962,8 @@ module sdfec_tb;
     write_register(SCALE_ADDR, 32'h93, "SCALE in core reset");
     read_expect(SCALE_ADDR, 32'h93, "SCALE in core reset");
 
-    wait_cycles(reset_cycles);
+    repeat (reset_cycles) @(posedge clk);
+    wait_reset_edge();
     rst_n = 1'b1;
     wait_ready();
     read_expect(SCALE_ADDR, 32'h93, "SCALE after the core reset");

@@ -8,6 +8,9 @@ package sdfec_pkg;
   localparam int TILE_POSITIONS = 16;
   localparam int LANES = 4;
 
+  // Chase test patterns of every tile (8, 16 or 32)
+  localparam int PATTERNS = 16;
+
   // tile timing: receive register of beat b to output register of beat b
   localparam int TILE_PIPE = 13;
   localparam int TILE_LATENCY = 7 + TILE_PIPE;

@@ -4,7 +4,7 @@
 // start bit as it moves down the row store, so that write-back beat b leaves
 // the output register exactly TILE_LATENCY cycles after read beat b arrived.
 module sdfec_tile #(
-  parameter int PATTERNS = 16
+  parameter int PATTERNS = sdfec_pkg::PATTERNS
 ) (
   input  logic clk,
 

@@ -5,9 +5,7 @@
 // the core takes a snapshot and holds it until the next request.
 module sdfec_registers
   import sdfec_pkg::*;
-#(
-  parameter int PATTERNS = 16
-) (
+(
   // core side
   input  logic        clk,
   input  logic        core_rst,

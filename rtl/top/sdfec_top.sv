@@ -4,9 +4,7 @@
 // slot m of that side.
 module sdfec_top
   import sdfec_pkg::*;
-#(
-  parameter int PATTERNS = 16
-) (
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -264,9 +262,7 @@ module sdfec_top
   );
 
   // registers
-  sdfec_registers #(
-    .PATTERNS(PATTERNS)
-  ) u_registers (
+  sdfec_registers u_registers (
     .clk(clk),
     .core_rst(core_rst),
     .scan_en(scan_en),
@@ -336,9 +332,7 @@ module sdfec_top
   logic [3:1][7:0]   west_scan_down;
   logic [7:0]        west_scan_loop;
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_e0 (
+  sdfec_tile u_tile_e0 (
     .clk(clk),
     .inner_rd_data(side_rd_data[0]),
     .inner_rd_valid(side_rd_valid[0]),
@@ -372,9 +366,7 @@ module sdfec_top
     .outer_scan_in(east_scan_down[1])
   );
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_e1 (
+  sdfec_tile u_tile_e1 (
     .clk(clk),
     .inner_rd_data(east_rd_data[1]),
     .inner_rd_valid(east_rd_valid[1]),
@@ -408,9 +400,7 @@ module sdfec_top
     .outer_scan_in(east_scan_down[2])
   );
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_e2 (
+  sdfec_tile u_tile_e2 (
     .clk(clk),
     .inner_rd_data(east_rd_data[2]),
     .inner_rd_valid(east_rd_valid[2]),
@@ -444,9 +434,7 @@ module sdfec_top
     .outer_scan_in(east_scan_down[3])
   );
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_e3 (
+  sdfec_tile u_tile_e3 (
     .clk(clk),
     .inner_rd_data(east_rd_data[3]),
     .inner_rd_valid(east_rd_valid[3]),
@@ -480,9 +468,7 @@ module sdfec_top
     .outer_scan_in(east_scan_loop)
   );
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_w0 (
+  sdfec_tile u_tile_w0 (
     .clk(clk),
     .inner_rd_data(side_rd_data[1]),
     .inner_rd_valid(side_rd_valid[1]),
@@ -516,9 +502,7 @@ module sdfec_top
     .outer_scan_in(west_scan_down[1])
   );
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_w1 (
+  sdfec_tile u_tile_w1 (
     .clk(clk),
     .inner_rd_data(west_rd_data[1]),
     .inner_rd_valid(west_rd_valid[1]),
@@ -552,9 +536,7 @@ module sdfec_top
     .outer_scan_in(west_scan_down[2])
   );
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_w2 (
+  sdfec_tile u_tile_w2 (
     .clk(clk),
     .inner_rd_data(west_rd_data[2]),
     .inner_rd_valid(west_rd_valid[2]),
@@ -588,9 +570,7 @@ module sdfec_top
     .outer_scan_in(west_scan_down[3])
   );
 
-  sdfec_tile #(
-    .PATTERNS(PATTERNS)
-  ) u_tile_w3 (
+  sdfec_tile u_tile_w3 (
     .clk(clk),
     .inner_rd_data(west_rd_data[3]),
     .inner_rd_valid(west_rd_valid[3]),
