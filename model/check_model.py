@@ -291,7 +291,9 @@ def check_cases():
     built = make_cases.build_cases()
     print(f"cases rebuilt in {time.time() - started:.1f} s")
     print()
-    print(f"{'case':16} {'rows':>5} {'channel BER':>12} {'decoded BER':>12} {'rows wrong':>10} {'failed':>6}")
+    print(f"{'case':16} {'rows':>5} {'channel BER':>12} {'decoded BER':>12} {'rows wrong':>10} {'failed':>6}"
+          f" {'hard rows':>9}")
+    unspread = []
     differences = []
     present = set(os.listdir(make_cases.CASES)) if os.path.isdir(make_cases.CASES) else set()
     differences += [name + "/" for name in sorted(present - {case.name for case in built})]
@@ -310,9 +312,16 @@ def check_cases():
         channel_errors = (case.llrs < 0) != case.sent
         decoded_errors = decisions != sent
         failed = sum(1 for count in case.result.counts if count == model.COUNT_FAILED)
+        hard = np.flatnonzero(case.kinds != make_cases.ORDINARY)
         print(f"{case.name:16} {len(sent):5} {channel_errors.mean():12.2e} {decoded_errors.mean():12.2e}"
-              f" {int(decoded_errors.any(axis=1).sum()):10} {failed:6}")
+              f" {int(decoded_errors.any(axis=1).sum()):10} {failed:6} {len(hard):9}")
+
+        # every tile position takes first and second decodes of hard rows
+        if set(hard % 4) != {0, 1, 2, 3}:
+            unspread.append(case.name)
     print()
+    expect(not unspread, "hard rows at every row position modulo 4 in every stream case"
+           + (f" (not in: {', '.join(unspread)})" if unspread else ""))
     expect(not differences, f"{len(built)} case folders match the generator exactly"
            + (f" (differ: {', '.join(differences)})" if differences else ""))
 

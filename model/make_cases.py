@@ -66,6 +66,7 @@ class Case:
         self.sent = None
         self.llrs = None
         self.result = None
+        self.kinds = None
 
 
 def din_line(llrs):
@@ -83,7 +84,7 @@ def text(lines):
     return "".join(line + "\n" for line in lines)
 
 
-# one encoder stream and its channel, shared by the segments that name it
+# an encoder stream at the nominal channel, for the tile vectors
 def stream_data(seed, rows):
     rng = np.random.default_rng(seed)
     info = rng.integers(0, 2, (rows, model.INFO_BITS))
@@ -92,20 +93,72 @@ def stream_data(seed, rows):
     return sent, llrs
 
 
+# hard rows of the stream cases, each kind at about 3% bit errors
+NOISY_SIGMA = (0.49, 0.56)
+COARSE_SIGMA = 0.42
+COARSE_GAIN = 1.5
+BURST_LENGTH = (4, 12)
+BURST_GAP = (6, 30)
+PARITY = model.HALF - 1
+ORDINARY, NOISY, COARSE, WEAK_PARITY = range(4)
+
+
+def burst_rows(rng, rows):
+    # Bursts are at least four rows long, so that every tile position takes
+    # some of their first decodes, and 127 rows later some of their second ones.
+    kinds = np.full(rows, ORDINARY, dtype=np.int64)
+    row = int(rng.integers(*BURST_GAP))
+    while row < rows:
+        length = int(rng.integers(BURST_LENGTH[0], BURST_LENGTH[1] + 1))
+        kinds[row:row + length] = rng.integers(NOISY, WEAK_PARITY + 1)
+        row += length + int(rng.integers(*BURST_GAP))
+    return kinds
+
+
+# ordinary rows at about 1% bit errors with bursts of noisy, coarse or weak-parity rows
+def stream_channel(sent, rng):
+    rows = len(sent)
+    kinds = burst_rows(rng, rows)
+    sigma = np.full(rows, model.CHANNEL_SIGMA)
+    gain = np.full(rows, model.CHANNEL_GAIN)
+
+    noisy = kinds == NOISY
+    sigma[noisy] = rng.uniform(*NOISY_SIGMA, int(noisy.sum()))
+    coarse = kinds == COARSE
+    sigma[coarse] = COARSE_SIGMA
+    gain[coarse] = COARSE_GAIN
+    weak = kinds == WEAK_PARITY
+    sigma[weak] = NOISY_SIGMA[0]
+    llrs = model.channel(sent, rng, sigma[:, None], gain[:, None])
+
+    # position 255 at magnitude 0 or 1, of either sign
+    level = rng.integers(-1, 2, int(weak.sum()))
+    llrs[weak, PARITY] = level
+    return llrs, kinds
+
+
+# one encoder stream and its channel, shared by the segments that name it
+def stream_case_data(seed, rows):
+    rng = np.random.default_rng(seed)
+    info = rng.integers(0, 2, (rows, model.INFO_BITS))
+    sent = model.zipper_encode(info)
+    llrs, kinds = stream_channel(sent, rng)
+    return sent, llrs, kinds
+
+
 def build_stream_cases():
     cases = []
     encoders = {}
     totals = {}
     for segment in SEGMENTS:
         if segment.encoder is None:
-            sent, llrs = stream_data(segment.seed, segment.rows)
+            sent, llrs, kinds = stream_case_data(segment.seed, segment.rows)
         else:
             if segment.encoder not in encoders:
                 length = max(s.skip + s.rows for s in SEGMENTS if s.encoder == segment.encoder)
-                encoders[segment.encoder] = stream_data(segment.seed, length)
-            sent, llrs = encoders[segment.encoder]
-            sent = sent[segment.skip:segment.skip + segment.rows]
-            llrs = llrs[segment.skip:segment.skip + segment.rows]
+                encoders[segment.encoder] = stream_case_data(segment.seed, length)
+            span = slice(segment.skip, segment.skip + segment.rows)
+            sent, llrs, kinds = (data[span] for data in encoders[segment.encoder])
 
         result = model.decode_stream(llrs, segment.scales[0], segment.scales[1],
                                      segment.stream_start, segment.flush, L)
@@ -115,7 +168,7 @@ def build_stream_cases():
         totals[run] = model.counters(result.counts, start)
 
         case = Case(segment.name)
-        case.sent, case.llrs, case.result = sent, llrs, result
+        case.sent, case.llrs, case.result, case.kinds = sent, llrs, result, kinds
         case.files["din.hex"] = text(din_line(row) for row in llrs)
         case.files["dout.hex"] = text(dout_line(d, c) for d, c in zip(result.decisions, result.counts))
         if segment.counters:
