@@ -1,0 +1,117 @@
+# Hollyhock-SDFEC build and checks, run from the project root
+
+NUM_CORES ?= 8
+FUNCTION_CORES ?= 4
+SIGNOFF ?= signoff
+OPENROAD ?= openroad
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
+endif
+
+.PHONY: all ci
+all: tile-place
+
+# Decoder tile
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/sdfec_tile/config.mk WORK_HOME=build/sdfec_tile \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
+TILE_RESULTS = build/sdfec_tile/results/asap7/sdfec_tile/base
+TILE_OBJECTS = build/sdfec_tile/objects/asap7/sdfec_tile/base
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-vars
+tile-synth:
+	$(TILE_FLOW) synth
+
+tile-floorplan:
+	$(TILE_FLOW) floorplan
+
+tile-global-place:
+	$(TILE_FLOW) 3_3_place_gp
+
+tile-place:
+	$(TILE_FLOW) place
+
+tile-vars:
+	$(TILE_FLOW) vars
+
+# Checks on the placed tile
+.PHONY: tile-placed-check tile-floorplan-check floorplan-check-tile tile-early
+tile-placed-check: tile-global-place tile-vars
+	SETTINGS=$(TILE_OBJECTS)/vars.tcl STAGE=3_3_place_gp \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) flow/common/check_placed.tcl
+
+tile-floorplan-check: tile-global-place
+	$(MAKE) --no-print-directory floorplan-check-tile
+
+# The same check on whatever database is there, as the fault in the sign-off file runs it
+floorplan-check-tile: tile-vars
+	LEVEL=sdfec_tile SETTINGS=$(TILE_OBJECTS)/vars.tcl \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+tile-early: tile-global-place
+	$(SIGNOFF) run signoff/sdfec_tile.toml -j $(NUM_CORES) --early $(TILE_RESULTS)/3_3_place_gp.odb
+
+# Top level
+# The top's own targets, and TOP_EARLY_INPUT (its netlist or placed database), come from its file.
+TOP_EARLY_INPUT ?=
+-include flow/sdfec_top/top.mk
+
+.PHONY: top-early
+top-early: $(TOP_EARLY_INPUT)
+	@test -n "$(TOP_EARLY_INPUT)" || { echo "top-early: flow/sdfec_top/top.mk names no TOP_EARLY_INPUT"; exit 1; }
+	$(SIGNOFF) run signoff/sdfec_top.toml -j $(NUM_CORES) --early $(TOP_EARLY_INPUT)
+
+# Function checks of both levels, each in its own folder
+# They share the machine with the layout steps in CI, hence fewer cores.
+# MUTANTS names the levels whose mutants run too; both benches pass now.
+MUTANTS ?= sdfec_tile sdfec_top
+comma = ,
+function_checks = lock,design,bench$(if $(filter $(1),$(MUTANTS)),$(comma)mutants)
+
+.PHONY: tile-function top-function
+tile-function:
+	$(SIGNOFF) run signoff/sdfec_tile.toml -j $(FUNCTION_CORES) --only $(call function_checks,sdfec_tile) \
+	  --out build/signoff/sdfec_tile.function
+
+top-function:
+	$(SIGNOFF) run signoff/sdfec_top.toml -j $(FUNCTION_CORES) --only $(call function_checks,sdfec_top) \
+	  --out build/signoff/sdfec_top.function
+
+# Continuous integration
+# The function checks of each level and the layout steps run side by side, since the top's
+# mutants alone take about 15 minutes. Each step is logged in its own file, every step runs,
+# and the target fails at the end if any of them failed.
+CI_FUNCTION = tile-function top-function
+CI_LAYOUT = tile-placed-check tile-early top-early tile-floorplan-check
+CI_LOGS = build/sdfec_tile/ci
+
+ci:
+	@mkdir -p $(CI_LOGS)
+	@rm -f $(CI_LOGS)/*.passed $(CI_LOGS)/*.failed
+	@run() { \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	      echo "pass $$step"; \
+	      touch $(CI_LOGS)/$$step.passed; \
+	    else \
+	      echo "FAIL $$step, log in $(CI_LOGS)/$$step.log"; \
+	      touch $(CI_LOGS)/$$step.failed; \
+	    fi; \
+	  done; \
+	}; \
+	run tile-function & \
+	run top-function & \
+	run $(CI_LAYOUT); \
+	wait; \
+	for log in $(CI_LOGS)/*.failed; do \
+	  test -f $$log || continue; \
+	  echo "=== $$(basename $$log .failed)"; \
+	  tail -n 25 $${log%.failed}.log; \
+	done; \
+	passed=$$(find $(CI_LOGS) -name '*.passed' | wc -l); \
+	echo "$$passed passed, $$(( $(words $(CI_FUNCTION) $(CI_LAYOUT)) - passed )) failed"; \
+	test $$passed -eq $(words $(CI_FUNCTION) $(CI_LAYOUT))

@@ -1,0 +1,67 @@
+# Decoder tile constraints, in ps and fF
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow runs without it and times func with
+# the scan enable left free, so that repair also sees the hold of the shift paths.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# Clock
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 833
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable
+# Held at 0 in func and at 1 in shift, so that each mode times only its own paths.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports inner_scan_en]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports inner_scan_en]
+}
+
+# Drivers and loads
+# Data comes from the neighbour's port buffer over the 4 um channel; clk from the top's riser.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 3.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Lanes and reset, inputs
+# Receive registers sit at the receive edge, so most of the hop is outside.
+set lane_inputs [get_ports {inner_rd_* outer_wb_* inner_rst}]
+set_input_delay {*}$outside -max 600 $lane_inputs
+set_input_delay {*}$outside -min 25 $lane_inputs
+
+# Lanes and reset, outputs
+# Feedthroughs and the own write-back lane cross the tile before they leave it.
+set lane_outputs [get_ports {outer_rd_* inner_wb_* outer_rst}]
+set_output_delay {*}$outside -max 220 $lane_outputs
+set_output_delay {*}$outside -min -25 $lane_outputs
+
+# Scan chains and return paths
+set scan_inputs [get_ports {inner_scan_in* outer_scan_in*}]
+set scan_outputs [get_ports {inner_scan_out* outer_scan_out*}]
+set_input_delay {*}$outside -max 300 $scan_inputs
+set_input_delay {*}$outside -min 25 $scan_inputs
+set_output_delay {*}$outside -max 300 $scan_outputs
+set_output_delay {*}$outside -min -25 $scan_outputs
+
+# Scan enable and its feedthrough
+set_input_delay {*}$outside -max 200 [get_ports inner_scan_en]
+set_input_delay {*}$outside -min 25 [get_ports inner_scan_en]
+set_output_delay {*}$outside -max 200 [get_ports outer_scan_en]
+set_output_delay {*}$outside -min -25 [get_ports outer_scan_en]
