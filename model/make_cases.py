@@ -15,8 +15,8 @@ import sdfec_model as model  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# The stream cases are for the tile built with 16 test patterns.
-L = 4
+# The stream cases are for the tile built with 8 test patterns.
+L = 3
 
 
 class Segment:

@@ -12,7 +12,7 @@ module sdfec_tb;
 
   localparam logic [31:0] CTRL_RESET = 32'h3;
   localparam logic [31:0] SCALE_RESET = 32'h86;
-  localparam logic [31:0] ID_VALUE = 32'h5DFE_C000 + 32'd16;
+  localparam logic [31:0] ID_VALUE = 32'h5DFE_C000 + 32'd8;
 
   localparam int CORE_IN_RESET = 0;
   localparam int CONFIG_BUSY = 1;

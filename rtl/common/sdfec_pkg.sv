@@ -9,7 +9,7 @@ package sdfec_pkg;
   localparam int LANES = 4;
 
   // Chase test patterns of every tile (8, 16 or 32)
-  localparam int PATTERNS = 16;
+  localparam int PATTERNS = 8;
 
   // tile timing: receive register of beat b to output register of beat b
   localparam int TILE_PIPE = 13;
