@@ -168,6 +168,7 @@ Decoder tile
 
 The tile decodes one row in four steps. Its size parameter is the number of
 Chase test patterns, PATTERNS = 2^L with L = 3, 4 or 5 (8, 16 or 32 patterns).
+The block is built with 8 (see Sizes from the first synthesis).
 
 Least reliable positions
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,6 +370,28 @@ sets the minimum of 4 apb_pclk cycles, 49 clk cycles at the nominal ratio (40 ns
 After a core reset, din is ignored until the last tile is out of reset and the
 configuration handshake has completed, so that no row is decoded with the
 core's reset values.
+
+Sizes from the first synthesis
+------------------------------
+
+The plan estimated 26,000 cells a tile at 16 patterns. The flow's synthesis
+(LVT and RVT, mapped for delay at 833 ps) gave more, mostly in the search,
+the extrinsic unit and the select trees:
+
+==========  ============  ==============  ============  ================
+PATTERNS    synth cells   logic cells     area um2      die at 52%, um
+==========  ============  ==============  ============  ================
+16          41,539        39,095          5,352         107.5 x 105.6
+8           31,384        see runs/       4,081         83.3 x 105.6
+==========  ============  ==============  ============  ================
+
+We therefore build the tile with 8 patterns (L = 3), the count that comes
+nearest the 26,000 cells of the plan, and take its measured size as the plan
+size. Throughput does not change with the pattern count. The height of 105.6 um
+is set by the read lanes' M4 tracks (bit i of lane m on track 16i + 4m, plus
+the first-track offset), so the extra area goes into the width. The strip then
+grows to about 8 x 83 + 8 x 4 + 110 + 4, some 810 um, at a height of about
+110 um, which is about 7:1 rather than 6:1.
 
 Floorplan
 ---------

@@ -124,9 +124,9 @@ module sdfec_feeder
     end
   end
 
-  sdfec_rotator #(.WIDTH(TILE_BITS)) u_rotator (
+  sdfec_rotator #(.WIDTH(TILE_BITS), .AMOUNT(3'd0)) u_rotator (
     .clk(clk),
-    .next_amount(3'd0 - slot),
+    .slot(slot),
     .in_words(reversed_tiles),
     .out_words(rotated_tiles)
   );

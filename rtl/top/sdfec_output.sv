@@ -71,8 +71,20 @@ module sdfec_output
     assign sign_out[b] = chain[STAGES-1];
   end
 
-  // correction store, one entry per row modulo 128
+  // Correction store, one entry per row modulo 128. A count is stored one
+  // cycle after its write-back, from registers that hold the value and the
+  // entry decoded into groups of 8, so the 512 store flops see no slot or row
+  // decode. The row leaves about 123 rows later.
+  logic [15:0]       store_group;
+  logic [7:0]        store_entry;
+  logic [3:0]        store_value;
   logic [127:0][3:0] count_store;
+
+  always_ff @(posedge clk) begin
+    store_group <= !rst && count_write ? 16'd1 << count_row[6:3] : '0;
+    store_entry <= 8'd1 << count_row[2:0];
+    store_value <= count_value;
+  end
 
   for (genvar entry = 0; entry < 128; entry++) begin : gen_count
     logic       entry_clk;
@@ -80,13 +92,13 @@ module sdfec_output
 
     sdfec_icg u_icg (
       .clk(clk),
-      .enable(count_write && count_row == 7'(entry)),
+      .enable(store_group[entry / 8] && store_entry[entry % 8]),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      count <= count_value;
+      count <= store_value;
     end
 
     assign count_store[entry] = count;

@@ -28,6 +28,7 @@ module sdfec_scheduler
   // stream state
   output logic                      flushing,
   output logic                      zero_start,
+  output logic                      next_zero_start,
 
   // history line, stage 0 read on the next edge
   output logic [2:0]                slot,
@@ -37,14 +38,23 @@ module sdfec_scheduler
   output logic [HISTORY-1:0]        record_young,
   output logic [HISTORY-1:0][7:0]   record_row,
 
+  // record entering stage 0 on the next edge
+  output logic                      entry_first,
+  output logic                      entry_second,
+  output logic                      entry_output,
+  output logic                      entry_young,
+  output logic [7:0]                entry_row,
+
   // write line, stage b written on the next edge
-  output logic [7:0]                write_first,
   output logic [7:0]                write_second,
-  output logic [7:0]                write_young,
   output logic [7:0][7:0]           write_row,
-  output logic [7:0]                write_even,
-  output logic [7:0]                write_hard,
-  output logic [7:0]                write_soft
+
+  // write line as it stands on the next cycle
+  output logic [7:0]                next_write_first,
+  output logic [7:0]                next_write_second,
+  output logic [7:0]                next_write_young,
+  output logic [7:0][7:0]           next_write_row,
+  output logic [7:0]                next_write_hard
 );
 
   localparam int TILE_RESET_CYCLES = 2 * LANES + 1;
@@ -188,10 +198,10 @@ module sdfec_scheduler
   end
 
   // stream constants
+  assign next_zero_start = commit && !stream_open ? stream_start : zero_start;
+
   always_ff @(posedge clk) begin
-    if (commit && !stream_open) begin
-      zero_start <= stream_start;
-    end
+    zero_start <= next_zero_start;
     if (state == FLUSH_WAIT) begin
       last_row <= row_count - 8'd1;
     end
@@ -201,30 +211,27 @@ module sdfec_scheduler
   end
 
   // history line
+  assign entry_first = take_row;
+  assign entry_second = !even_decision && second_due;
+  assign entry_output = take_even && past_output;
+  assign entry_row = even_decision ? row_count : record_row[0] - 8'(SECOND_LAG);
+  assign entry_young = even_decision ? !row_wrapped && row_count < 8'(LONGEST_DELAY) : second_young;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       record_first <= '0;
       record_second <= '0;
       record_output <= '0;
     end else begin
-      record_first <= {record_first[HISTORY-2:0], take_row};
-      record_second <= {record_second[HISTORY-2:0], !even_decision && second_due};
-      record_output <= {record_output[OUTPUT_STAGES-2:0], take_even && past_output};
+      record_first <= {record_first[HISTORY-2:0], entry_first};
+      record_second <= {record_second[HISTORY-2:0], entry_second};
+      record_output <= {record_output[OUTPUT_STAGES-2:0], entry_output};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 1; i < HISTORY; i++) begin
-      record_row[i] <= record_row[i-1];
-      record_young[i] <= record_young[i-1];
-    end
-    if (even_decision) begin
-      record_row[0] <= row_count;
-      record_young[0] <= !row_wrapped && row_count < 8'(LONGEST_DELAY);
-    end else begin
-      record_row[0] <= record_row[0] - 8'(SECOND_LAG);
-      record_young[0] <= second_young;
-    end
+    record_row <= {record_row[HISTORY-2:0], entry_row};
+    record_young <= {record_young[HISTORY-2:0], entry_young};
   end
 
   // Position k writes beat 0 of a decode WRITE_DELAY + 2k edges after reading
@@ -251,46 +258,42 @@ module sdfec_scheduler
   end
 
   // write line
-  logic [7:0]      next_first;
-  logic [7:0]      next_second;
-  logic [7:0]      next_young;
-  logic [7:0][7:0] next_row;
+  logic [7:0]      write_first;
+  logic [7:0]      write_young;
 
-  assign next_first = {write_first[6:0], pick_first};
-  assign next_second = {write_second[6:0], pick_second};
-  assign next_young = {write_young[6:0], pick_young};
-  assign next_row = {write_row[6:0], pick_row};
+  assign next_write_first = {write_first[6:0], pick_first};
+  assign next_write_second = {write_second[6:0], pick_second};
+  assign next_write_young = {write_young[6:0], pick_young};
+  assign next_write_row = {write_row[6:0], pick_row};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_first <= '0;
       write_second <= '0;
     end else begin
-      write_first <= next_first;
-      write_second <= next_second;
+      write_first <= next_write_first;
+      write_second <= next_write_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_young <= next_young;
-    write_row <= next_row;
-    write_even <= {write_even[6:0], !pick_row[0]};
+    write_young <= next_write_young;
+    write_row <= next_write_row;
   end
 
   // The real tile of a second decode is written as hard decisions when no
   // later second decode reads it: during a flush past the last row, and for
-  // the first rows of a stream that did not start from zero. The flag and its
-  // complement are registered apart so that they select like a multiplexer.
-  always_ff @(posedge clk) begin
+  // the first rows of a stream that did not start from zero. The window
+  // registers the flag with the write line.
+  always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic [7:0] rows_to_last;
       logic       final_write;
 
-      rows_to_last = last_row - next_row[b];
-      final_write = (!zero_start && next_young[b] && next_row[b] < 8'(12 * b))
+      rows_to_last = last_row - next_write_row[b];
+      final_write = (!zero_start && next_write_young[b] && next_write_row[b] < 8'(12 * b))
                     || (flushing && rows_to_last < 8'(LONGEST_DELAY - 12 * b));
-      write_hard[b] <= next_second[b] && final_write;
-      write_soft[b] <= !(next_second[b] && final_write);
+      next_write_hard[b] = next_write_second[b] && final_write;
     end
   end
 

@@ -63,19 +63,25 @@ module sdfec_top
   logic                    commit;
   logic                    flushing;
   logic                    zero_start;
+  logic                    next_zero_start;
   logic [2:0]              slot;
   logic [HISTORY-1:0]      record_first;
   logic [HISTORY-1:0]      record_second;
   logic [9:0]              record_output;
   logic [HISTORY-1:0]      record_young;
   logic [HISTORY-1:0][7:0] record_row;
-  logic [7:0]              write_first;
+  logic                    entry_first;
+  logic                    entry_second;
+  logic                    entry_output;
+  logic                    entry_young;
+  logic [7:0]              entry_row;
   logic [7:0]              write_second;
-  logic [7:0]              write_young;
   logic [7:0][7:0]         write_row;
-  logic [7:0]              write_even;
-  logic [7:0]              write_hard;
-  logic [7:0]              write_soft;
+  logic [7:0]              next_write_first;
+  logic [7:0]              next_write_second;
+  logic [7:0]              next_write_young;
+  logic [7:0][7:0]         next_write_row;
+  logic [7:0]              next_write_hard;
 
   sdfec_scheduler #(
     .WRITE_DELAY(WRITE_DELAY),
@@ -91,19 +97,25 @@ module sdfec_top
     .ready(ready),
     .flushing(flushing),
     .zero_start(zero_start),
+    .next_zero_start(next_zero_start),
     .slot(slot),
     .record_first(record_first),
     .record_second(record_second),
     .record_output(record_output),
     .record_young(record_young),
     .record_row(record_row),
-    .write_first(write_first),
+    .entry_first(entry_first),
+    .entry_second(entry_second),
+    .entry_output(entry_output),
+    .entry_young(entry_young),
+    .entry_row(entry_row),
     .write_second(write_second),
-    .write_young(write_young),
     .write_row(write_row),
-    .write_even(write_even),
-    .write_hard(write_hard),
-    .write_soft(write_soft)
+    .next_write_first(next_write_first),
+    .next_write_second(next_write_second),
+    .next_write_young(next_write_young),
+    .next_write_row(next_write_row),
+    .next_write_hard(next_write_hard)
   );
 
   // feeder
@@ -135,20 +147,19 @@ module sdfec_top
     .WRITE_DELAY(WRITE_DELAY)
   ) u_window (
     .clk(clk),
-    .zero_start(zero_start),
+    .rst(core_rst),
+    .next_zero_start(next_zero_start),
     .slot(slot),
-    .read_first(record_first[7:0]),
-    .read_second(record_second[7:0]),
-    .read_output(record_output[7:0]),
-    .read_young(record_young[7:0]),
-    .read_row(record_row[7:0]),
-    .write_first(write_first),
-    .write_second(write_second),
-    .write_young(write_young),
-    .write_row(write_row),
-    .write_even(write_even),
-    .write_hard(write_hard),
-    .write_soft(write_soft),
+    .next_read_first({record_first[6:0], entry_first}),
+    .next_read_second({record_second[6:0], entry_second}),
+    .next_read_output({record_output[6:0], entry_output}),
+    .next_read_young({record_young[6:0], entry_young}),
+    .next_read_row({record_row[6:0], entry_row}),
+    .next_write_first(next_write_first),
+    .next_write_second(next_write_second),
+    .next_write_young(next_write_young),
+    .next_write_row(next_write_row),
+    .next_write_hard(next_write_hard),
     .lane_buffer(lane_buffer),
     .odd_lane_real(odd_lane_real),
     .lane_writeback(lane_writeback),
@@ -179,9 +190,9 @@ module sdfec_top
     end
   end
 
-  sdfec_rotator #(.WIDTH(1)) u_valid_rotator (
+  sdfec_rotator #(.WIDTH(1), .AMOUNT(3'd0)) u_valid_rotator (
     .clk(clk),
-    .next_amount(3'd0 - slot),
+    .slot(slot),
     .in_words(reversed_valid),
     .out_words(launch_valid)
   );

@@ -2,32 +2,32 @@
 // Real tile u of row q lives in bank 2u + (q mod 2) at address (q div 2) mod 128,
 // so every beat uses one bank pair and the row parity picks the bank in it. The
 // maps are rotators between the eight pairs and the eight slot lanes, steered by
-// the slot counter, and the address of each pair comes from the schedule record
-// that is at that pair's beat.
+// the slot counter. We take each pair's addresses, enables and data selects from
+// registers loaded a cycle ahead from the schedule record, so the SRAM pins and
+// the wide selects see no logic from the scheduler.
 module sdfec_window
   import sdfec_pkg::*;
 #(
   parameter int WRITE_DELAY = TILE_LATENCY + 4
 ) (
   input  logic               clk,
-  input  logic               zero_start,
+  input  logic               rst,
+  input  logic               next_zero_start,
 
-  // schedule records, stage b reads beat b on the next edge
+  // schedule records as stage b holds them on the next cycle, read on the edge after
   input  logic [2:0]         slot,
-  input  logic [7:0]         read_first,
-  input  logic [7:0]         read_second,
-  input  logic [7:0]         read_output,
-  input  logic [7:0]         read_young,
-  input  logic [7:0][7:0]    read_row,
+  input  logic [7:0]         next_read_first,
+  input  logic [7:0]         next_read_second,
+  input  logic [7:0]         next_read_output,
+  input  logic [7:0]         next_read_young,
+  input  logic [7:0][7:0]    next_read_row,
 
-  // schedule records, stage b writes beat b on the next edge
-  input  logic [7:0]         write_first,
-  input  logic [7:0]         write_second,
-  input  logic [7:0]         write_young,
-  input  logic [7:0][7:0]    write_row,
-  input  logic [7:0]         write_even,
-  input  logic [7:0]         write_hard,
-  input  logic [7:0]         write_soft,
+  // write line as stage b holds it on the next cycle, written on the edge after
+  input  logic [7:0]         next_write_first,
+  input  logic [7:0]         next_write_second,
+  input  logic [7:0]         next_write_young,
+  input  logic [7:0][7:0]    next_write_row,
+  input  logic [7:0]         next_write_hard,
 
   // lanes by slot
   output logic [7:0][63:0]   lane_buffer,
@@ -70,33 +70,39 @@ module sdfec_window
     return young && row < 8'(LONGEST_DELAY - 12 * beat);
   endfunction
 
-  // read addresses
-  logic [7:0] startup;
+  // read addresses and enables
+  logic [7:0] read_startup;
+  logic [7:0] read_parity;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       logic [7:0] buffer_row;
       logic [7:0] real_row;
+      logic       second;
+      logic       startup;
       logic       buffer_read;
       logic       real_read;
       logic       parity;
 
-      startup[b] = zero_start && before_stream(read_young[b], read_row[b], b);
-      buffer_row = read_row[b] + buffer_offset(b);
-      real_row = read_second[b] ? read_row[b] : read_row[b] - 8'(OUTPUT_LAG);
-      buffer_read = (read_first[b] || read_second[b]) && !startup[b];
-      real_read = read_second[b] || read_output[b];
-      parity = read_row[b][0];
+      second = !rst && next_read_second[b];
+      startup = next_zero_start && before_stream(next_read_young[b], next_read_row[b], b);
+      buffer_row = next_read_row[b] + buffer_offset(b);
+      real_row = second ? next_read_row[b] : next_read_row[b] - 8'(OUTPUT_LAG);
+      buffer_read = !rst && (next_read_first[b] || second) && !startup;
+      real_read = second || (!rst && next_read_output[b]);
+      parity = next_read_row[b][0];
 
-      bank_read_enable[2*b] = parity ? buffer_read : real_read;
-      bank_read_enable[2*b+1] = parity ? real_read : buffer_read;
-      bank_read_address[2*b] = parity ? buffer_row[7:1] : real_row[7:1];
-      bank_read_address[2*b+1] = parity ? real_row[7:1] : buffer_row[7:1];
+      read_startup[b] <= startup;
+      read_parity[b] <= parity;
+      bank_read_enable[2*b] <= parity ? buffer_read : real_read;
+      bank_read_enable[2*b+1] <= parity ? real_read : buffer_read;
+      bank_read_address[2*b] <= parity ? buffer_row[7:1] : real_row[7:1];
+      bank_read_address[2*b+1] <= parity ? real_row[7:1] : buffer_row[7:1];
     end
   end
 
-  // Bank selects for the read data, registered with the read. As in the
-  // rotators, each select has its own flop.
+  // Bank selects for the read data, registered with the read. Each select
+  // drives the 64 bits of one pair.
   logic [7:0] buffer_low;
   logic [7:0] buffer_high;
   logic [7:0] buffer_startup;
@@ -105,11 +111,11 @@ module sdfec_window
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      buffer_low[b] <= !startup[b] && read_row[b][0];
-      buffer_high[b] <= !startup[b] && !read_row[b][0];
-      buffer_startup[b] <= startup[b];
-      real_low[b] <= !read_row[b][0];
-      real_high[b] <= read_row[b][0];
+      buffer_low[b] <= !read_startup[b] && read_parity[b];
+      buffer_high[b] <= !read_startup[b] && !read_parity[b];
+      buffer_startup[b] <= read_startup[b];
+      real_low[b] <= !read_parity[b];
+      real_high[b] <= read_parity[b];
     end
   end
 
@@ -131,12 +137,9 @@ module sdfec_window
   end
 
   // read map: lane j takes pair (slot - 1 - j) mod 8
-  logic [2:0]        read_amount;
-  logic [7:0][63:0]  reversed_buffer;
-  logic [7:0][63:0]  reversed_real;
-  logic [7:0][63:0]  rotated_real;
-
-  assign read_amount = 3'd0 - slot;
+  logic [7:0][63:0] reversed_buffer;
+  logic [7:0][63:0] reversed_real;
+  logic [7:0][63:0] rotated_real;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
@@ -145,17 +148,17 @@ module sdfec_window
     end
   end
 
-  sdfec_rotator #(.WIDTH(64)) u_read_buffer (
+  sdfec_rotator #(.WIDTH(64), .AMOUNT(3'd0)) u_read_buffer (
     .clk(clk),
-    .next_amount(read_amount),
+    .slot(slot),
     .in_words(reversed_buffer),
     .out_words(lane_buffer)
   );
 
   // first decodes take their real tile from the feeder, so only odd lanes use it
-  sdfec_rotator #(.WIDTH(64)) u_read_real (
+  sdfec_rotator #(.WIDTH(64), .AMOUNT(3'd0)) u_read_real (
     .clk(clk),
-    .next_amount(read_amount),
+    .slot(slot),
     .in_words(reversed_real),
     .out_words(rotated_real)
   );
@@ -166,86 +169,93 @@ module sdfec_window
     end
   end
 
-  // lane j writes pair (slot - WRITE_DELAY - 3j) mod 8
-  logic [2:0]       write_amount;
-  logic [7:0][1:0]  reversed_final;
-  logic [7:0][1:0]  rotated_final;
+  // write map: lane j writes pair (slot - WRITE_DELAY - 3j) mod 8
+  localparam logic [2:0] WRITE_AMOUNT = 3'(WRITE_DELAY - 1);
 
-  assign write_amount = 3'(WRITE_DELAY - 1) - slot;
-
-  always_comb begin
-    for (int m = 0; m < 8; m++) begin
-      reversed_final[m] = {write_hard[(8 - m) % 8], write_soft[(8 - m) % 8]};
-    end
-  end
-
-  sdfec_rotator #(.WIDTH(2)) u_write_final (
-    .clk(clk),
-    .next_amount(write_amount),
-    .in_words(reversed_final),
-    .out_words(rotated_final)
-  );
-
-  // hard decisions in place of the real tile: +7 for a decision of 0, -7 for 1
-  logic [7:0][127:0] lane_write;
-
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      lane_write[j] = lane_writeback[j];
-    end
-    for (int i = 0; i < 4; i++) begin
-      logic as_hard;
-      logic as_soft;
-      {as_hard, as_soft} = rotated_final[(3 * (2 * i + 1)) % 8];
-      for (int p = 0; p < TILE_POSITIONS; p++) begin
-        logic       decision;
-        logic [3:0] value;
-        decision = odd_lane_decision[i][p];
-        value = lane_writeback[2*i+1][64+4*p +: 4];
-        lane_write[2*i+1][64+4*p +: 4] = ({4{as_hard}} & {decision, !decision, !decision, 1'b1})
-                                         | ({4{as_soft}} & value);
-      end
-    end
-  end
-
-  // write map
   logic [7:0][127:0] permuted_write;
+  logic [7:0][15:0]  permuted_decision;
   logic [7:0][127:0] pair_write;
+  logic [7:0][15:0]  pair_decision;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      permuted_write[m] = lane_write[(5 * m) % 8];
+      permuted_write[m] = lane_writeback[(5 * m) % 8];
+      permuted_decision[m] = m % 2 == 1 ? odd_lane_decision[((5 * m) % 8) / 2] : '0;
     end
   end
 
-  sdfec_rotator #(.WIDTH(128)) u_write (
+  sdfec_rotator #(.WIDTH(128), .AMOUNT(WRITE_AMOUNT)) u_write (
     .clk(clk),
-    .next_amount(write_amount),
+    .slot(slot),
     .in_words(permuted_write),
     .out_words(pair_write)
   );
 
-  // write addresses and data; a row before a zero start is never read back
-  always_comb begin
+  // decisions of the second decodes, for real tiles written as hard decisions
+  sdfec_rotator #(.WIDTH(16), .AMOUNT(WRITE_AMOUNT)) u_write_final (
+    .clk(clk),
+    .slot(slot),
+    .in_words(permuted_decision),
+    .out_words(pair_decision)
+  );
+
+  // write addresses, enables and data selects; a row before a zero start is never read back
+  logic [7:0] low_buffer;
+  logic [7:0] low_soft;
+  logic [7:0] low_hard;
+  logic [7:0] high_buffer;
+  logic [7:0] high_soft;
+  logic [7:0] high_hard;
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       logic [7:0] buffer_row;
       logic       buffer_write;
       logic       real_write;
       logic       parity;
+      logic       hard;
 
-      buffer_row = write_row[b] + buffer_offset(b);
-      real_write = write_first[b] || write_second[b];
-      buffer_write = real_write && !(zero_start && before_stream(write_young[b], write_row[b], b));
-      parity = write_row[b][0];
+      buffer_row = next_write_row[b] + buffer_offset(b);
+      real_write = !rst && (next_write_first[b] || next_write_second[b]);
+      buffer_write = real_write
+                     && !(next_zero_start && before_stream(next_write_young[b], next_write_row[b], b));
+      parity = next_write_row[b][0];
+      hard = next_write_hard[b];
 
-      bank_write_enable[2*b] = parity ? buffer_write : real_write;
-      bank_write_enable[2*b+1] = parity ? real_write : buffer_write;
-      bank_write_address[2*b] = parity ? buffer_row[7:1] : write_row[b][7:1];
-      bank_write_address[2*b+1] = parity ? write_row[b][7:1] : buffer_row[7:1];
-      bank_write_data[2*b] = ({64{parity}} & pair_write[b][63:0])
-                             | ({64{write_even[b]}} & pair_write[b][127:64]);
-      bank_write_data[2*b+1] = ({64{parity}} & pair_write[b][127:64])
-                               | ({64{write_even[b]}} & pair_write[b][63:0]);
+      bank_write_enable[2*b] <= parity ? buffer_write : real_write;
+      bank_write_enable[2*b+1] <= parity ? real_write : buffer_write;
+      bank_write_address[2*b] <= parity ? buffer_row[7:1] : next_write_row[b][7:1];
+      bank_write_address[2*b+1] <= parity ? next_write_row[b][7:1] : buffer_row[7:1];
+      low_buffer[b] <= parity;
+      low_soft[b] <= !parity && !hard;
+      low_hard[b] <= !parity && hard;
+      high_buffer[b] <= !parity;
+      high_soft[b] <= parity && !hard;
+      high_hard[b] <= parity && hard;
+    end
+  end
+
+  // The real half goes to the bank of the row's parity, as written back or as
+  // hard decisions (+7 for a decision of 0, -7 for 1).
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int p = 0; p < TILE_POSITIONS; p++) begin
+        logic       decision;
+        logic [3:0] hard_value;
+        logic [3:0] buffer_value;
+        logic [3:0] real_value;
+
+        decision = pair_decision[b][p];
+        hard_value = {decision, !decision, !decision, 1'b1};
+        buffer_value = pair_write[b][4*p +: 4];
+        real_value = pair_write[b][64+4*p +: 4];
+        bank_write_data[2*b][4*p +: 4] = ({4{low_buffer[b]}} & buffer_value)
+                                         | ({4{low_soft[b]}} & real_value)
+                                         | ({4{low_hard[b]}} & hard_value);
+        bank_write_data[2*b+1][4*p +: 4] = ({4{high_buffer[b]}} & buffer_value)
+                                           | ({4{high_soft[b]}} & real_value)
+                                           | ({4{high_hard[b]}} & hard_value);
+      end
     end
   end
 
