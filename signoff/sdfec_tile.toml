@@ -62,7 +62,7 @@ says = "read lane pins off their M4 track or edge"
 needs = ["build/sdfec_tile/results/asap7/sdfec_tile/base/2_1_floorplan.odb", "build/sdfec_tile/results/asap7/sdfec_tile/base/3_3_place_gp.odb"]
 
 # Port budgets
-# A hop is a register, one tile width (about 61 um) and a 4 um channel in 833 ps, so 808 ps after the
+# A hop is a register, one tile width (83 um at 8 patterns) and a 4 um channel in 833 ps, so 808 ps after the
 # 25 ps of setup uncertainty. Receive registers sit at their receive edge: an input keeps 208 ps inside
 # (port buffer, a short wire, setup) and 600 ps outside. An output that crosses the tile (feedthroughs and
 # the own write-back lane from the core) gets 588 ps inside and leaves 220 ps, which is 10 ps of channel and

@@ -1,0 +1,86 @@
+# sdfec_top in ORFS, run from the project root through top.mk
+
+export DESIGN_NAME = sdfec_top
+export DESIGN_NICKNAME = sdfec_top
+export PLATFORM = asap7
+
+export TOP_FLOW_DIR = flow/sdfec_top
+
+# hardened tile and SRAM views
+TILE_VIEWS ?= build/sdfec_top/views
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_VIEWS)/sdfec_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/sdfec_tile_slow.lib
+
+# synthesis
+# The tile's RTL stays out: the tile is a black box from its Liberty.
+TOP_RTL ?= rtl/common/sdfec_pkg.sv $(filter-out %/sdfec_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(sort $(wildcard rtl/top/*.sv))
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(TOP_FLOW_DIR)/sdfec_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_SCRIPT = flow/common/synth.tcl
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# corners for placement and repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/sdfec_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/sdfec_tile_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export SCAN_ENABLE_PORT = scan_en
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.27
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
+
+# placement
+# Timing repair during global placement grows the cells by about a third, and
+# what no longer fits the center at the target density spills under the
+# tiles. The band is closed after global placement, so legalization may move
+# a cell up to 220 um to bring it back into the center.
+export PLACE_DENSITY = 0.80
+export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
+export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+# four chains on clk and one on apb_pclk (0 to 15 run through the tiles)
+export TOP_SCAN_CHAINS = clk {16 17 18 19} apb_pclk {20}
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 5
+
+# routing: signals on M2 to M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+# The first global route judges congestion; its repair waits for the tile's routed views.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1

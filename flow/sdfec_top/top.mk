@@ -1,0 +1,105 @@
+# sdfec_top targets, included by the project Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CORES ?= 6
+TOP_WORK = build/sdfec_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/sdfec_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/sdfec_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/sdfec_top/base
+TOP_VIEWS ?= $(TOP_WORK)/views
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/sdfec_top/config.mk WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TOP_VIEWS) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+TOP_SYNTH_INPUTS = $(wildcard rtl/common/*.sv rtl/top/*.sv) flow/sdfec_top/sdfec_top.sdc flow/sdfec_top/config.mk
+
+# tile views for the top, from the tile's placed database
+TILE_RESULTS ?= build/sdfec_tile/results/asap7/sdfec_tile/base
+TILE_STAGE ?= 3_place
+TILE_DB ?= $(TILE_RESULTS)/$(TILE_STAGE).odb
+TILE_SDC ?= $(TILE_RESULTS)/$(TILE_STAGE).sdc
+TILE_VIEW_SCRIPT = flow/sdfec_top/tile_views.tcl
+
+# the tile's own flow builds its database when it is missing
+ifdef TILE_FLOW
+$(TILE_DB):
+	$(TILE_FLOW) $(TILE_DB)
+endif
+$(TILE_SDC): $(TILE_DB)
+
+$(TOP_VIEWS)/sdfec_tile.lef: $(TILE_DB) $(TILE_VIEW_SCRIPT)
+	mkdir -p $(TOP_VIEWS)
+	TILE_DB=$(TILE_DB) VIEW_OUT=$@ \
+	  openroad -no_init -exit -threads $(TOP_CORES) $(TILE_VIEW_SCRIPT) > $(TOP_VIEWS)/sdfec_tile_lef.log 2>&1
+
+# Each corner is written in a session of its own: with both loaded, the fast
+# view takes the slow clock-to-output and hides hold at the top.
+$(TOP_VIEWS)/sdfec_tile_%.lib: $(TILE_DB) $(TILE_SDC) $(TILE_VIEW_SCRIPT)
+	mkdir -p $(TOP_VIEWS)
+	TILE_DB=$(TILE_DB) TILE_SDC=$(TILE_SDC) VIEW_CORNER=$* VIEW_OUT=$@ \
+	  openroad -no_init -exit -threads $(TOP_CORES) $(TILE_VIEW_SCRIPT) > $(TOP_VIEWS)/sdfec_tile_$*.log 2>&1
+
+# The typical view serves sign-off's typical corner (power, drop) only.
+TOP_TILE_VIEWS = $(TOP_VIEWS)/sdfec_tile.lef $(TOP_VIEWS)/sdfec_tile_slow.lib $(TOP_VIEWS)/sdfec_tile_fast.lib \
+	$(TOP_VIEWS)/sdfec_tile_typical.lib
+
+.PHONY: top-views
+top-views: $(TOP_TILE_VIEWS)
+
+# flow stages
+.PHONY: top-synth top-floorplan top-place top-cts top-grt
+top-synth: $(TOP_TILE_VIEWS)
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+# congestion table and layout picture of the global route
+.PHONY: top-congestion
+top-congestion: top-grt
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log > $(TOP_REPORTS)/5_1_grt_congestion.txt
+	TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -threads $(TOP_CORES) flow/sdfec_top/congestion.tcl > $(TOP_LOGS)/congestion.log 2>&1
+
+# The project's top-early runs sign-off on this netlist; the placed
+# database ($(TOP_RESULTS)/3_place.odb) can be named instead.
+TOP_EARLY_INPUT = $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_TILE_VIEWS) $(TOP_SYNTH_INPUTS)
+	$(TOP_ORFS) synth
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) place
+
+# floorplan, keep-outs, grid and scan on the detailed placement
+.PHONY: top-floorplan-check
+top-floorplan-check: top-place
+	$(TOP_ORFS) vars
+	RESULTS=$(TOP_RESULTS) SETTINGS=$(TOP_WORK)/objects/asap7/sdfec_top/base/vars.tcl \
+	  openroad -exit -no_init -threads $(TOP_CORES) scripts/check_floorplan_top.tcl
+
+# restart from a stage: make top-clean-place, then make top-grt
+.PHONY: top-clean top-clean-floorplan top-clean-place top-clean-cts top-clean-grt
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+top-clean-floorplan top-clean-place top-clean-cts:
+	$(TOP_ORFS) clean_$(patsubst top-clean-%,%,$@)
+
+top-clean-grt:
+	$(TOP_ORFS) clean_route

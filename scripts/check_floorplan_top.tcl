@@ -1,0 +1,367 @@
+# Floorplan, keep-outs, grid and scan of the top, on its placed database
+# Usage: RESULTS=... SETTINGS=.../vars.tcl openroad -exit -no_init scripts/check_floorplan_top.tcl
+# PLACED may name another placed database; the default is the detailed placement.
+source $::env(SETTINGS)
+source flow/sdfec_top/geometry.tcl
+source flow/common/procs.tcl
+
+set results $::env(RESULTS)
+if {[info exists ::env(PLACED)]} {
+  set placed $::env(PLACED)
+} else {
+  set placed $results/3_place.odb
+}
+set faults {}
+set passed {}
+
+proc expect {condition good bad} {
+  if {[uplevel 1 [list expr $condition]]} {
+    lappend ::passed $good
+  } else {
+    lappend ::faults $bad
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+}
+
+read_db $placed
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set geometry [sdfec_saved_geometry]
+set center_x0 [sdfec_dbu [dict get $geometry center_x0]]
+set center_x1 [sdfec_dbu [dict get $geometry center_x1]]
+set band [sdfec_dbu [dict get $geometry band]]
+set tile_width [sdfec_dbu [dict get $geometry tile_width]]
+
+# die
+expect {[sdfec_dbu [dict get $geometry width]] == [$die dx] && [sdfec_dbu [dict get $geometry height]] == [$die dy]} \
+  [format "die %.3f x %.3f um as planned" [um [$die dx]] [um [$die dy]]] "die differs from the recorded plan"
+
+# center utilization, flops counted as their scan twins
+set sram_area 0.0
+set logic_area 0.0
+set halo [sdfec_dbu 1.0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "fakeregfile_128x64"} {
+    set sram_area [expr {$sram_area + double([$master getWidth] + 2 * $halo) * ([$master getHeight] + 2 * $halo)}]
+  } elseif {[$master isCore] && ![string match TAPCELL* [$master getName]]} {
+    set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+set center_area [expr {double($center_x1 - $center_x0) * [$die dy]}]
+set utilization [expr {100.0 * $logic_area / ($center_area - $sram_area)}]
+puts [format "info center %.1f um wide, logic %.0f um2, %.1f%% of the free center" \
+  [um [expr {$center_x1 - $center_x0}]] [expr {$logic_area / $dbu / $dbu}] $utilization]
+
+# tiles
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+set bad {}
+set tiles 0
+foreach side {e w} {
+  for {set position 0} {$position < 4} {incr position} {
+    set inst [$block findInst u_tile_$side$position]
+    if {$inst eq "NULL"} {
+      lappend bad "u_tile_$side$position missing"
+      continue
+    }
+    incr tiles
+    lassign [dict get $geometry tile $side$position] x y orientation
+    set box [$inst getBBox]
+    if {[$box xMin] != [sdfec_dbu $x] || [$box yMin] != [sdfec_dbu $y] || [$inst getOrient] ne $orientation} {
+      lappend bad "[$inst getName] at ([um [$box xMin]], [um [$box yMin]]) [$inst getOrient]"
+    }
+    # channel on the center side
+    if {$side eq "e"} {
+      set channel [expr {[$box xMin] - ($position == 0 ? $center_x1 : [[[$block findInst u_tile_e[expr {$position - 1}]] getBBox] xMax])}]
+    } else {
+      set channel [expr {($position == 0 ? $center_x0 : [[[$block findInst u_tile_w[expr {$position - 1}]] getBBox] xMin]) - [$box xMax]}]
+    }
+    if {$channel < [sdfec_dbu $::sdfec_channel] || $channel > [sdfec_dbu [expr {$::sdfec_channel + $::sdfec_site_width}]]} {
+      lappend bad "[$inst getName] channel [um $channel] um"
+    }
+    # signal pins on the top's M4 and M6 tracks; R0 and MY both keep every y
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer ni {M4 M6}} continue
+          set center_y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+          set grid [expr {$layer eq "M4" ? $m4_grid : $m6_grid}]
+          set tracks [$grid getGridY]
+          if {($center_y - [lindex $tracks 0]) % ([lindex $tracks 1] - [lindex $tracks 0]) != 0} {
+            lappend bad "[$inst getName]/[[$iterm getMTerm] getName] off the $layer tracks"
+          }
+        }
+      }
+    }
+  }
+}
+expect {$tiles == 8 && [llength $bad] == 0} "8 tiles in place, west ones MY, 4 um channels, pins on the top's tracks" \
+  "tiles off plan: [lrange $bad 0 4]"
+
+# SRAM columns: bank 2b north and 2b + 1 south in column b, columns 0 4 2 6 1 5 3 7 from west
+set columns {}
+set bad {}
+set m4_pitch [lindex [$m4_grid getGridY] 1]
+set m4_pitch [expr {$m4_pitch - [lindex [$m4_grid getGridY] 0]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set bank [lindex [regexp -all -inline {\d+} [$inst getName]] end]
+  set box [$inst getBBox]
+  dict lappend columns [$box xMin] [expr {$bank / 2}]
+  dict set rows $bank [$box yMin]
+  if {[$box xMin] < $center_x0 || [$box xMax] > $center_x1} {
+    lappend bad "bank $bank outside the center"
+  }
+  if {([$box yMin] + [sdfec_dbu 0.060] - [lindex [$m4_grid getGridY] 0]) % $m4_pitch != 0} {
+    lappend bad "bank $bank pins off the M4 tracks"
+  }
+}
+set order {}
+foreach x [lsort -integer [dict keys $columns]] {
+  set pair [lsort -unique [dict get $columns $x]]
+  if {[llength $pair] != 1} {
+    lappend bad "column at [um $x] holds pairs $pair"
+  }
+  lappend order [lindex $pair 0]
+}
+for {set pair 0} {$pair < 8} {incr pair} {
+  if {[dict exists $rows [expr {2 * $pair}]] && [dict exists $rows [expr {2 * $pair + 1}]] &&
+      [dict get $rows [expr {2 * $pair}]] <= [dict get $rows [expr {2 * $pair + 1}]]} {
+    lappend bad "bank [expr {2 * $pair}] is not north of bank [expr {2 * $pair + 1}]"
+  }
+}
+expect {$order eq {0 4 2 6 1 5 3 7} && [llength $bad] == 0} "16 SRAMs in columns 0 4 2 6 1 5 3 7" \
+  "SRAMs off plan: column order $order [lrange $bad 0 4]"
+
+# keep-outs: tiles and channels above the clock band, and until the clock tree no row in the band under them
+set above 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [[$blockage getBBox] yMin] == $band} {
+    incr above
+  }
+}
+lassign [sdfec_band_spans] west_x0 west_x1 east_x0 east_x1
+set below 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band && [string match band_row_* [$row getName]]} {
+    incr below
+  } elseif {[$box yMax] <= $band && ([overlaps $box $west_x0 0 $west_x1 $band] || [overlaps $box $east_x0 0 $east_x1 $band])} {
+    incr below
+  }
+}
+set m7 [$tech findLayer M7]
+set covered 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sdfec_tile"} continue
+  set box [$inst getBBox]
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[$shape getTechLayer] eq $m7 && [$shape xMin] <= [$box xMin] && [$shape xMax] >= [$box xMax] &&
+        [$shape yMin] <= [$box yMin] && [$shape yMax] >= [$box yMax]} {
+      incr covered
+    }
+  }
+}
+expect {$above == 16 && $below == 0 && $covered == 8} "keep-outs over 8 tiles and 8 channels, clock band closed, M7 blocked over tiles" \
+  "keep-outs: $above over tiles and channels, $below rows in the band under the tiles, $covered tiles under an M7 obstruction"
+
+set intruders {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] <= $center_x0 || [$box xMin] >= $center_x1} {
+    set x [$box xMin]
+    if {$x >= [sdfec_dbu $::sdfec_end_margin] && $x < [$die xMax] - [sdfec_dbu $::sdfec_end_margin]} {
+      lappend intruders [$inst getName]
+    }
+  }
+}
+expect {[llength $intruders] == 0} "no cell over a tile, in a channel or in the clock band" \
+  "[llength $intruders] cells over tiles, in channels or in the clock band: [lrange $intruders 0 4]"
+
+# ports
+set bad {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend bad "[$bterm getName] unplaced"
+    continue
+  }
+  set box [[lindex $pins 0] getBBox]
+  set north [expr {[$box yMax] == [$die yMax]}]
+  set south [expr {[$box yMin] == [$die yMin]}]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set inside [expr {$middle >= $center_x0 && $middle <= $center_x1}]
+  if {!$inside || ([string match din_* [$bterm getName]] ? !$north : !$south)} {
+    lappend bad [$bterm getName]
+  }
+}
+expect {[llength $bad] == 0} "din on the north edge of the center, other ports on its south edge" \
+  "ports off their edge: [lrange $bad 0 4]"
+
+# grid
+set center_m6 0
+set layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      dict incr layers $layer
+      if {$layer eq "M6" && [$box getDX] > [sdfec_dbu 1.0] && [$box xMin] >= $center_x0 && [$box xMax] <= $center_x1} {
+        incr center_m6
+      }
+    }
+  }
+}
+expect {$center_m6 == 0 && [dict exists $layers M7] && [dict exists $layers M8] && [dict exists $layers M9]} \
+  "M7, M8 and M9 mesh, no M6 strap in the center" "grid layers $layers, $center_m6 M6 straps in the center"
+
+# scan: every flop but the reset synchronizers is an SDFH on one of the top's or the tiles' chains
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend flops $inst
+  } elseif {[regexp {^(DFF|SDFL|ASYNC)} $master] && ![string match DFFASRHQN* $master]} {
+    lappend plain [$inst getName]
+  }
+}
+expect {[llength $plain] == 0} "[llength $flops] flops, all SDFH but the reset synchronizers" \
+  "[llength $plain] flops are not SDFH: [lrange $plain 0 4]"
+
+proc clock_source {iterm} {
+  # Port that clocks a pin, back through buffers and clock gates
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc next_stage {net out_port} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[string match BUF* $master] && [$iterm isInputSignal]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[next_stage $output $out_port]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $out_port} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+set bad {}
+set stitched 0
+set chains 0
+foreach {clock indices} $::env(TOP_SCAN_CHAINS) {
+  foreach chain $indices {
+    set port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+    set out_port "$::env(SCAN_OUT_PORT)\[$chain\]"
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set length 0
+    set last ""
+    set complete 0
+    while {$net ne "NULL"} {
+      set found [next_stage $net $out_port]
+      if {[llength $found] != 1} break
+      lassign [lindex $found 0] kind object
+      if {$kind eq "port"} {
+        set complete 1
+        break
+      }
+      if {[info exists seen($object)]} break
+      set seen($object) 1
+      incr length
+      set last $object
+      if {[clock_source [$object findITerm CLK]] ne $clock} {
+        lappend bad "chain $chain: [$object getName] is not on $clock"
+      }
+      set net [[$object findITerm QN] getNet]
+    }
+    if {!$complete} {
+      lappend bad "chain $chain is open after $length flops"
+    } elseif {[string match *metastable* [$last getName]]} {
+      lappend bad "chain $chain ends on a synchronizer's first stage"
+    }
+    incr stitched $length
+    incr chains
+  }
+}
+expect {[llength $bad] == 0 && $stitched == [llength $flops]} "$chains top chains hold all $stitched flops, one clock each" \
+  "scan: $stitched of [llength $flops] flops on $chains chains; [lrange $bad 0 4]"
+
+# lane registers near their side's edge of the center
+set reach [sdfec_dbu 15.0]
+set near 0
+set lanes 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {^gen_side\[([01])\]\.u_lanes\.} $name -> side] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr lanes
+  set box [$inst getBBox]
+  if {$side == 0 ? [$box xMin] >= $center_x1 - $reach : [$box xMax] <= $center_x0 + $reach} {
+    incr near
+  }
+}
+puts [format "info %d of %d lane flops within 15 um of their edge" $near $lanes]
+
+foreach item $passed {
+  puts "pass $item"
+}
+foreach fault $faults {
+  puts "FAIL $fault"
+}
+if {[llength $faults]} {
+  puts "Floorplan check of sdfec_top: [llength $faults] faults"
+  exit 1
+}
+puts "Floorplan check of sdfec_top: [llength $passed] items pass"

@@ -1,0 +1,114 @@
+include = "signoff/sdfec_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sdfec_top/results/asap7/sdfec_top/base/1_2_yosys.v"
+odb = "build/sdfec_top/results/asap7/sdfec_top/base/6_final.odb"
+gds = "build/sdfec_top/results/asap7/sdfec_top/base/6_final.gds"
+
+# Window banks. The shipped model of the register file has the wrong ports.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Decoder tile, hardened once and placed eight times; views written for the top
+[[macro]]
+name = "sdfec_tile"
+lef = "build/sdfec_top/views/sdfec_tile.lef"
+gds = "build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.gds"
+lib = { slow = "build/sdfec_top/views/sdfec_tile_slow.lib", typical = "build/sdfec_top/views/sdfec_tile_typical.lib", fast = "build/sdfec_top/views/sdfec_tile_fast.lib" }
+report = "build/signoff/sdfec_tile/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdfec_top/sdfec_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdfec_top/sdfec_top.sdc"]
+
+# Port budgets the limits leave open: every port's driver, the scan ports,
+# and every port in shift mode, as the SDC writes them
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["din_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["dout_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20]",
+         "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops and stitches its own five chains after global placement"
+
+# Clock domain crossings
+# Configuration goes from apb_pclk to clk, and counter snapshots back, each by
+# a four-phase request and acknowledge through sdfec_sync2, with the data held
+# in registers while the request is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_req", "u_registers.snapshot_req"]
+reason = "requests of the configuration and snapshot handshakes, from apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_ack", "u_registers.snapshot_ack", "core_rst", "ready", "flushing"]
+reason = "acknowledges of both handshakes and the core status seen in STATUS, from clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.send_enable", "u_registers.send_stream_start", "u_registers.send_scale_first",
+        "u_registers.send_scale_second", "u_registers.send_flush"]
+reason = "configuration held in the send registers while config_req is up; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_registers.snapshot_rows", "u_registers.snapshot_corrections", "u_registers.snapshot_failed"]
+reason = "counter snapshots are held from the acknowledge until the next request; the APB read waits for the synchronized acknowledge through apb_pready"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset enters through its own two-flop reset synchronizer with asynchronous assertion"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "reset synchronizer flops stay out of the chains and the resets are held inactive while shifting"
