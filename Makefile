@@ -47,7 +47,7 @@ tile-congestion: tile-grt
 	sed -n '/Final congestion report/,/^Total/p' build/sdfec_tile/logs/asap7/sdfec_tile/base/5_1_grt.log \
 	  > build/sdfec_tile/reports/asap7/sdfec_tile/base/5_1_grt_congestion.txt
 	LEVEL_DB=$(TILE_RESULTS)/5_1_grt.odb IMAGE=build/sdfec_tile/reports/asap7/sdfec_tile/base/5_1_grt.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/common/congestion_image.tcl \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/congestion_image.tcl \
 	  > build/sdfec_tile/logs/asap7/sdfec_tile/base/congestion_image.log 2>&1
 
 # Checks on the placed tile

@@ -382,7 +382,7 @@ the extrinsic unit and the select trees:
 PATTERNS    synth cells   logic cells     area um2      die at 52%, um
 ==========  ============  ==============  ============  ================
 16          41,539        39,095          5,352         107.5 x 105.6
-8           31,384        see runs/       4,081         83.3 x 105.6
+8           31,384        29,376          4,081         83.3 x 105.6
 ==========  ============  ==============  ============  ================
 
 We therefore build the tile with 8 patterns (L = 3), the count that comes

@@ -1,5 +1,5 @@
-# Layout picture with the routing congestion heat map
+# Layout picture of a globally routed database
+# Heat maps need the GUI, which does not start here, so the picture shows the
+# placement and the route guides are summed in the congestion table instead.
 read_db $::env(LEVEL_DB)
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_display_controls "Nets/*" visible false
-save_image -resolution 0.25 $::env(IMAGE)
+save_image -resolution 0.4 $::env(IMAGE)

@@ -56,6 +56,10 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = flow/sdfec_tile/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/sdfec_tile/detail_place.tcl
 
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/sdfec_tile/post_cts.tcl
+
 # Hooks as prerequisites of their stages, so that a changed script rebuilds from its stage on
 # The source list is kept in a file that changes with it, since make sees only dates.
 STAGES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
@@ -67,3 +71,4 @@ $(STAGES)/2_1_floorplan.odb: flow/sdfec_tile/floorplan.tcl flow/common/scan_swap
 $(STAGES)/2_4_floorplan_pdn.odb: flow/sdfec_tile/pdn.tcl flow/sdfec_tile/pins.tcl
 $(STAGES)/3_3_place_gp.odb: flow/sdfec_tile/global_place.tcl flow/common/scan_stitch.tcl
 $(STAGES)/3_5_place_dp.odb: flow/sdfec_tile/detail_place.tcl
+$(STAGES)/4_1_cts.odb: flow/sdfec_tile/post_cts.tcl
