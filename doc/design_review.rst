@@ -73,7 +73,7 @@ First review
      - Bank pair columns in bit-reversed order, maps as three-stage rotators
        that follow it, so every cut carries at most 1,280 bits; no M6 straps
        in the center.
-     - the top's first global route, with its congestion map, in runs/
+     - the top's first global route (overflow, so P5) and the second one, in runs/
    * - R7
      - serious
      - 48 mW of SRAM in about 0.012 mm2 gives 3.5 to 7% drop with 50 um
@@ -94,7 +94,7 @@ First review
        feedthroughs then collide with the M6 straps.
      - Pins spread over the whole edge, lanes interleaved bit by bit (M4 track
        16i + 4m), M6 pins between the straps.
-     - the tile's first global route, with its congestion map, in runs/
+     - the tile's first global route: no overflow, M4 at 48% (runs)
 
 Second review
 -------------
@@ -171,3 +171,28 @@ Found in the project
      - A failed decode reports the count 15, which no decode can reach
        (at most 8).
      - counter checks in ``workload``, ``gapped`` and ``scales``
+   * - P3
+     - moderate
+     - The minimum core reset was given as 48 clk cycles, which is 39.98 ns,
+       just under the 4 apb_pclk cycles that the APB side needs to see the
+       core-in-reset flag.
+     - The minimum is 49 clk cycles.
+     - runs ``reset_core``, ``reset_both`` and ``handshake`` (resets of 49
+       cycles)
+   * - P4
+     - moderate
+     - A read lane's valid bit enables the clock gate of the tile's receive
+       registers in the same cycle, but it shares the data's 600 ps outside
+       budget, and the gate's clock comes earlier than its registers'. After
+       the clock tree the gate's enable misses by up to 80 ps.
+     - Open: the valid and start bits get budgets of their own, with less
+       outside and more inside, matched on the outer edge.
+     - the tile's clock tree and first global route (runs)
+   * - P5
+     - serious
+     - The center of the first top floorplan (two rows of eight SRAMs, 67 of
+       110 um of height) leaves only M6 for east-west buses over the SRAM
+       rows, and the first global route overflowed across the whole center.
+     - The SRAMs are turned and stacked four high (see runs), which leaves
+       all horizontal layers over about two thirds of the height.
+     - the top's global routes (runs)

@@ -110,40 +110,54 @@ foreach side {e w} {
 expect {$tiles == 8 && [llength $bad] == 0} "8 tiles in place, west ones MY, 4 um channels, pins on the top's tracks" \
   "tiles off plan: [lrange $bad 0 4]"
 
-# SRAM columns: bank 2b north and 2b + 1 south in column b, columns 0 4 2 6 1 5 3 7 from west
-set columns {}
+# SRAM rows: 4 rows of 4, R90, pins south, pin centers on M5 tracks across and M4 tracks along the edge
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+proc on_tracks {value tracks} {
+  set offset [lindex $tracks 0]
+  return [expr {($value - $offset) % ([lindex $tracks 1] - $offset) == 0}]
+}
+set row_banks {}
 set bad {}
-set m4_pitch [lindex [$m4_grid getGridY] 1]
-set m4_pitch [expr {$m4_pitch - [lindex [$m4_grid getGridY] 0]}]
+set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  lappend srams $inst
   set bank [lindex [regexp -all -inline {\d+} [$inst getName]] end]
   set box [$inst getBBox]
-  dict lappend columns [$box xMin] [expr {$bank / 2}]
-  dict set rows $bank [$box yMin]
+  dict lappend row_banks [$box yMin] [list [$box xMin] $bank]
+  if {[$inst getOrient] ne $::sdfec_sram_orientation} {
+    lappend bad "bank $bank [$inst getOrient]"
+  }
   if {[$box xMin] < $center_x0 || [$box xMax] > $center_x1} {
     lappend bad "bank $bank outside the center"
   }
-  if {([$box yMin] + [sdfec_dbu 0.060] - [lindex [$m4_grid getGridY] 0]) % $m4_pitch != 0} {
-    lappend bad "bank $bank pins off the M4 tracks"
+  lassign [center_of [$inst findITerm {rdata_out[0]}]] pin_x pin_y
+  if {![on_tracks $pin_x [$m5_grid getGridX]] || ![on_tracks $pin_y [$m4_grid getGridY]]} {
+    lappend bad "bank $bank pins off the M5 and M4 tracks"
+  }
+  if {$pin_y - [$box yMin] > [sdfec_dbu 0.1]} {
+    lappend bad "bank $bank pins not on its south edge"
   }
 }
 set order {}
-foreach x [lsort -integer [dict keys $columns]] {
-  set pair [lsort -unique [dict get $columns $x]]
-  if {[llength $pair] != 1} {
-    lappend bad "column at [um $x] holds pairs $pair"
+set row_y {}
+foreach y [lsort -integer -decreasing [dict keys $row_banks]] {
+  set row {}
+  foreach item [lsort -integer -index 0 [dict get $row_banks $y]] {
+    lappend row [lindex $item 1]
   }
-  lappend order [lindex $pair 0]
+  lappend order $row
+  lappend row_y $y
 }
-for {set pair 0} {$pair < 8} {incr pair} {
-  if {[dict exists $rows [expr {2 * $pair}]] && [dict exists $rows [expr {2 * $pair + 1}]] &&
-      [dict get $rows [expr {2 * $pair}]] <= [dict get $rows [expr {2 * $pair + 1}]]} {
-    lappend bad "bank [expr {2 * $pair}] is not north of bank [expr {2 * $pair + 1}]"
+for {set row 1} {$row < [llength $row_y]} {incr row} {
+  if {[lindex $row_y [expr {$row - 1}]] - [lindex $row_y $row] != [sdfec_dbu $::sdfec_sram_row_pitch]} {
+    lappend bad "rows [expr {$row - 1}] and $row not [format %.2f $::sdfec_sram_row_pitch] um apart"
   }
 }
-expect {$order eq {0 4 2 6 1 5 3 7} && [llength $bad] == 0} "16 SRAMs in columns 0 4 2 6 1 5 3 7" \
-  "SRAMs off plan: column order $order [lrange $bad 0 4]"
+set planned {{8 9 0 1} {12 13 4 5} {10 11 2 3} {14 15 6 7}}
+expect {[llength $srams] == 16 && $order eq $planned && [llength $bad] == 0} \
+  "16 SRAMs R90 in rows [join $planned { / }] from north, [format %.2f $::sdfec_sram_row_pitch] um apart, pins on tracks" \
+  "SRAMs off plan: rows $order [lrange $bad 0 4]"
 
 # keep-outs: tiles and channels above the clock band, and until the clock tree no row in the band under them
 set above 0
@@ -214,7 +228,7 @@ foreach bterm [$block getBTerms] {
 expect {[llength $bad] == 0} "din on the north edge of the center, other ports on its south edge" \
   "ports off their edge: [lrange $bad 0 4]"
 
-# grid
+# grid: M6 in the center only over the SRAMs, where their grid drops onto the supply bars
 set center_m6 0
 set layers {}
 foreach net [$block getNets] {
@@ -225,13 +239,23 @@ foreach net [$block getNets] {
       set layer [[$box getTechLayer] getName]
       dict incr layers $layer
       if {$layer eq "M6" && [$box getDX] > [sdfec_dbu 1.0] && [$box xMin] >= $center_x0 && [$box xMax] <= $center_x1} {
-        incr center_m6
+        set over_sram 0
+        foreach sram $srams {
+          set sram_box [$sram getBBox]
+          if {[$box xMin] >= [$sram_box xMin] - $halo && [$box xMax] <= [$sram_box xMax] + $halo &&
+              [$box yMin] >= [$sram_box yMin] - $halo && [$box yMax] <= [$sram_box yMax] + $halo} {
+            set over_sram 1
+          }
+        }
+        if {!$over_sram} {
+          incr center_m6
+        }
       }
     }
   }
 }
 expect {$center_m6 == 0 && [dict exists $layers M7] && [dict exists $layers M8] && [dict exists $layers M9]} \
-  "M7, M8 and M9 mesh, no M6 strap in the center" "grid layers $layers, $center_m6 M6 straps in the center"
+  "M7, M8 and M9 mesh, M6 in the center only over the SRAMs" "grid layers $layers, $center_m6 M6 straps in the center off the SRAMs"
 
 # scan: every flop but the reset synchronizers is an SDFH on one of the top's or the tiles' chains
 set flops {}

@@ -45,7 +45,7 @@ export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
-export MACRO_ROWS_HALO_Y = 0.27
+export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
@@ -57,6 +57,9 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 # a cell up to 220 um to bring it back into the center.
 export PLACE_DENSITY = 0.80
 export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
+# The improvement pass after legalization stops (DPL-0201, then a crash) once
+# the SRAMs are turned R90, and passes with them removed, so it is left out.
+export ENABLE_DPO = 0
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl

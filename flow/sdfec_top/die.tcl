@@ -21,16 +21,20 @@ foreach inst [$block getInsts] {
   }
   set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-lassign [sdfec_master_size fakeregfile_128x64] sram_width sram_height
+if {$sram_count != 16} {
+  utl::error FLW 805 "the netlist holds $sram_count SRAMs, not 16"
+}
+# R90 turns the SRAM's height into its width in the row
+lassign [sdfec_master_size fakeregfile_128x64] sram_height sram_width
 
 # center width
 # Logic fills 52% of the center outside the SRAMs and their halos, and the
-# width never drops below what 8 SRAM columns and the lane columns need.
-set halo $::env(MACRO_ROWS_HALO_X)
-set sram_area [expr {$sram_count * ($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
+# width never drops below what a row of SRAMs and the lane columns need.
+set sram_area [expr {$sram_count * ($sram_width + 2 * $::env(MACRO_ROWS_HALO_X)) * ($sram_height + 2 * $::env(MACRO_ROWS_HALO_Y))}]
 set height [dict get [sdfec_geometry 0] height]
 set by_area [expr {($logic_area / $::sdfec_logic_util + $sram_area) / $height}]
-set by_columns [expr {2 * $::sdfec_lane_column + 8 * ($sram_width + $::sdfec_sram_gap_min)}]
+set per_row [expr {$sram_count / $::sdfec_sram_rows}]
+set by_columns [expr {2 * $::sdfec_lane_column + $per_row * ($sram_width + $::sdfec_sram_gap_min)}]
 set center_width [expr {max($by_area, $by_columns)}]
 set geometry [sdfec_geometry $center_width]
 set width [dict get $geometry width]

@@ -6,9 +6,14 @@ set ::sdfec_clock_band 4.0
 set ::sdfec_end_margin 2.0
 set ::sdfec_lane_column 6.0
 set ::sdfec_sram_gap_min 3.0
-set ::sdfec_sram_row_gap 2.16
 set ::sdfec_logic_util 0.52
-set ::sdfec_feeder_share 0.6
+
+# SRAM rows, R90, four banks a row
+# Rows repeat at two M8 pitches, so every row's grid meets the same VDD and
+# VSS pair of the M8 mesh.
+set ::sdfec_sram_rows 4
+set ::sdfec_sram_row_pitch 21.6
+set ::sdfec_sram_orientation R90
 
 # Macro origins sit on this grid: it holds whole M4 (48 nm) and M6 (64 nm)
 # tracks, so tile and SRAM pins land on the top's tracks.

@@ -1,7 +1,9 @@
-# Tiles east and west of the center span, SRAM banks in 2 rows of 8 inside it
+# Tiles east and west of the center span, SRAM banks in 4 rows of 4 inside it
 source $::env(TOP_FLOW_DIR)/geometry.tcl
+source flow/common/procs.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set geometry [sdfec_saved_geometry]
 set height [dict get $geometry height]
 
@@ -15,29 +17,65 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# SRAM columns
-# Column b holds banks 2b (north row) and 2b + 1 (south row). Pins face west,
-# so each column keeps its gap on the west side for the pin escape.
-lassign [sdfec_master_size fakeregfile_128x64] sram_width sram_height
-set column_order {0 4 2 6 1 5 3 7}
+# SRAM rows
+# Pairs 4 apart share a row and pairs 2 apart (modulo 8) sit in neighbouring
+# rows. Pairs 0 to 3 take the east half, next to the tiles of slots 0 to 3.
+# Within a pair, bank 2b is west of 2b + 1.
+set row_pairs {{4 0} {6 2} {5 1} {7 3}}
+lassign [sdfec_master_size fakeregfile_128x64] sram_height sram_width
 set center_x0 [dict get $geometry center_x0]
 set center_x1 [dict get $geometry center_x1]
-set gap [expr {($center_x1 - $center_x0 - 2 * $::sdfec_lane_column - 8 * $sram_width) / 8.0}]
-set free [expr {$height - 2 * $sram_height - $::sdfec_sram_row_gap}]
-set south_y [sdfec_snap [expr {$free * (1 - $::sdfec_feeder_share)}] $::sdfec_track_grid]
-set north_y [sdfec_snap [expr {$south_y + $sram_height + $::sdfec_sram_row_gap}] $::sdfec_track_grid]
+set per_row [expr {2 * [llength [lindex $row_pairs 0]]}]
+set gap [expr {($center_x1 - $center_x0 - 2 * $::sdfec_lane_column - $per_row * $sram_width) / $per_row}]
 
+# The end bands share what the rows leave, and each row has its pins on its
+# south edge, so the band below it is its escape channel.
+set rows [llength $row_pairs]
+set core_y0 $::sdfec_core_margin
+set core_height [expr {$height - 2 * $::sdfec_core_margin}]
+set span [expr {($rows - 1) * $::sdfec_sram_row_pitch + $sram_height}]
+set south_y [sdfec_snap [expr {$core_y0 + ($core_height - $span) / 2}] $::sdfec_track_grid]
+
+# Pin centers go on M5 tracks across and on M4 tracks along the edge.
+set tech [ord::get_db_tech]
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+proc track_shift {value tracks} {
+  set offset [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $offset}]
+  return [expr {($pitch - ($value - $offset) % $pitch) % $pitch}]
+}
+
+set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   set numbers [regexp -all -inline {\d+} [$inst getName]]
   if {![llength $numbers]} {
     utl::error FLW 804 "SRAM [$inst getName] has no bank number in its name"
   }
-  set bank [lindex $numbers end]
-  set slot [lsearch $column_order [expr {$bank / 2}]]
-  set x [sdfec_snap [expr {$center_x0 + $::sdfec_lane_column + $gap + $slot * ($sram_width + $gap)}] $::sdfec_site_width]
-  set y [expr {$bank % 2 ? $south_y : $north_y}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  dict set banks [lindex $numbers end] $inst
+}
+
+for {set row 0} {$row < $rows} {incr row} {
+  set y [expr {$south_y + ($rows - 1 - $row) * $::sdfec_sram_row_pitch}]
+  set slot 0
+  foreach pair [lindex $row_pairs $row] {
+    foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      if {![dict exists $banks $bank]} {
+        utl::error FLW 806 "no SRAM for bank $bank"
+      }
+      set inst [dict get $banks $bank]
+      set x [expr {$center_x0 + $::sdfec_lane_column + $gap / 2 + $slot * ($sram_width + $gap)}]
+      $inst setOrient $::sdfec_sram_orientation
+      $inst setLocation [sdfec_dbu $x] [sdfec_dbu $y]
+      lassign [center_of [$inst findITerm {rdata_out[0]}]] pin_x pin_y
+      set x [expr {[sdfec_dbu $x] + [track_shift $pin_x $m5_tracks]}]
+      set y_dbu [expr {[sdfec_dbu $y] + [track_shift $pin_y $m4_tracks]}]
+      place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y_dbu / double($dbu)}]] \
+        -orientation $::sdfec_sram_orientation -exact
+      incr slot
+    }
+  }
 }
 
 foreach inst [$block getInsts] {

@@ -27,9 +27,10 @@ TILE_SDC ?= $(TILE_RESULTS)/$(TILE_STAGE).sdc
 TILE_VIEW_SCRIPT = flow/sdfec_top/tile_views.tcl
 
 # the tile's own flow builds its database when it is missing
+# The place target writes the stage's SDC beside its database.
 ifdef TILE_FLOW
 $(TILE_DB):
-	$(TILE_FLOW) $(TILE_DB)
+	$(TILE_FLOW) place
 endif
 $(TILE_SDC): $(TILE_DB)
 
@@ -69,12 +70,26 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
-# congestion table and layout picture of the global route
-.PHONY: top-congestion
+# congestion table, layout picture of the center and a map of the overflow
+# The map reads the router's last report; TOP_CONGESTION_REPORT can name one
+# of its iteration reports (congestion-10.rpt) when the route was stopped.
+TOP_CONGESTION_REPORT ?= $(TOP_REPORTS)/congestion.rpt
+TOP_CONGESTION_DB ?= $(TOP_RESULTS)/5_1_grt.odb
+
+.PHONY: top-congestion top-congestion-map
 top-congestion: top-grt
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_LOGS)/5_1_grt.log > $(TOP_REPORTS)/5_1_grt_congestion.txt
-	TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit -threads $(TOP_CORES) flow/sdfec_top/congestion.tcl > $(TOP_LOGS)/congestion.log 2>&1
+	$(MAKE) --no-print-directory top-congestion-map
+
+top-congestion-map:
+	TOP_FLOW_DIR=flow/sdfec_top TOP_DB=$(TOP_CONGESTION_DB) TOP_REPORTS=$(TOP_REPORTS) \
+	  TOP_IMAGE=$(TOP_REPORTS)/center.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit -gui flow/sdfec_top/congestion.tcl > $(TOP_LOGS)/congestion.log 2>&1
+	test -f $(TOP_CONGESTION_REPORT) || : > $(TOP_CONGESTION_REPORT)
+	python3 flow/sdfec_top/congestion_map.py $(TOP_CONGESTION_REPORT) $(TOP_REPORTS)/overflow.png \
+	  $$(sed -n 's/^center_x \(.*\) \(.*\) height \(.*\)$$/--x-range \1 \2 --height \3/p' $(TOP_LOGS)/congestion.log) \
+	  --boxes $(TOP_REPORTS)/sram_boxes.txt > $(TOP_REPORTS)/overflow.txt
+	cat $(TOP_REPORTS)/overflow.txt
 
 # The project's top-early runs sign-off on this netlist; the placed
 # database ($(TOP_RESULTS)/3_place.odb) can be named instead.
