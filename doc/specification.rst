@@ -389,30 +389,52 @@ We therefore build the tile with 8 patterns (L = 3), the count that comes
 nearest the 26,000 cells of the plan, and take its measured size as the plan
 size. Throughput does not change with the pattern count. The height of 105.6 um
 is set by the read lanes' M4 tracks (bit i of lane m on track 16i + 4m, plus
-the first-track offset), so the extra area goes into the width. The strip then
-grows to about 8 x 83 + 8 x 4 + 110 + 4, some 810 um, at a height of about
-110 um, which is about 7:1 rather than 6:1.
+the first-track offset), so the extra area goes into the width, and with the
+wider center of the Floorplan section the strip is 864.9 x 110.2 um, 7.85:1
+rather than 6:1. The top synthesizes to about 23,300 cells (25,800 with the
+select copies of the rotators) against the plan's 16,000, so its plan size is
+taken from the flow too.
 
 Floorplan
 ---------
 
-The strip is about six times as wide as it is tall. The SRAMs, feeder, output
-and registers sit in the center span, with four tiles to the east and four to
-the west. West tiles are mirrored (MY). Channels are 4 um wide, hold no cell,
-and every net in them is a straight wire between facing pins.
+The strip is a row of nine blocks: four tiles to the west, the center span,
+and four tiles to the east. The SRAMs, feeder, output and registers sit in the
+center. West tiles are mirrored (MY), which keeps every pin's height, so facing
+pins meet on the same track whether a tile is mirrored or not. Channels are
+4 um wide, hold no cell, and every net in them is a straight wire between
+facing pins.
 
-==========  =========================  =====================================
-region      first estimate             plan
-==========  =========================  =====================================
-strip       650 x 110 um               recomputed from the first synthesis
-tile        61 x 106 um                west tiles MY
-center      about 110 um wide          SRAMs in 2 rows of 8, columns in the
-                                       order 0, 4, 2, 6, 1, 5, 3, 7 from west
-                                       to east; feeder north, output and APB
-                                       south; lane registers in columns at
-                                       the east and west edges
-clock band  4 um under the tiles       top clock buffers only
-==========  =========================  =====================================
+==========  ==================  ==================  ===========================
+region      first estimate      now                 plan
+==========  ==================  ==================  ===========================
+strip       650 x 110 um        864.9 x 110.2 um    7.85:1, set by the tiles at
+                                                    8 patterns and the SRAM
+                                                    rows
+tile        61 x 106 um         83.3 x 105.6 um     west tiles MY; height from
+                                                    the read lanes' M4 tracks
+center      about 110 um wide   162.3 um wide       SRAMs turned R90 in four
+                                                    rows of four, pins facing
+                                                    south; feeder north,
+                                                    output and APB south; lane
+                                                    registers at the east and
+                                                    west edges
+clock band  4 um under tiles    4.2 um              top clock buffers only
+==========  ==================  ==================  ===========================
+
+The first floorplan kept the plan's two rows of eight SRAMs standing upright.
+Their abstract blocks M1 to M4, so over the 67 um that the two rows take of the
+110 um height only M6 runs east-west, and the first global route overflowed
+across the whole center (runs, top first route). Turned R90 and stacked four
+high, the SRAM rows take 33.4 um, and the bank buses have every horizontal
+layer over about two thirds of the height. The rows are 21.6 um apart (two M8
+pitches, so each row meets one VDD and one VSS strap), and the band below each
+row is its pin-escape channel. Rows from north to south hold banks 8 9 0 1,
+12 13 4 5, 10 11 2 3 and 14 15 6 7 from west to east. This is the plan's
+column order 0, 4, 2, 6, 1, 5, 3, 7 folded into rows: the banks of a pair sit
+side by side, pairs 4 apart share a row and pairs 2 apart sit in neighbouring
+rows, so the rotator stages by four and by two stay short. The center is 130.8
+um wide by the 52% rule and 158.4 um by the SRAM rows, so the rows set it.
 
 Read lanes use M4 and write-back lanes M6. Bit i of read lane m sits on M4
 track 16i + 4m of the edge, so the lanes are interleaved bit by bit over the

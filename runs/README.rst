@@ -18,24 +18,36 @@ tile C      detailed placement         -2.2         -2.3          not run   not 
 tile D      detailed placement         +7.5         0             not run   not run         --     5,352
 tile E      global placement           +4.2         0             not run   not run         --     4,081
 tile E      detailed placement         +10.9        0             not run   not run         --     4,466
-tile E      clock tree                 -109.5       -558.2        not run   not run         --
-tile E      global route               see record                                           --
+tile E      clock tree                 -31.4        -247.6        not run   not run         --
+tile E      global route               -80.3        -440.6        not run   0               --
 top 1       global placement           -86.9        -24,300       not run   not run         --     4,082
 top 1       detailed placement         -96.3        -25,800       not run   not run         --     4,526
 top 1       clock tree                 -487.6       -611,900      RSZ-0060  not run         --     5,251
 top 1       global route (stopped)     --           --            --        H 14,537        --
                                                                             V 3,153
+top 2       global placement           +28.2        0             not run   not run         --
+top 2       detailed placement         +31.0        0             not run   not run         --
+top 2       clock tree                 -185.9       -19,700       not run   not run         --
+top 2       global route by hand       --           --            --        H 36, V 695     --
+                                                                            (10 iterations)
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tiles A to D have 16 test patterns and the RTL of their day (tile placement
 record). Tile E has 8 patterns, the count that the Sizes section of the design
 specification chose. Top 1 used the views of tile D and the top RTL before its
-select copies (top first route record).
+select copies (top first route record). Top 2 used the views of tile E, the top
+RTL with its select copies, and the SRAMs turned in four rows of four; its
+global route was run by hand without pin access, because the flow's pin access
+stopped on a turned SRAM (DRT-0073), so the top has no route database yet.
 
 Records
 -------
 
 * sdfec_tile_placement.rst: SLVT in synthesis, setup repair after detailed
   placement, and the tile's size against the plan.
-* sdfec_top_first_route.md: the first placement, clock tree and global route
+* sdfec_tile_first_route.rst: the tile's clock tree, its hold repair against
+  ideal-clock port budgets, and its first global route.
+* sdfec_top_first_route.rst: the first placement, clock tree and global route
   of the top, and the center's overflow.
+* sdfec_top_second_route.rst: the SRAMs turned in four rows of four, and what
+  that did to timing and overflow.

@@ -73,10 +73,9 @@ more inside than the data, since one bit a lane can take a fast route across
 the sending tile), with the matching output budget on the outer edge. It is
 not made yet.
 
-The layout picture (pictures/sdfec_tile_grt.png)
-shows the die and its grid; the routing heat map could not be drawn, because
-OpenROAD's heat maps need its GUI, which does not start on this machine, so
-the congestion table above stands in for the map.
+There is no overflow to map, so the congestion table above stands for the
+map. A small picture of the placed tile would not fit in a small PNG at a
+scale where cells show, so none is committed.
 
 Not run
 -------

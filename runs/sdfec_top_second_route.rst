@@ -163,8 +163,9 @@ north-south. Over an SRAM these wires have only M5 and M7, and the SRAM grid's
 M7 straps take about a third of M7. Much of this traffic will be the rotator
 stages by one and by two, which now join pairs stacked north and south.
 The overflow map is in
-grt_nopa/overflow-10.png (horizontal above, vertical below, SRAMs outlined)
-and the layout in grt_nopa/center.png, both in the scratch folder.
+pictures/sdfec_top_second_route_overflow.png (horizontal above, vertical below,
+SRAMs outlined), and pictures/sdfec_top_cts.png shows the strip after the clock
+tree.
 
 ==================================  =====================
 step                                time
