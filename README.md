@@ -21,7 +21,7 @@ twelve testbench runs against the reference model, and has been placed at both
 levels at 833 ps. It is not signed off: no level has been routed, and the
 first pass to GDS and the full `signoff` runs are the next step.
 
-The RTL, cases and tile flow have not changed since commit f5776be, on which
+The RTL and cases have not changed since commit f5776be, on which
 the bench, mutants and tile run E were run; top run 2 used commit 2603817's
 flow scripts. Run names refer to the table in runs/.
 
