@@ -73,7 +73,8 @@ First review
      - Bank pair columns in bit-reversed order, maps as three-stage rotators
        that follow it, so every cut carries at most 1,280 bits; no M6 straps
        in the center.
-     - the top's first global route (overflow, so P5) and the second one, in runs/
+     - the top's first global route overflowed (so P5); the third routes
+       with no overflow (runs)
    * - R7
      - serious
      - 48 mW of SRAM in about 0.012 mm2 gives 3.5 to 7% drop with 50 um
@@ -193,6 +194,7 @@ Found in the project
      - The center of the first top floorplan (two rows of eight SRAMs, 67 of
        110 um of height) leaves only M6 for east-west buses over the SRAM
        rows, and the first global route overflowed across the whole center.
-     - The SRAMs are turned and stacked four high (see runs), which leaves
-       all horizontal layers over about two thirds of the height.
-     - the top's global routes (runs)
+     - The SRAMs stand in one row of sixteen in the plan's pair order, which
+       leaves every horizontal layer over about 70% of the height. Turned
+       SRAMs in four rows were tried first and have no legal pin access.
+     - the top's third global route: no overflow (runs)

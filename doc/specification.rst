@@ -390,7 +390,7 @@ nearest the 26,000 cells of the plan, and take its measured size as the plan
 size. Throughput does not change with the pattern count. The height of 105.6 um
 is set by the read lanes' M4 tracks (bit i of lane m on track 16i + 4m, plus
 the first-track offset), so the extra area goes into the width, and with the
-wider center of the Floorplan section the strip is 864.9 x 110.2 um, 7.85:1
+wider center of the Floorplan section the strip is 899.5 x 110.2 um, 8.2:1
 rather than 6:1. The top synthesizes to about 23,300 cells (25,800 with the
 select copies of the rotators) against the plan's 16,000, so its plan size is
 taken from the flow too.
@@ -408,33 +408,33 @@ facing pins.
 ==========  ==================  ==================  ===========================
 region      first estimate      now                 plan
 ==========  ==================  ==================  ===========================
-strip       650 x 110 um        864.9 x 110.2 um    7.85:1, set by the tiles at
-                                                    8 patterns and the SRAM
-                                                    rows
+strip       650 x 110 um        899.5 x 110.2 um    8.2:1, set by the tiles at
+                                                    8 patterns and the SRAM row
 tile        61 x 106 um         83.3 x 105.6 um     west tiles MY; height from
                                                     the read lanes' M4 tracks
-center      about 110 um wide   162.3 um wide       SRAMs turned R90 in four
-                                                    rows of four, pins facing
-                                                    south; feeder north,
-                                                    output and APB south; lane
-                                                    registers at the east and
-                                                    west edges
+center      about 110 um wide   196.8 um wide       16 upright SRAMs in one
+                                                    row, pairs in the order 0,
+                                                    4, 2, 6, 1, 5, 3, 7 from
+                                                    west to east; feeder
+                                                    north, output and APB
+                                                    south; lane registers at
+                                                    the east and west edges
 clock band  4 um under tiles    4.2 um              top clock buffers only
 ==========  ==================  ==================  ===========================
 
-The first floorplan kept the plan's two rows of eight SRAMs standing upright.
-Their abstract blocks M1 to M4, so over the 67 um that the two rows take of the
-110 um height only M6 runs east-west, and the first global route overflowed
-across the whole center (runs, top first route). Turned R90 and stacked four
-high, the SRAM rows take 33.4 um, and the bank buses have every horizontal
-layer over about two thirds of the height. The rows are 21.6 um apart (two M8
-pitches, so each row meets one VDD and one VSS strap), and the band below each
-row is its pin-escape channel. Rows from north to south hold banks 8 9 0 1,
-12 13 4 5, 10 11 2 3 and 14 15 6 7 from west to east. This is the plan's
-column order 0, 4, 2, 6, 1, 5, 3, 7 folded into rows: the banks of a pair sit
-side by side, pairs 4 apart share a row and pairs 2 apart sit in neighbouring
-rows, so the rotator stages by four and by two stay short. The center is 130.8
-um wide by the 52% rule and 158.4 um by the SRAM rows, so the rows set it.
+The plan's two rows of eight upright SRAMs did not route. Their abstract blocks
+M1 to M4, so over the 67 um that the two rows take of the 110 um height only M6
+runs east-west, and the first global route overflowed across the whole center
+(runs, top first route). Turning the SRAMs R90 in four rows of four cleared
+most of that, but a turned SRAM has no legal pin access: its M4 pins sit 24 nm
+from the ends of its own wide M4 supply bars, and with M4 running along the
+pin edge every way in breaks the 72 nm spacing to the bar (runs, top third
+route). The SRAMs therefore stand upright in one row of sixteen, which takes
+the same 33.6 um of height as the four turned rows. The bank pairs keep the
+plan's bit-reversed order, the rotator stages by one and by two run east-west
+in the bands above and below the row, and the first global route of this
+floorplan converges with no overflow. The row sets the center's width (193.8
+um, against 130.8 um by the 52% rule).
 
 Read lanes use M4 and write-back lanes M6. Bit i of read lane m sits on M4
 track 16i + 4m of the edge, so the lanes are interleaved bit by bit over the

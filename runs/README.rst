@@ -30,6 +30,10 @@ top 2       detailed placement         +31.0        0             not run   not 
 top 2       clock tree                 -185.9       -19,700       not run   not run         --
 top 2       global route by hand       --           --            --        H 36, V 695     --
                                                                             (10 iterations)
+top 3       global placement           +46.8        0             not run   not run         --
+top 3       detailed placement         +49.5        0             not run   not run         --
+top 3       clock tree                 -209.3       -60,800       not run   not run         --
+top 3       global route               -444.7       -244,500      not run   0               --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tiles A to D have 16 test patterns and the RTL of their day (tile placement
@@ -38,7 +42,8 @@ specification chose. Top 1 used the views of tile D and the top RTL before its
 select copies (top first route record). Top 2 used the views of tile E, the top
 RTL with its select copies, and the SRAMs turned in four rows of four; its
 global route was run by hand without pin access, because the flow's pin access
-stopped on a turned SRAM (DRT-0073), so the top has no route database yet.
+stopped on a turned SRAM (DRT-0073). Top 3 stands the SRAMs upright again in
+one row of sixteen, which clears pin access, and its global route converges.
 
 Records
 -------
@@ -51,3 +56,5 @@ Records
   of the top, and the center's overflow.
 * sdfec_top_second_route.rst: the SRAMs turned in four rows of four, and what
   that did to timing and overflow.
+* sdfec_top_third_route.rst: why turned SRAMs have no pin access, one row of
+  sixteen upright SRAMs, and the first global route without overflow.

@@ -164,8 +164,7 @@ M7 straps take about a third of M7. Much of this traffic will be the rotator
 stages by one and by two, which now join pairs stacked north and south.
 The overflow map is in
 pictures/sdfec_top_second_route_overflow.png (horizontal above, vertical below,
-SRAMs outlined), and pictures/sdfec_top_cts.png shows the strip after the clock
-tree.
+SRAMs outlined).
 
 ==================================  =====================
 step                                time

@@ -110,13 +110,13 @@ foreach side {e w} {
 expect {$tiles == 8 && [llength $bad] == 0} "8 tiles in place, west ones MY, 4 um channels, pins on the top's tracks" \
   "tiles off plan: [lrange $bad 0 4]"
 
-# SRAM rows: 4 rows of 4, R90, pins south, pin centers on M5 tracks across and M4 tracks along the edge
-set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+# SRAM row: 16 upright SRAMs in the plan's pair order, pins west, pin centers on M4 tracks
 proc on_tracks {value tracks} {
   set offset [lindex $tracks 0]
   return [expr {($value - $offset) % ([lindex $tracks 1] - $offset) == 0}]
 }
-set row_banks {}
+set placed_banks {}
+set row_y {}
 set bad {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -124,7 +124,8 @@ foreach inst [$block getInsts] {
   lappend srams $inst
   set bank [lindex [regexp -all -inline {\d+} [$inst getName]] end]
   set box [$inst getBBox]
-  dict lappend row_banks [$box yMin] [list [$box xMin] $bank]
+  lappend placed_banks [list [$box xMin] $bank]
+  lappend row_y [$box yMin]
   if {[$inst getOrient] ne $::sdfec_sram_orientation} {
     lappend bad "bank $bank [$inst getOrient]"
   }
@@ -132,32 +133,24 @@ foreach inst [$block getInsts] {
     lappend bad "bank $bank outside the center"
   }
   lassign [center_of [$inst findITerm {rdata_out[0]}]] pin_x pin_y
-  if {![on_tracks $pin_x [$m5_grid getGridX]] || ![on_tracks $pin_y [$m4_grid getGridY]]} {
-    lappend bad "bank $bank pins off the M5 and M4 tracks"
+  if {![on_tracks $pin_y [$m4_grid getGridY]]} {
+    lappend bad "bank $bank pins off the M4 tracks"
   }
-  if {$pin_y - [$box yMin] > [sdfec_dbu 0.1]} {
-    lappend bad "bank $bank pins not on its south edge"
+  if {$pin_x - [$box xMin] > [sdfec_dbu 0.1]} {
+    lappend bad "bank $bank pins not on its west edge"
   }
 }
 set order {}
-set row_y {}
-foreach y [lsort -integer -decreasing [dict keys $row_banks]] {
-  set row {}
-  foreach item [lsort -integer -index 0 [dict get $row_banks $y]] {
-    lappend row [lindex $item 1]
-  }
-  lappend order $row
-  lappend row_y $y
+foreach item [lsort -integer -index 0 $placed_banks] {
+  lappend order [lindex $item 1]
 }
-for {set row 1} {$row < [llength $row_y]} {incr row} {
-  if {[lindex $row_y [expr {$row - 1}]] - [lindex $row_y $row] != [sdfec_dbu $::sdfec_sram_row_pitch]} {
-    lappend bad "rows [expr {$row - 1}] and $row not [format %.2f $::sdfec_sram_row_pitch] um apart"
-  }
+if {[llength [lsort -unique $row_y]] != 1} {
+  lappend bad "SRAMs on [llength [lsort -unique $row_y]] rows"
 }
-set planned {{8 9 0 1} {12 13 4 5} {10 11 2 3} {14 15 6 7}}
+set planned {0 1 8 9 4 5 12 13 2 3 10 11 6 7 14 15}
 expect {[llength $srams] == 16 && $order eq $planned && [llength $bad] == 0} \
-  "16 SRAMs R90 in rows [join $planned { / }] from north, [format %.2f $::sdfec_sram_row_pitch] um apart, pins on tracks" \
-  "SRAMs off plan: rows $order [lrange $bad 0 4]"
+  "16 SRAMs $::sdfec_sram_orientation in one row, banks $planned from west, pins on M4 tracks" \
+  "SRAMs off plan: banks $order [lrange $bad 0 4]"
 
 # keep-outs: tiles and channels above the clock band, and until the clock tree no row in the band under them
 set above 0
@@ -256,6 +249,50 @@ foreach net [$block getNets] {
 }
 expect {$center_m6 == 0 && [dict exists $layers M7] && [dict exists $layers M8] && [dict exists $layers M9]} \
   "M7, M8 and M9 mesh, M6 in the center only over the SRAMs" "grid layers $layers, $center_m6 M6 straps in the center off the SRAMs"
+
+# SRAM supply: every M4 supply bar of every SRAM meets a via from the grid
+# The bars are moved by the SRAM's origin only, which holds for R0 alone.
+set upright 1
+set m4 [$tech findLayer M4]
+set bars 0
+set fed 0
+foreach sram $srams {
+  if {[$sram getOrient] ne "R0"} {
+    set upright 0
+  }
+  lassign [$sram getLocation] origin_x origin_y
+  set sram_box [$sram getBBox]
+  foreach net_name {VDD VSS} {
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || ![overlaps $box [$sram_box xMin] [$sram_box yMin] [$sram_box xMax] [$sram_box yMax]]} continue
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "M4"} {
+          lappend vias $box
+        }
+      }
+    }
+    foreach mpin [[[$sram getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m4} continue
+        incr bars
+        set x0 [expr {$origin_x + [$shape xMin]}]
+        set y0 [expr {$origin_y + [$shape yMin]}]
+        set x1 [expr {$origin_x + [$shape xMax]}]
+        set y1 [expr {$origin_y + [$shape yMax]}]
+        foreach via $vias {
+          if {[overlaps $via $x0 $y0 $x1 $y1]} {
+            incr fed
+            break
+          }
+        }
+      }
+    }
+  }
+}
+expect {$bars > 0 && $fed == $bars && $upright} \
+  "all $bars SRAM supply bars meet the grid" "$fed of $bars SRAM supply bars meet the grid[expr {$upright ? "" : ", and bars are only checked on upright SRAMs"}]"
 
 # scan: every flop but the reset synchronizers is an SDFH on one of the top's or the tiles' chains
 set flops {}

@@ -57,8 +57,9 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 # a cell up to 220 um to bring it back into the center.
 export PLACE_DENSITY = 0.80
 export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
-# The improvement pass after legalization stops (DPL-0201, then a crash) once
-# the SRAMs are turned R90, and passes with them removed, so it is left out.
+# The improvement pass after legalization stopped (DPL-0201, then a crash)
+# with the SRAMs turned R90. It stays off until it has been tried again with
+# the SRAMs upright.
 export ENABLE_DPO = 0
 export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl

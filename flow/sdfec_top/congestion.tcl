@@ -21,4 +21,4 @@ puts "center_x $x0 $x1 height [dict get $geometry height]"
 # Power nets hide everything else at this scale.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area [list $x0 0 $x1 [dict get $geometry height]] -resolution 0.1 $::env(TOP_IMAGE)
+save_image -area [list $x0 0 $x1 [dict get $geometry height]] -resolution 0.5 $::env(TOP_IMAGE)

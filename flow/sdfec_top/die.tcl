@@ -24,8 +24,7 @@ foreach inst [$block getInsts] {
 if {$sram_count != 16} {
   utl::error FLW 805 "the netlist holds $sram_count SRAMs, not 16"
 }
-# R90 turns the SRAM's height into its width in the row
-lassign [sdfec_master_size fakeregfile_128x64] sram_height sram_width
+lassign [sdfec_master_size fakeregfile_128x64] sram_width sram_height
 
 # center width
 # Logic fills 52% of the center outside the SRAMs and their halos, and the

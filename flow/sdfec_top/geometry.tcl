@@ -8,12 +8,12 @@ set ::sdfec_lane_column 6.0
 set ::sdfec_sram_gap_min 3.0
 set ::sdfec_logic_util 0.52
 
-# SRAM rows, R90, four banks a row
-# Rows repeat at two M8 pitches, so every row's grid meets the same VDD and
-# VSS pair of the M8 mesh.
-set ::sdfec_sram_rows 4
-set ::sdfec_sram_row_pitch 21.6
-set ::sdfec_sram_orientation R90
+# SRAM row
+# The SRAMs stay upright (R0), pins west, so that their M4 pins are reached
+# along M4. Turned R90, the pins next to the ends of the SRAM's M4 supply bars
+# have no legal access.
+set ::sdfec_sram_rows 1
+set ::sdfec_sram_orientation R0
 
 # Macro origins sit on this grid: it holds whole M4 (48 nm) and M6 (64 nm)
 # tracks, so tile and SRAM pins land on the top's tracks.

@@ -1,4 +1,4 @@
-# Tiles east and west of the center span, SRAM banks in 4 rows of 4 inside it
+# Tiles east and west of the center span, SRAM banks in one row inside it
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 source flow/common/procs.tcl
 
@@ -17,26 +17,21 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# SRAM rows
-# Pairs 4 apart share a row and pairs 2 apart (modulo 8) sit in neighbouring
-# rows. Pairs 0 to 3 take the east half, next to the tiles of slots 0 to 3.
-# Within a pair, bank 2b is west of 2b + 1.
-set row_pairs {{4 0} {6 2} {5 1} {7 3}}
-lassign [sdfec_master_size fakeregfile_128x64] sram_height sram_width
+# SRAM row
+# Bank pairs follow the plan's column order from west to east, bank 2b west
+# of 2b + 1, so pairs 4 apart are neighbours.
+set pair_order {0 4 2 6 1 5 3 7}
+lassign [sdfec_master_size fakeregfile_128x64] sram_width sram_height
 set center_x0 [dict get $geometry center_x0]
 set center_x1 [dict get $geometry center_x1]
-set per_row [expr {2 * [llength [lindex $row_pairs 0]]}]
-set gap [expr {($center_x1 - $center_x0 - 2 * $::sdfec_lane_column - $per_row * $sram_width) / $per_row}]
+set count [expr {2 * [llength $pair_order]}]
+set gap [expr {($center_x1 - $center_x0 - 2 * $::sdfec_lane_column - $count * $sram_width) / $count}]
 
-# The end bands share what the rows leave, and each row has its pins on its
-# south edge, so the band below it is its escape channel.
-set rows [llength $row_pairs]
 set core_y0 $::sdfec_core_margin
 set core_height [expr {$height - 2 * $::sdfec_core_margin}]
-set span [expr {($rows - 1) * $::sdfec_sram_row_pitch + $sram_height}]
-set south_y [sdfec_snap [expr {$core_y0 + ($core_height - $span) / 2}] $::sdfec_track_grid]
+set row_y [sdfec_snap [expr {$core_y0 + ($core_height - $sram_height) / 2}] $::sdfec_track_grid]
 
-# Pin centers go on M5 tracks across and on M4 tracks along the edge.
+# Pin centers go on M4 tracks, so each pin leaves straight west along M4.
 set tech [ord::get_db_tech]
 set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
@@ -56,25 +51,22 @@ foreach inst [$block getInsts] {
   dict set banks [lindex $numbers end] $inst
 }
 
-for {set row 0} {$row < $rows} {incr row} {
-  set y [expr {$south_y + ($rows - 1 - $row) * $::sdfec_sram_row_pitch}]
-  set slot 0
-  foreach pair [lindex $row_pairs $row] {
-    foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-      if {![dict exists $banks $bank]} {
-        utl::error FLW 806 "no SRAM for bank $bank"
-      }
-      set inst [dict get $banks $bank]
-      set x [expr {$center_x0 + $::sdfec_lane_column + $gap / 2 + $slot * ($sram_width + $gap)}]
-      $inst setOrient $::sdfec_sram_orientation
-      $inst setLocation [sdfec_dbu $x] [sdfec_dbu $y]
-      lassign [center_of [$inst findITerm {rdata_out[0]}]] pin_x pin_y
-      set x [expr {[sdfec_dbu $x] + [track_shift $pin_x $m5_tracks]}]
-      set y_dbu [expr {[sdfec_dbu $y] + [track_shift $pin_y $m4_tracks]}]
-      place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y_dbu / double($dbu)}]] \
-        -orientation $::sdfec_sram_orientation -exact
-      incr slot
+set slot 0
+foreach pair $pair_order {
+  foreach bank [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+    if {![dict exists $banks $bank]} {
+      utl::error FLW 806 "no SRAM for bank $bank"
     }
+    set inst [dict get $banks $bank]
+    set x [expr {$center_x0 + $::sdfec_lane_column + $gap / 2 + $slot * ($sram_width + $gap)}]
+    $inst setOrient $::sdfec_sram_orientation
+    $inst setLocation [sdfec_dbu $x] [sdfec_dbu $row_y]
+    lassign [center_of [$inst findITerm {rdata_out[0]}]] pin_x pin_y
+    set x_dbu [expr {[sdfec_dbu $x] + [track_shift $pin_x $m5_tracks]}]
+    set y_dbu [expr {[sdfec_dbu $row_y] + [track_shift $pin_y $m4_tracks]}]
+    place_macro -macro_name [$inst getName] -location [list [expr {$x_dbu / double($dbu)}] [expr {$y_dbu / double($dbu)}]] \
+      -orientation $::sdfec_sram_orientation -exact
+    incr slot
   }
 }
 

@@ -23,14 +23,13 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.096 0.096}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.096 0.096}
 
 # SRAMs
-# Turned R90, the SRAM's M4 supply bars run north-south beside the M7 straps,
-# so two M6 strap pairs cross them and carry them up to M7.
+# Upright, the SRAM's M4 supply bars run east-west under every M7 strap. Two
+# strap pairs a SRAM (pitch 5.12) still cross every bar, and leave M7 over
+# the SRAMs to the signals that cross the row.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 0.352 -pitch 2.56 -offset 0.6
-add_pdn_connect -grid sram -layers {M4 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 0.352 -pitch 5.12 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M7}
 add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.096 0.096}
 
 # tiles: their M6 straps are the supply pins, met by M7 where it crosses

@@ -8,7 +8,7 @@ and sends 64 hard decisions per cycle. The top holds the window of 16 two-port
 SRAMs, the feeder, the scheduler, the output stage and the APB registers, with
 four tiles to the east and four mirrored tiles to the west.
 
-![the strip after the clock tree: four mirrored tiles west, the center with its sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_cts.png)
+![the strip after global route: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_grt.png)
 
 The design is described in doc/specification.rst (the plan), doc/interface.rst
 (ports and registers) and doc/design_review.rst (the review table). runs/ holds
@@ -22,8 +22,8 @@ levels at 833 ps. It is not signed off: no level has been routed, and the
 first pass to GDS and the full `signoff` runs are the next step.
 
 The RTL and cases have not changed since commit f5776be, on which
-the bench, mutants and tile run E were run; top run 2 used commit 2603817's
-flow scripts. Run names refer to the table in runs/.
+the bench, mutants and tile run E were run; top run 3 used the flow scripts of the
+commit that brought its record. Run names refer to the table in runs/.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -32,20 +32,20 @@ flow scripts. Run names refer to the table in runs/.
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `--only mutants` at the top |
 | tile cells (plan 26,000) | nearest count over 8 to 32 patterns | 31,384 at 8 patterns (29,376 without buffers) | tile synthesis, run E |
 | tile setup at placement, SS func | WNS no worse than -42 ps | +10.9 ps (global placement +4.2 ps) | tile run E |
-| top setup at placement, SS func | WNS no worse than -42 ps | +31.0 ps (global placement +28.2 ps) | top run 2 |
+| top setup at placement, SS func | WNS no worse than -42 ps | +49.5 ps (global placement +46.8 ps) | top run 3 |
 | tile global route | no overflow | 0 | tile run E |
-| top global route | no overflow | H 36, V 695 after 10 iterations, by hand without pin access (first floorplan: H 14,537, V 3,153) | top runs 2 and 1 |
+| top global route | no overflow | 0 after 12 iterations (first floorplan: H 14,537, V 3,153) | top runs 3 and 1 |
 | window loop | at most 38 cycles | 37 by construction (P = 13) | not yet measured in simulation |
 | SLVT share | at most 25% | 0.3% tile (run D), 7.5% top synthesis | placement reports |
 
 Closed: the plan and interface specification, the review table with its
 tests, the reference model and cases, the RTL of both levels, the testbench,
 mutants, both levels through placement at 833 ps, the tile's first global
-route, and the redesign of the center after the top's first global route.
+route, and the redesign of the center after the top's first global route,
+which now routes globally with no overflow.
 
-Open: the top's global route, which stops in pin access on a turned SRAM
-(DRT-0073) and, run by hand, still overflows vertically over the two middle
-SRAM columns; hold repair and
+Open: setup after the clock tree and global route (tile -80 ps, top -445 ps,
+no repair after the tree yet); hold repair and
 the port budgets of the tile's valid bits after the clock tree; scan shift
 simulation; routing, GDS and every sign-off group after placement; the
 project's own sign-off scripts (flat timing, skew, window loop from
