@@ -50,6 +50,17 @@ tile-congestion: tile-grt
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/congestion_image.tcl \
 	  > build/sdfec_tile/logs/asap7/sdfec_tile/base/congestion_image.log 2>&1
 
+# Detailed route and the final database with its GDS
+.PHONY: tile-cts tile-route tile-final
+tile-cts: tile-place
+	$(TILE_FLOW) cts
+
+tile-route: tile-cts
+	$(TILE_FLOW) route
+
+tile-final: tile-route
+	$(TILE_FLOW) finish
+
 # Checks on the placed tile
 .PHONY: tile-placed-check tile-floorplan-check floorplan-check-tile tile-early
 tile-placed-check: tile-global-place tile-vars
@@ -76,6 +87,9 @@ TOP_EARLY_INPUT ?=
 top-early: $(TOP_EARLY_INPUT)
 	@test -n "$(TOP_EARLY_INPUT)" || { echo "top-early: flow/sdfec_top/top.mk names no TOP_EARLY_INPUT"; exit 1; }
 	$(SIGNOFF) run signoff/sdfec_top.toml -j $(NUM_CORES) --early $(TOP_EARLY_INPUT)
+
+# The project's own sign-off scripts, one file of targets each
+-include $(sort $(wildcard mk/*.mk))
 
 # Function checks of both levels, each in its own folder
 # They share the machine with the layout steps in CI, hence fewer cores.

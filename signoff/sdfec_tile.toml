@@ -69,13 +69,27 @@ needs = ["build/sdfec_tile/results/asap7/sdfec_tile/base/2_1_floorplan.odb", "bu
 # the next tile's 208 ps. Since 600 + 220 >= 808 + 10, two tiles that meet their budgets meet the hop.
 # For hold an input is credited 25 ps of the neighbour's clock-to-output, and an output gives them back.
 [[timing.port]]
-name = ["inner_rd_*", "outer_wb_*", "inner_rst"]
+name = ["inner_rd_data*", "inner_rd_scale*", "inner_rd_pass*", "inner_rd_bypass*", "outer_wb_*", "inner_rst"]
 input_ns = [0.025, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["outer_rd_*", "inner_wb_*", "outer_rst"]
+name = ["outer_rd_data*", "outer_rd_scale*", "outer_rd_pass*", "outer_rd_bypass*", "inner_wb_*", "outer_rst"]
 output_ns = [-0.025, 0.220]
+load_ff = 3.0
+
+# A read lane's valid bit enables the clock gate of the receive registers, whose clock runs ahead of
+# theirs, and start goes with it (design review P4). Both keep 358 ps inside and 450 outside; the
+# feedthrough copies leave 368 outside, so 450 + 368 >= 808 + 10 holds on that hop too, and they
+# keep 440 ps to cross the tile from their register at the inner edge.
+[[timing.port]]
+name = ["inner_rd_valid*", "inner_rd_start*"]
+input_ns = [0.025, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["outer_rd_valid*", "outer_rd_start*"]
+output_ns = [-0.025, 0.368]
 load_ff = 3.0
 
 # Scan ports have 208 ps inside, enough for the return buffer across the tile and for the

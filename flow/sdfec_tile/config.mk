@@ -57,6 +57,8 @@ export POST_GLOBAL_PLACE_TCL = flow/sdfec_tile/global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/sdfec_tile/detail_place.tcl
 
 # Clock tree
+# Flat timing across the hierarchy reads a tile's hold 4 to 6 ps worse than the tile alone.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sdfec_tile/post_cts.tcl
 
