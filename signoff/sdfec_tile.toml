@@ -67,29 +67,34 @@ needs = ["build/sdfec_tile/results/asap7/sdfec_tile/base/2_1_floorplan.odb", "bu
 # (port buffer, a short wire, setup) and 600 ps outside. An output that crosses the tile (feedthroughs and
 # the own write-back lane from the core) gets 588 ps inside and leaves 220 ps, which is 10 ps of channel and
 # the next tile's 208 ps. Since 600 + 220 >= 808 + 10, two tiles that meet their budgets meet the hop.
-# For hold an input is credited 25 ps of the neighbour's clock-to-output, and an output gives them back.
+# For hold an input is credited 50 ps, and an output gives them back. Lane registers on both sides
+# sit behind clock gates, whose branches reach them 20 to 60 ps after the mean, and a flop's
+# clock-to-output and the port buffer add about 30 ps at FF. With 25 ps, hold repair padded every
+# receive register of the lanes.
 [[timing.port]]
-name = ["inner_rd_data*", "inner_rd_scale*", "inner_rd_pass*", "inner_rd_bypass*", "outer_wb_*", "inner_rst"]
-input_ns = [0.025, 0.600]
+name = ["inner_rd_data*", "inner_rd_scale*", "inner_rd_pass*", "inner_rd_bypass*", "outer_wb_data*", "outer_wb_decision*",
+        "outer_wb_corrections*", "inner_rst"]
+input_ns = [0.050, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["outer_rd_data*", "outer_rd_scale*", "outer_rd_pass*", "outer_rd_bypass*", "inner_wb_*", "outer_rst"]
-output_ns = [-0.025, 0.220]
+name = ["outer_rd_data*", "outer_rd_scale*", "outer_rd_pass*", "outer_rd_bypass*", "inner_wb_data*", "inner_wb_decision*",
+        "inner_wb_corrections*", "outer_rst"]
+output_ns = [-0.050, 0.220]
 load_ff = 3.0
 
-# A read lane's valid bit enables the clock gate of the receive registers, whose clock runs ahead of
+# A lane's valid bit enables the clock gate of the receive registers, whose clock runs ahead of
 # theirs, and start goes with it (design review P4). Both keep 358 ps inside and 450 outside; the
-# feedthrough copies leave 368 outside, so 450 + 368 >= 808 + 10 holds on that hop too, and they
-# keep 440 ps to cross the tile from their register at the inner edge.
+# sending side leaves 368 outside, so 450 + 368 >= 808 + 10 holds on that hop too, and keeps
+# 440 ps to cross the tile from its register at the receive edge.
 [[timing.port]]
-name = ["inner_rd_valid*", "inner_rd_start*"]
-input_ns = [0.025, 0.450]
+name = ["inner_rd_valid*", "inner_rd_start*", "outer_wb_valid*", "outer_wb_start*"]
+input_ns = [0.050, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["outer_rd_valid*", "outer_rd_start*"]
-output_ns = [-0.025, 0.368]
+name = ["outer_rd_valid*", "outer_rd_start*", "inner_wb_valid*", "inner_wb_start*"]
+output_ns = [-0.050, 0.368]
 load_ff = 3.0
 
 # Scan ports have 208 ps inside, enough for the return buffer across the tile and for the

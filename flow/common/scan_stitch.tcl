@@ -1,7 +1,9 @@
 # Scan chains stitched by location after global placement
 # The flops are cut into as many bands by height as there are chains, each band going to the
-# chain whose input pin lies in it. A chain sweeps its band in columns from the scan-in edge and
-# runs up and down alternate columns. SDFH has only QN, so every stage inverts.
+# chain whose input pin lies in it. Within a band the chain takes the flops of one clock net
+# (one clock gate) at a time, since a shift between branches of the tree sees their skew as
+# hold; the groups follow each other from the scan-in edge, and each group is swept in columns
+# that run up and down alternately. SDFH has only QN, so every stage inverts.
 source flow/common/procs.tcl
 
 set block [ord::get_db_block]
@@ -23,7 +25,9 @@ set inputs [lsort -integer -index 1 $inputs]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[center_of $inst]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_name [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    lappend flops [list $inst {*}[center_of $inst] $clock_name]
   }
 }
 set flops [lsort -integer -index 2 $flops]
@@ -33,15 +37,30 @@ for {set band 0} {$band < $chains} {incr band} {
   set chain [lindex $inputs $band 0]
   set members [lrange $flops [expr {$band * $count / $chains}] [expr {($band + 1) * $count / $chains - 1}]]
 
-  # Serpentine order within the band
-  set keyed {}
+  # Clock groups by their mean distance from the scan-in edge, each in serpentine order
+  set groups [dict create]
   foreach member $members {
-    lassign $member inst x y
-    set index [expr {($x - [$core xMin]) / $column}]
-    set height [expr {$index % 2 ? -$y : $y}]
-    lappend keyed [list $inst $index $height]
+    dict lappend groups [lindex $member 3] $member
   }
-  set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  set placed_groups {}
+  dict for {clock_name group} $groups {
+    set sum 0
+    foreach member $group {
+      incr sum [lindex $member 1]
+    }
+    lappend placed_groups [list [expr {$sum / [llength $group]}] $group]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $placed_groups] {
+    set keyed {}
+    foreach member [lindex $entry 1] {
+      lassign $member inst x y
+      set index [expr {($x - [$core xMin]) / $column}]
+      set height [expr {$index % 2 ? -$y : $y}]
+      lappend keyed [list $inst $index $height]
+    }
+    lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  }
 
   # Scan input, through a buffer at the pin
   set port [port_net $block "$::env(SCAN_IN_PORT)\[$chain\]"]
@@ -65,5 +84,5 @@ for {set band 0} {$band < $chains} {incr band} {
   lassign [center_of [$block findBTerm $name]] x y
   add_buffer $block $buffer "scan_out_buffer_$chain" $previous [untie [port_net $block $name]] \
     [expr {[$core xMax] - [$buffer getWidth]}] $y
-  puts "Scan chain $chain: [llength $ordered] flops"
+  puts "Scan chain $chain: [llength $ordered] flops in [dict size $groups] clock groups"
 }

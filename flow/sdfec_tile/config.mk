@@ -58,7 +58,8 @@ export POST_DETAIL_PLACE_TCL = flow/sdfec_tile/detail_place.tcl
 
 # Clock tree
 # Flat timing across the hierarchy reads a tile's hold 4 to 6 ps worse than the tile alone.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 6
+export PRE_CTS_TCL = flow/sdfec_tile/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sdfec_tile/post_cts.tcl
 
@@ -73,4 +74,4 @@ $(STAGES)/2_1_floorplan.odb: flow/sdfec_tile/floorplan.tcl flow/common/scan_swap
 $(STAGES)/2_4_floorplan_pdn.odb: flow/sdfec_tile/pdn.tcl flow/sdfec_tile/pins.tcl
 $(STAGES)/3_3_place_gp.odb: flow/sdfec_tile/global_place.tcl flow/common/scan_stitch.tcl
 $(STAGES)/3_5_place_dp.odb: flow/sdfec_tile/detail_place.tcl
-$(STAGES)/4_1_cts.odb: flow/sdfec_tile/post_cts.tcl
+$(STAGES)/4_1_cts.odb: flow/sdfec_tile/pre_cts.tcl flow/sdfec_tile/post_cts.tcl

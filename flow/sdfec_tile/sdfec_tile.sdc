@@ -42,26 +42,26 @@ set outside [at_mean_arrival clk]
 
 # Lanes and reset, inputs
 # Receive registers sit at the receive edge, so most of the hop is outside.
-set lane_inputs [get_ports {inner_rd_data* inner_rd_scale* inner_rd_pass* inner_rd_bypass* outer_wb_* inner_rst}]
+set lane_inputs [get_ports {inner_rd_data* inner_rd_scale* inner_rd_pass* inner_rd_bypass* outer_wb_data* outer_wb_decision* outer_wb_corrections* inner_rst}]
 set_input_delay {*}$outside -max 600 $lane_inputs
-set_input_delay {*}$outside -min 25 $lane_inputs
+set_input_delay {*}$outside -min 50 $lane_inputs
 
-# A read lane's valid bit enables the clock gate of its receive registers, whose clock comes
+# A lane's valid bit enables the clock gate of its receive registers, whose clock comes
 # ahead of theirs, and start goes with it; both keep 358 ps inside (design review P4).
-set control_inputs [get_ports {inner_rd_valid* inner_rd_start*}]
+set control_inputs [get_ports {inner_rd_valid* inner_rd_start* outer_wb_valid* outer_wb_start*}]
 set_input_delay {*}$outside -max 450 $control_inputs
-set_input_delay {*}$outside -min 25 $control_inputs
+set_input_delay {*}$outside -min 50 $control_inputs
 
 # Lanes and reset, outputs
 # Feedthroughs and the own write-back lane cross the tile before they leave it.
-set lane_outputs [get_ports {outer_rd_data* outer_rd_scale* outer_rd_pass* outer_rd_bypass* inner_wb_* outer_rst}]
+set lane_outputs [get_ports {outer_rd_data* outer_rd_scale* outer_rd_pass* outer_rd_bypass* inner_wb_data* inner_wb_decision* inner_wb_corrections* outer_rst}]
 set_output_delay {*}$outside -max 220 $lane_outputs
-set_output_delay {*}$outside -min -25 $lane_outputs
+set_output_delay {*}$outside -min -50 $lane_outputs
 
-# The feedthrough valid and start bits leave the next tile its 358 ps, so they keep 440 inside.
-set control_outputs [get_ports {outer_rd_valid* outer_rd_start*}]
+# Valid and start bits leave the next tile its 358 ps, so they keep 440 inside.
+set control_outputs [get_ports {outer_rd_valid* outer_rd_start* inner_wb_valid* inner_wb_start*}]
 set_output_delay {*}$outside -max 368 $control_outputs
-set_output_delay {*}$outside -min -25 $control_outputs
+set_output_delay {*}$outside -min -50 $control_outputs
 
 # Scan chains and return paths
 set scan_inputs [get_ports {inner_scan_in* outer_scan_in*}]

@@ -83,8 +83,6 @@ export TNS_END_PERCENT = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
-# The first global route judges congestion; its repair waits for the tile's routed views.
-export SKIP_INCREMENTAL_REPAIR = 1
 
 export GDS_ALLOW_EMPTY = fake.*
 export SKIP_REPORT_METRICS = 1

@@ -18,9 +18,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M2 M7}
 # Above M6 the default via arrays break the cut spacing rules, so every
-# connection there gets an explicit cut pitch.
+# connection there gets an explicit cut pitch (V8 is 40 nm with 57 nm spacing).
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.096 0.096}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.096 0.096}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs
 # Upright, the SRAM's M4 supply bars run east-west under every M7 strap. Two

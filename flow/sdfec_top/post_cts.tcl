@@ -1,12 +1,83 @@
-# Port budgets count from the built tree, so the SDC is read again before timing repair
+# SRAM clocks onto the register tree, then repair against the built tree
 source flow/common/procs.tcl
+set block [ord::get_db_block]
+
+# An ungated leaf net of the tree: driven by a tree buffer, with flops among its sinks,
+# and no clock gate between it and the clock port.
+proc ungated_leaf_nets {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set drives_flops 1
+          break
+        }
+      }
+    }
+    if {!$drives_flops} continue
+    set gated 0
+    set upstream $inst
+    while {1} {
+      set input [[$upstream findITerm A] getNet]
+      if {$input eq "NULL"} break
+      set driver ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gated 1
+        break
+      }
+      if {[$driver findITerm A] eq "NULL"} break
+      set upstream $driver
+    }
+    if {!$gated} {
+      lappend leaves [list $net {*}[center_of $inst]]
+    }
+  }
+  return $leaves
+}
+
+set leaves [ungated_leaf_nets $block]
+if {![llength $leaves]} {
+  utl::error FLW 820 "no ungated leaf of the clock tree found for the SRAMs"
+}
+foreach entry $::sdfec_sram_clock_pins {
+  lassign $entry inst_name pin
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  lassign [center_of $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um from its buffer" $inst_name $pin [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Port budgets count from the built tree, so the SDC is read again before timing repair
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-# Setup only: hold repair ran out of buffers (RSZ-0060, 7,472 inserted) while
-# the SRAMs and tiles still hang on the register tree.
+report_setup 4_1_cts_unrepaired
+
 repair_timing_helper -setup
+repair_timing_helper -hold
 detailed_placement
 estimate_parasitics -placement
 report_setup 4_1_cts

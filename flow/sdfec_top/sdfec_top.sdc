@@ -112,6 +112,10 @@ set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[20]}]
 if {$sdfec_mode eq "flow"} {
   set_input_delay {*}$core_edge -max 330 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  # The enable changes only while both clocks run at the shift period, and sign-off's shift mode
+  # times it there. At 833 ps its path through the four tiles' feedthroughs missed by 650 ps and
+  # held up every repair, so the flow keeps only its hold checks. Sign-off never reads this mode.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # asynchronous resets

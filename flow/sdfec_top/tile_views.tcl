@@ -32,8 +32,14 @@ close $sdc_in
 close $sdc_out
 read_sdc $out.sdc
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+# Routed tiles are timed on their extracted parasitics, earlier stages on placement estimates.
+set spef [file rootname $::env(TILE_DB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 if {[regexp {^[4-6]_} [file tail $::env(TILE_DB)]]} {
   set_propagated_clock [all_clocks]
 }

@@ -19,18 +19,20 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_SYNTH_INPUTS = $(wildcard rtl/common/*.sv rtl/top/*.sv) flow/sdfec_top/sdfec_top.sdc flow/sdfec_top/config.mk
 
-# tile views for the top, from the tile's placed database
+# tile views for the top, from the tile's routed database
+# TILE_STAGE=3_place or 4_cts lets the top start before the tile is routed.
 TILE_RESULTS ?= build/sdfec_tile/results/asap7/sdfec_tile/base
-TILE_STAGE ?= 3_place
+TILE_STAGE ?= 6_final
 TILE_DB ?= $(TILE_RESULTS)/$(TILE_STAGE).odb
 TILE_SDC ?= $(TILE_RESULTS)/$(TILE_STAGE).sdc
 TILE_VIEW_SCRIPT = flow/sdfec_top/tile_views.tcl
 
 # the tile's own flow builds its database when it is missing
-# The place target writes the stage's SDC beside its database.
+# Each stage target writes the stage's SDC beside its database.
+TILE_STAGE_TARGET = $(or $(filter place cts,$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(TILE_STAGE)))),finish)
 ifdef TILE_FLOW
 $(TILE_DB):
-	$(TILE_FLOW) place
+	$(TILE_FLOW) $(TILE_STAGE_TARGET)
 endif
 $(TILE_SDC): $(TILE_DB)
 
@@ -69,6 +71,13 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+.PHONY: top-route top-final
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 # congestion table, layout picture of the center and a map of the overflow
 # The map reads the router's last report; TOP_CONGESTION_REPORT can name one
