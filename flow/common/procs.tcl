@@ -73,3 +73,37 @@ proc report_setup {stage} {
   close $file
   puts [exec cat $::env(REPORTS_DIR)/${stage}_slack.txt]
 }
+
+# Scan order of {inst x y clock_net} members: one clock group at a time, groups by their mean
+# x, each group in columns of the given width that run up and down alternately
+proc scan_order {members column x_origin} {
+  set groups [dict create]
+  foreach member $members {
+    dict lappend groups [lindex $member 3] $member
+  }
+  set placed_groups {}
+  dict for {clock_name group} $groups {
+    set sum 0
+    foreach member $group {
+      incr sum [lindex $member 1]
+    }
+    lappend placed_groups [list [expr {$sum / [llength $group]}] $group]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $placed_groups] {
+    set keyed {}
+    foreach member [lindex $entry 1] {
+      lassign $member inst x y
+      set index [expr {($x - $x_origin) / $column}]
+      lappend keyed [list $inst $index [expr {$index % 2 ? -$y : $y}]]
+    }
+    lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  }
+  return [list $ordered [dict size $groups]]
+}
+
+# The net on a flop's clock pin, by name, before the tree is built
+proc clock_net_name {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}

@@ -25,9 +25,7 @@ set inputs [lsort -integer -index 1 $inputs]
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set clock_net [[$inst findITerm CLK] getNet]
-    set clock_name [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
-    lappend flops [list $inst {*}[center_of $inst] $clock_name]
+    lappend flops [list $inst {*}[center_of $inst] [clock_net_name $inst]]
   }
 }
 set flops [lsort -integer -index 2 $flops]
@@ -37,30 +35,8 @@ for {set band 0} {$band < $chains} {incr band} {
   set chain [lindex $inputs $band 0]
   set members [lrange $flops [expr {$band * $count / $chains}] [expr {($band + 1) * $count / $chains - 1}]]
 
-  # Clock groups by their mean distance from the scan-in edge, each in serpentine order
-  set groups [dict create]
-  foreach member $members {
-    dict lappend groups [lindex $member 3] $member
-  }
-  set placed_groups {}
-  dict for {clock_name group} $groups {
-    set sum 0
-    foreach member $group {
-      incr sum [lindex $member 1]
-    }
-    lappend placed_groups [list [expr {$sum / [llength $group]}] $group]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 $placed_groups] {
-    set keyed {}
-    foreach member [lindex $entry 1] {
-      lassign $member inst x y
-      set index [expr {($x - [$core xMin]) / $column}]
-      set height [expr {$index % 2 ? -$y : $y}]
-      lappend keyed [list $inst $index $height]
-    }
-    lappend ordered {*}[lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
-  }
+  # Clock groups from the scan-in edge, each in serpentine order
+  lassign [scan_order $members $column [$core xMin]] ordered group_count
 
   # Scan input, through a buffer at the pin
   set port [port_net $block "$::env(SCAN_IN_PORT)\[$chain\]"]
@@ -84,5 +60,5 @@ for {set band 0} {$band < $chains} {incr band} {
   lassign [center_of [$block findBTerm $name]] x y
   add_buffer $block $buffer "scan_out_buffer_$chain" $previous [untie [port_net $block $name]] \
     [expr {[$core xMax] - [$buffer getWidth]}] $y
-  puts "Scan chain $chain: [llength $ordered] flops in [dict size $groups] clock groups"
+  puts "Scan chain $chain: [llength $ordered] flops in $group_count clock groups"
 }

@@ -1,6 +1,7 @@
 # Top scan chains by clock domain, stitched by location after global placement
-# Each domain's flops are cut into bands by x, one band a chain, and each chain
-# runs up and down 2 um columns. SDFH has only QN, so every stage inverts.
+# Each domain's flops are cut into bands by x, one band a chain. A chain takes the
+# flops of one clock gate at a time, each group in 2 um columns that run up and
+# down, as in the tile. SDFH has only QN, so every stage inverts.
 source flow/common/procs.tcl
 
 set block [ord::get_db_block]
@@ -13,7 +14,7 @@ foreach {clock chains} $::env(TOP_SCAN_CHAINS) {
   foreach inst [get_cells [all_registers -clock $clock -cells]] {
     set inst [sta::sta_to_db_inst $inst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend flops [list $inst {*}[center_of $inst]]
+      lappend flops [list $inst {*}[center_of $inst] [clock_net_name $inst]]
     }
   }
   set flops [lsort -integer -index 1 $flops]
@@ -25,14 +26,7 @@ foreach {clock chains} $::env(TOP_SCAN_CHAINS) {
     set members [lrange $flops [expr {$band * $count / $chain_count}] \
       [expr {($band + 1) * $count / $chain_count - 1}]]
 
-    # serpentine order
-    set keyed {}
-    foreach member $members {
-      lassign $member inst x y
-      set index [expr {($x - [$core xMin]) / $column}]
-      lappend keyed [list $inst $index [expr {$index % 2 ? -$y : $y}]]
-    }
-    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    lassign [scan_order $members $column [$core xMin]] ordered group_count
 
     # A chain must not end on a synchronizer's first stage, whose output
     # would then reach the scan port as well as the second stage.
@@ -62,6 +56,6 @@ foreach {clock chains} $::env(TOP_SCAN_CHAINS) {
     lassign [center_of [$block findBTerm $name]] x y
     add_buffer $block $buffer "scan_out_buffer_$chain" $previous [untie [port_net $block $name]] \
       $x [$core yMin]
-    puts "Scan chain $chain ($clock): [llength $ordered] flops"
+    puts "Scan chain $chain ($clock): [llength $ordered] flops in $group_count clock groups"
   }
 }
