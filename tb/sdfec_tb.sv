@@ -20,6 +20,7 @@ module sdfec_tb;
   localparam int FLUSHING = 3;
 
   localparam int MAX_ROWS = 1200;
+  localparam int FLUSH_INPUT_ROWS = 40;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int POLL_LIMIT = 400;
   localparam int THROUGHPUT_WINDOW = 1500;
@@ -243,11 +244,21 @@ module sdfec_tb;
     differing_count = 0;
   endfunction
 
+  // Rows are kept for a later check while the number the stream will hold is unknown.
+  bit keep_rows = 1'b0;
+  logic [131:0] kept_rows [MAX_ROWS];
+
   function automatic void check_row(input logic [127:0] bits, input logic [3:0] corrections);
     logic [131:0] expected;
     rows_total++;
     if (corrections == 4'hf) failed_total++;
     else corrections_total += 32'(corrections);
+
+    if (keep_rows) begin
+      if (seen_count < MAX_ROWS) kept_rows[seen_count] = {corrections, bits};
+      seen_count++;
+      return;
+    end
 
     if (seen_count >= expected_count) begin
       fail($sformatf("unexpected row on dout (%0d rows expected): count %0d bits %h",
@@ -742,9 +753,16 @@ module sdfec_tb;
   endtask
 
   task automatic test_idle();
+    realtime idle_from;
     load_case("idle", 300, 50, 1'b0);
     send_full_rate(0, 300);
-    wait_cycles(1500);
+
+    // Idle power is read from 100 cycles after the last input, once the tiles have drained.
+    wait_cycles(100);
+    idle_from = $realtime;
+    wait_cycles(1400);
+    $display("FIGURE idle_from_ns %0.3f", idle_from);
+    $display("FIGURE idle_to_ns %0.3f", $realtime);
     check_all_rows("idle");
     check_counters(1'b0);
   endtask
@@ -812,6 +830,77 @@ module sdfec_tb;
     run_flush();
     check_all_rows("flush_b");
     check_counters(1'b0);
+
+    load_case("flush_input", FLUSH_INPUT_ROWS, FLUSH_INPUT_ROWS * (FLUSH_INPUT_ROWS + 1) / 2, 1'b0);
+    for (int attempt = 0; attempt < 4; attempt++) flush_against_input(attempt / 2, attempt % 2);
+    check_counters(1'b0);
+  endtask
+
+  // A flush written while rows arrive at full rate. The stream ends with the
+  // last row completed before the core takes the flush, which the bench cannot
+  // see, so the rows on dout are kept and checked against the model's stream
+  // of that length. A core reset released a set number of clk cycles after an
+  // apb_pclk edge fixes the slot phase against the crossing, and with both
+  // reset and input phases some attempt completes a row in the flush's cycle.
+  task automatic flush_against_input(input int reset_shift, input int input_shift);
+    int rows_sent = 0;
+    int rows_before;
+    int caught;
+    int offset;
+    logic [131:0] expected;
+
+    wait_reset_edge();
+    rst_n = 1'b0;
+    repeat (reset_cycles) @(posedge clk);
+    @(posedge apb_pclk);
+    repeat (2 + reset_shift) @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    wait_ready();
+
+    expect_rows(0);
+    keep_rows = 1'b1;
+    @(posedge apb_pclk);
+    repeat (input_shift) @(posedge clk);
+    fork
+      begin
+        for (int beat = 0; beat < 2 * FLUSH_INPUT_ROWS; beat++) begin
+          @(posedge clk);
+          #0.1;
+          put_case_beat(beat);
+          if (beat[0]) rows_sent++;
+        end
+        @(posedge clk);
+        #0.1;
+        put_idle(1'b0);
+      end
+      begin
+        wait (rows_sent >= 2);
+        rows_before = rows_sent;
+        write_register(CTRL_ADDR, ctrl_value | 32'h4, "CTRL");
+      end
+    join
+    wait_flush_done();
+    read_expect(CTRL_ADDR, ctrl_value, "CTRL after a flush");
+    wait_cycles(64);
+    keep_rows = 1'b0;
+
+    caught = seen_count;
+    $display("flush against input (shifts %0d, %0d): %0d rows before the write, %0d on dout",
+             reset_shift, input_shift, rows_before, caught);
+    if (caught < rows_before || caught > FLUSH_INPUT_ROWS)
+      fail($sformatf("%0d rows on dout after a flush, %0d to %0d expected", caught, rows_before,
+                     FLUSH_INPUT_ROWS));
+    else begin
+      offset = caught * (caught - 1) / 2;
+      for (int row = 0; row < caught; row++) begin
+        expected = expected_rows[offset + row][131:0];
+        if (kept_rows[row] !== expected)
+          fail($sformatf("stream of %0d rows, row %0d differs: got count %0d bits %h, expected count %0d bits %h",
+                         caught, row, kept_rows[row][131:128], kept_rows[row][127:0],
+                         expected[131:128], expected[127:0]));
+      end
+    end
   endtask
 
   task automatic test_reset_core(input string first, input string second, input bit with_apb);
@@ -1042,7 +1131,7 @@ module sdfec_tb;
       "idle": watchdog_cycles = 6000;
       "gapped": watchdog_cycles = 8000;
       "scales": watchdog_cycles = 10000;
-      "flush": watchdog_cycles = 8000;
+      "flush": watchdog_cycles = 16000;
       "reset_core", "reset_both", "start_clear": watchdog_cycles = 8000;
       "reset_apb": watchdog_cycles = 6000;
       "handshake": watchdog_cycles = 40000;
