@@ -88,6 +88,14 @@ top-early: $(TOP_EARLY_INPUT)
 	@test -n "$(TOP_EARLY_INPUT)" || { echo "top-early: flow/sdfec_top/top.mk names no TOP_EARLY_INPUT"; exit 1; }
 	$(SIGNOFF) run signoff/sdfec_top.toml -j $(NUM_CORES) --early $(TOP_EARLY_INPUT)
 
+# Power sources of each level from the plan's bump map, written from the grid once it is built
+.PHONY: power-sources
+power-sources: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	LEVEL_DB=$(TILE_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/sdfec_tile.power.toml \
+	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+	LEVEL_DB=$(TOP_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/sdfec_top.power.toml \
+	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+
 # The project's own sign-off scripts, one file of targets each
 -include $(sort $(wildcard mk/*.mk))
 

@@ -1,5 +1,6 @@
 # Decoder tile, hardened once and placed eight times
-include = "signoff/sdfec_tile.limits.toml"
+# Power sources are where the top's M7 straps cross the tile's M6 supply pins (generated).
+include = ["signoff/sdfec_tile.limits.toml", "signoff/sdfec_tile.power.toml"]
 design = "designs/sdfec_tile.json"
 
 [files]

@@ -1,4 +1,5 @@
-include = "signoff/sdfec_top.limits.toml"
+# Power sources are the M9 straps under the pads of the plan's bump map (generated).
+include = ["signoff/sdfec_top.limits.toml", "signoff/sdfec_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -33,15 +34,17 @@ sdc = ["flow/sdfec_top/sdfec_top.sdc"]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 
+# In func mode the scan ports carry nothing, and the return path of chains 0 to 15 crosses
+# four tiles without a register, so they keep 100 ps outside there.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.330]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.330]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = ["scan_in*"]

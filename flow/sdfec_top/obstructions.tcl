@@ -1,11 +1,14 @@
 # No top signal over a tile
-# The tile's abstract already blocks M1 to M6. M7 is blocked here, after the
-# power grid, so that pdngen still lays its M7 straps over the tiles.
+# The routed tile's abstract blocks M1 to M6, but one written before routing leaves M3 open,
+# so M2, M3 and M5, which carry no tile pins, are blocked here as well. M7 is blocked after
+# the power grid, so that pdngen still lays its M7 straps over the tiles.
 
 set block [ord::get_db_block]
-set m7 [[$block getTech] findLayer M7]
+set tech [$block getTech]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sdfec_tile"} continue
   set box [$inst getBBox]
-  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  foreach layer {M2 M3 M5 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }

@@ -90,10 +90,12 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # scan
 # Chains 0 to 19 shift on clk (0 to 15 through the tiles), chain 20 on apb_pclk.
+# In func mode the scan ports carry nothing (scan_en is low), and the return path of chains 0
+# to 15 crosses all four tiles of a side without a register, so they keep 100 ps outside there.
 if {$sdfec_mode eq "shift"} {
   set scan_budget 2000
 } else {
-  set scan_budget 330
+  set scan_budget 100
 }
 set core_scan_inputs {}
 set core_scan_outputs {}
