@@ -1,0 +1,219 @@
+Hollyhock-SDFEC layout checks
+=============================
+
+The block implementation specification sets a few layout targets that the
+``signoff`` run does not measure: the starting utilization of each level, the
+share of SLVT cells, the area taken by hold buffers, the shape of the nets in
+the 4 um channels between the tiles, the top's wires over the tiles, and the
+slew at the clock pins in both modes at both corners. We check each of them
+with a script of our own in ``scripts/layout_checks``, run from
+``mk/layout_checks.mk``.
+
+Every check copies its database into ``build/checks/layout/copies`` first,
+since the flow may rewrite it while the check runs, and fails when the database
+is missing. It prints one line that starts with ``pass`` or ``FAIL`` and gives
+the figure and the database it read, and it exits non-zero on a miss or when it
+cannot run. The default databases are the final ones (``6_final.odb``) of each
+level, and the floorplans (``2_1_floorplan.odb``) for utilization.
+
+==============================  ==============================================
+target                          what it runs
+==============================  ==============================================
+``layout-checks``               every check below, and fails if any failed
+``layout-checks-tile``          the four checks of the tile
+``layout-checks-top``           the six checks of the top
+``layout-faults``               every planted fault, each expected to fail
+==============================  ==============================================
+
+A single check runs as ``make layout-utilization-tile`` (or ``-top``),
+``layout-slvt-tile``, ``layout-hold-tile``, ``layout-clock-slew-tile``,
+``layout-channels`` and ``layout-over-tiles``. The databases can be named on
+the command line, for example ``make layout-channels
+LAYOUT_TOP_DB=build/sdfec_top/results/asap7/sdfec_top/base/5_1_grt.odb``. The
+variables are ``LAYOUT_TILE_DB``, ``LAYOUT_TOP_DB``, ``LAYOUT_TILE_FLOORPLAN``
+and ``LAYOUT_TOP_FLOORPLAN``.
+
+Starting utilization
+--------------------
+
+The target is 52% at both levels. The check reads the floorplan database,
+which holds the synthesized netlist with every flop swapped for its scan twin
+and the tie cells of the floorplan step, before taps, placement and repair.
+(The floorplan step does run a setup repair of unbuffering, sizing and Vt
+swaps. It changed nothing in the runs below.) Standard cells count with their
+full area, and fill, decap and tap cells are left out.
+
+In the tile the cell area is divided by the core area. At the top the core is
+reduced by the footprints of the eight tiles and by each SRAM with its halo
+(``MACRO_PLACE_HALO``, 1 um), so the channels, the clock band and the end
+margins stay in. The line also gives the figure over the center span alone,
+which is how the floorplan sizes the center.
+
+A tolerance of 0.25 points is allowed. The tile's core width is rounded up to
+whole sites, which can cost up to 0.07 points, and the tie cells are added
+after the core is sized.
+
+Share of SLVT cells
+-------------------
+
+At most 25% of the cells of each level may be SLVT, which means a master name
+ending in ``_ASAP7_75t_SL``. The check counts the standard cells of the
+level's final database, without fill, decap and tap cells. At the top the SRAMs
+and the tiles are not counted, since the tile's cells are counted in the
+tile's own run.
+
+Hold buffers
+------------
+
+The buffers that hold repair inserts must take under 8% of the cell area of
+each level. ``repair_timing -hold`` names each buffer ``hold<n>``, under the
+hierarchy of the net it repairs (``u_lanes/hold5235``). We confirmed this by
+running a hold repair on a copy of the placed tile, which inserted 153
+``HB4xp67_ASAP7_75t_R`` buffers, every one named that way. The check adds up
+the area of the cells so named and divides it by the area of all standard
+cells (fill, decap and tap cells left out).
+
+The flow's logs guard the naming. The check reads the logs of the database's
+stage and those before it (``4_1_cts.log`` for ``4_cts.odb``), adds up the
+``Inserted N hold buffers`` lines, and fails if the logs report buffers while
+no instance carries the name.
+
+Channel nets
+------------
+
+Every net that crosses a channel, between two neighbouring tiles or between
+the center and tile ``e0`` or ``w0``, must join pins on one track, run
+straight and have no cell of the top on it. The check finds these nets from the
+tiles' ``inner_*`` pins, which face the center, and judges them as follows.
+
+* Between tiles, the net joins exactly the ``inner_*`` pin of the outer tile
+  and an ``outer_*`` pin of the next tile towards the center, both on their
+  facing edges, on one layer and at one y. No other cell or port is on it.
+  Every ``outer_*`` pin of tiles 0 to 2 must lead to such a net.
+* From the center, the tile pin is on the inner edge, no cell on the net lies
+  in the channel, and no tile but the other side's innermost one is on it
+  (reset and scan enable reach ``e0`` and ``w0`` on one net).
+* On a routed database, every wire or via of the net that reaches into the
+  channel must be a wire on the pin's layer, centred on the pin's track, and
+  these wires must span the channel from side to side.
+
+Tile outputs that nothing at the top loads are left out: the inner write-back
+lane 3 of tiles 1 to 3, since a tile has three outer write-back lanes, and
+some decision and correction bits of ``e0`` and ``w0`` (980 pins in all). The
+clock pin of a tile is not an ``inner_*`` pin and is not judged here.
+
+Without detailed routing the pins and cells are still judged and the global
+route guides, if any, are counted, but the check fails, since the wires are
+what it is for.
+
+Wires over the tiles
+--------------------
+
+No routed signal wire of the top may lie over a tile, on any layer. The check
+reads every wire and via of every net that is not power or ground. A shape that
+reaches into a tile's footprint passes only if the part inside lies within one
+pitch of a pin of that tile on the same net, which is where the wire lands on
+the pin. On a database without detailed routing it counts the global route
+guides that lie wholly inside a tile and fails.
+
+Clock-pin slew
+--------------
+
+Neither ``sdfec_tile.sdc`` nor ``sdfec_top.sdc`` sets ``set_max_transition``,
+so no SDC limits the slew at a clock pin. The check says so in its line and
+then holds every clock pin to its Liberty ``max_transition`` (320 ps for the
+ASAP7 cells), in modes ``func``
+and ``shift`` (each read with ``SIGNOFF_MODE`` set) at the slow and fast
+corners. A clock pin is an input in the clock network of any cell but a buffer
+or an inverter, which takes in the flops, the clock gates and the macros'
+clock pins. Pins whose Liberty gives no limit (a macro's view may give none)
+are named in the line and not judged.
+
+Parasitics are extracted from the wires of a routed database and estimated
+from placement otherwise. The libraries are those of the flow's settings for
+the level (``make vars``, written into the check's own folder).
+
+If an SDC sets ``set_max_transition`` later, the check takes its tightest value
+that can reach a clock pin and holds every clock pin to it as well as to
+Liberty. It reads that value from the file itself, because the timer's
+``report_check_types`` leaves out ``-clock_path`` limits, and it fails on a
+value it cannot read.
+
+Results
+-------
+
+The tile was being rebuilt while these checks were written, and its clock tree
+step stopped in hold repair (RSZ-0060, 7,074 hold buffers inserted, then the
+maximum buffer count). Neither level has a final database yet, so the checks
+on final databases fail as missing, and the table gives what they gave on the
+latest databases that existed.
+
+=====================  ===========  ==================================  =========  =======
+check                  level        figure                              stage      result
+=====================  ===========  ==================================  =========  =======
+starting utilization   tile         51.96%                              2_1        pass
+starting utilization   top          20.16% (center span 28.8%)          2_1        FAIL
+SLVT share             tile         0.00% (1 of 32,824 cells)           3_place    pass
+SLVT share             top          6.07% (1,764 of 29,062 cells)       3_place    pass
+hold buffers           tile         0.00%, no hold repair yet           3_place    pass
+hold buffers           top          0.00%, no hold repair yet           3_place    pass
+channel nets           top          8,308 nets, pins aligned, no cell,  3_place    FAIL
+                                    not routed
+wires over tiles       top          not routed                          3_place    FAIL
+clock-pin slew         tile         1,679 ps against 320 ps, no tree    3_place    FAIL
+clock-pin slew         top          22,280 ps against 320 ps, no tree   3_place    FAIL
+=====================  ===========  ==================================  =========  =======
+
+The top's starting utilization misses the target because the row of sixteen
+SRAMs sets the center's width (193.8 um against 130.8 um by the 52% rule, as
+the Floorplan section of the design specification says). The slew figures on
+placed databases come before the clock tree, so every clock net is one driver
+with all its pins, and they show only that the check reads and judges the
+pins (4,801 in the tile, 6,631 at the top). At the top, 40 clock pins have no
+limit in their Liberty and are named but not judged: the ``clk`` pins of the
+eight tiles, whose views give none, and the ``rclk`` and ``wclk`` pins of the
+SRAMs, whose Liberty gives only a library ``default_max_transition`` of
+0.227 ns that the timer does not apply to them. The hold figure of the tile
+after its clock tree will be far above 8% if the 7,074 buffers of the stopped
+run are needed, about 14% of the cell area at the 0.10 um2 of the buffers in
+our own repair run. The top's clock tree step stopped in hold repair the same
+way (7,805 buffers inserted), so neither level has reached global route, and
+the guide counts of the channel check have not yet run on a real global route.
+
+Planted faults
+--------------
+
+Each fault script in ``tests/faults`` makes a faulty copy in
+``build/checks/layout/faults``, and its target runs the check on it and passes
+only if the check fails with the planted fault named in its line or in its list
+of faults.
+
+==========================  ==================================  ===================================
+target                      fault                               line of the check
+==========================  ==================================  ===================================
+layout-fault-utilization    20 rows off the top of the tile's   54.78% in a core of 8,080.8 um2
+                            core
+layout-fault-slvt           every third cell swapped for its    33.34% (10,942 of 32,824 cells)
+                            SLVT twin
+layout-fault-hold           4,914 ``hold<n>`` buffers spliced   10.00% of cell area
+                            before flop D pins
+layout-fault-channels       a buffer in the channel between     ``u_tile_e1/inner_rd_data[0]``
+                            ``e0`` and ``e1``                   joins 0 tile pins, 1 top-level
+                                                                cells
+layout-fault-channel-jog    straight wires drawn on every       the straight wires pass, the step
+                            channel net, one stepping through   fails (leaves the track, via on
+                            M5                                  M4-M5)
+layout-fault-over-tiles     an M5 wire across ``e2``            wire on M5 over ``u_tile_e2``
+layout-fault-clock-slew     SDC copy with                       limits slew to 5 ps, 1,679 ps
+                            ``set_max_transition -clock_path    against 5 ps
+                            5``
+==========================  ==================================  ===================================
+
+The faults were run with ``make layout-faults``, on the tile's floorplan and
+placed databases and on the top's placed database (``LAYOUT_TILE_DB`` and
+``LAYOUT_TOP_DB`` named on the command line), and all seven were caught. Note
+that the placed tile already misses its Liberty limits before the clock tree,
+so there the slew fault shows that the SDC's limit is read and applied. It
+will tell more on a database with a clock tree. The same straight wires drawn for the channel fault also pass
+the check of wires over the tiles (8,387 routed nets), which shows that the
+landings on the tiles' pins are allowed.
