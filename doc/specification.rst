@@ -448,5 +448,9 @@ The tile has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
 supply pins. The top has an M7, M8 and M9 mesh, joined to the tiles' M6 where M7
 crosses them, and only M5 and M7 straps in the center so that M6 is left to the
 buses. The integration assumption for bumps is a 50 um pitch per rail over the
-tiles and 25 um over the center span. The static drop budget of 3% a rail is
+tiles and 25 um over the center span. Bump sites lie on a 25 um grid over the
+tiles and a 12.5 um grid over the center, with VDD and VSS alternating in a
+checkerboard, and sign-off feeds each rail at points every 2 um along its M9
+straps under each pad (16 um square over the tiles, 8 um over the center). A
+tile alone is fed where the top's M7 straps cross its M6 supply pins. The static drop budget of 3% a rail is
 shared as 0.5% in the tile and 2.5% at the top, with 3 mW per SRAM.

@@ -7,7 +7,7 @@ export PLATFORM = asap7
 export TOP_FLOW_DIR = flow/sdfec_top
 
 # hardened tile and SRAM views
-TILE_VIEWS ?= build/sdfec_top/views
+export TILE_VIEWS ?= build/sdfec_top/views
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 

@@ -69,8 +69,12 @@ foreach entry $::sdfec_sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Port budgets count from the built tree, so the SDC is read again before timing repair
+# Tiles on their own trunk, timed against the built tree
 set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
+
+# Port budgets count from the built tree, so the SDC is read again before timing repair
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -20,3 +20,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "SRAM clock pins taken off the tree: [llength $::sdfec_sram_clock_pins]"
+
+# Tile clocks off the tree
+# The tiles get a trunk of their own after the tree is built (clock_trunk.tcl).
+set ::sdfec_tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sdfec_tile"} continue
+  set iterm [$inst findITerm clk]
+  lappend ::sdfec_tile_clock_pins [list [$inst getName] clk [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "tile clock pins taken off the tree: [llength $::sdfec_tile_clock_pins]"

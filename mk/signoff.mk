@@ -1,0 +1,35 @@
+# Sign-off of every level: both levels to GDS, the command on each in full, then the project's
+# own scripts. Every step runs, each logged in build/signoff/logs, and the target fails at the end
+# if any failed. A whole run takes hours, so it stays out of CI.
+SIGNOFF_LOGS = build/signoff/logs
+OWN_CHECKS = scan-shift xprop window-loop layout-checks flat-timing skew idle-power
+
+.PHONY: signoff signoff-tile signoff-top own-checks
+signoff-tile: tile-final
+	$(SIGNOFF) run signoff/sdfec_tile.toml -j $(NUM_CORES)
+
+signoff-top: top-final signoff-tile
+	$(SIGNOFF) run signoff/sdfec_top.toml -j $(NUM_CORES)
+
+own-checks:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	    echo "pass $$check: $$(grep -E '^(PASS|pass)' $(SIGNOFF_LOGS)/$$check.log | tail -n 1)"; \
+	  else \
+	    echo "FAIL $$check, log in $(SIGNOFF_LOGS)/$$check.log"; \
+	    failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile > $(SIGNOFF_LOGS)/sdfec_tile.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/sdfec_tile.log; \
+	$(MAKE) --no-print-directory signoff-top > $(SIGNOFF_LOGS)/sdfec_top.log 2>&1 || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/sdfec_top.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
