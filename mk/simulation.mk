@@ -1,0 +1,106 @@
+# Scan shift of the netlists, four-state reset of the RTL and the window loop from simulation
+
+SIMULATION_DIR = build/checks/simulation
+
+# netlists, the final ones by default
+TILE_NETLIST ?= build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.v
+TOP_NETLIST ?= build/sdfec_top/results/asap7/sdfec_top/base/6_final.v
+SCAN_OUT ?= $(SIMULATION_DIR)/scan
+SCAN_LEVELS ?= tile,top
+
+.PHONY: scan-shift scan-shift-fault scan-placed-netlists
+scan-shift:
+	python3 scripts/scan_shift.py --tile-netlist $(TILE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --levels $(SCAN_LEVELS) --out $(SCAN_OUT)
+
+# Netlists written from placed databases, for runs before the final ones exist:
+#   make scan-placed-netlists
+#   make scan-shift TILE_NETLIST=build/checks/simulation/placed/sdfec_tile.v \
+#     TOP_NETLIST=build/checks/simulation/placed/sdfec_top.v
+# The databases are copied first, since the flow may rewrite them meanwhile.
+SCAN_PLACED ?= $(SIMULATION_DIR)/placed
+SCAN_TILE_DB ?= build/sdfec_tile/results/asap7/sdfec_tile/base/3_place.odb
+SCAN_TOP_DB ?= build/sdfec_top/results/asap7/sdfec_top/base/3_place.odb
+
+scan-placed-netlists:
+	@test -f $(SCAN_TILE_DB) || { echo "FAIL $(SCAN_TILE_DB) is missing"; exit 1; }
+	@test -f $(SCAN_TOP_DB) || { echo "FAIL $(SCAN_TOP_DB) is missing"; exit 1; }
+	mkdir -p $(SCAN_PLACED)
+	cp $(SCAN_TILE_DB) $(SCAN_PLACED)/sdfec_tile.odb
+	cp $(SCAN_TOP_DB) $(SCAN_PLACED)/sdfec_top.odb
+	for level in sdfec_tile sdfec_top; do \
+	  echo "read_db $(SCAN_PLACED)/$$level.odb; write_verilog $(SCAN_PLACED)/$$level.v" > $(SCAN_PLACED)/$$level.tcl; \
+	  openroad -no_init -no_splash -exit -threads 1 $(SCAN_PLACED)/$$level.tcl > $(SCAN_PLACED)/$$level.log 2>&1 \
+	    || { tail -n 20 $(SCAN_PLACED)/$$level.log; exit 1; }; \
+	done
+
+# Planted faults on a copy of the tile netlist: one scan flop made a falling-edge
+# flop, which only the simulation sees, one flop's SE tied low, which the scan
+# enable check sees, and two SI pins swapped, which the chain count sees.
+SCAN_FAULTS = $(SIMULATION_DIR)/faults/scan
+SCAN_FAULT_MODES = edge se swap
+scan_fault_edge = counted [0-9]+ flops .*simulated [0-9]+ cycles
+scan_fault_se = does not follow inner_scan_en
+scan_fault_swap = scan flops on no chain
+
+scan-shift-fault:
+	@mkdir -p $(SCAN_FAULTS)
+	@for mode in $(SCAN_FAULT_MODES); do \
+	  python3 tests/faults/scan_broken_chain.py --mode $$mode $(TILE_NETLIST) $(SCAN_FAULTS)/$$mode.v || exit 1; \
+	  if python3 scripts/scan_shift.py --tile-netlist $(SCAN_FAULTS)/$$mode.v --top-netlist none \
+	      --levels tile --out $(SCAN_FAULTS)/$$mode > $(SCAN_FAULTS)/$$mode.log 2>&1; then \
+	    cat $(SCAN_FAULTS)/$$mode.log; echo "scan-shift passed on the $$mode fault"; exit 1; fi; \
+	  cat $(SCAN_FAULTS)/$$mode.log; \
+	done
+	@grep -qE "$(scan_fault_edge)" $(SCAN_FAULTS)/edge.log || { echo "edge fault: no short chain"; exit 1; }
+	@grep -q "$(scan_fault_se)" $(SCAN_FAULTS)/se.log || { echo "se fault: not found"; exit 1; }
+	@grep -q "$(scan_fault_swap)" $(SCAN_FAULTS)/swap.log || { echo "swap fault: not found"; exit 1; }
+	@echo "scan-shift failed on all three planted faults, as it should"
+
+# Four-state reset
+XPROP_OUT ?= $(SIMULATION_DIR)/xprop
+XPROP_FAULTS = $(SIMULATION_DIR)/faults/xprop
+
+.PHONY: xprop xprop-fault
+xprop:
+	python3 scripts/xprop.py --out $(XPROP_OUT)
+
+xprop-fault:
+	@mkdir -p $(XPROP_FAULTS)
+	@if python3 scripts/xprop.py --out $(XPROP_FAULTS) --levels top \
+	    --fault tests/faults/xprop_dout_valid_reset.sed > $(XPROP_FAULTS)/run.log 2>&1; then \
+	  cat $(XPROP_FAULTS)/run.log; echo "xprop passed without the reset of dout_valid"; exit 1; fi
+	@grep -q "unknown dout_valid" $(XPROP_FAULTS)/run.log || { cat $(XPROP_FAULTS)/run.log; exit 1; }
+	@grep -v "^  sdfec_top: unknown" $(XPROP_FAULTS)/run.log; grep -m 3 "^  sdfec_top: unknown" $(XPROP_FAULTS)/run.log
+	@echo "xprop failed on the planted fault, as it should"
+
+# Window loop
+WINDOW_LOOP_OUT ?= $(SIMULATION_DIR)/window_loop
+WINDOW_LOOP_JOBS ?= 2
+WINDOW_LOOP_FAULTS = $(SIMULATION_DIR)/faults/window_loop
+
+.PHONY: window-loop window-loop-fault
+window-loop:
+	python3 scripts/window_loop.py --out $(WINDOW_LOOP_OUT) --jobs $(WINDOW_LOOP_JOBS)
+
+# Two planted faults: the monitor takes every write two cycles late, and an RTL
+# copy has one more register on the write-back hop, so the SRAMs are written on
+# schedule with the beat before.
+window-loop-fault:
+	@mkdir -p $(WINDOW_LOOP_FAULTS)
+	@if python3 scripts/window_loop.py --out $(WINDOW_LOOP_FAULTS)/late_writes --jobs $(WINDOW_LOOP_JOBS) \
+	    --plusargs "$$(grep -v '^#' tests/faults/window_loop_late_writes.args)" \
+	    > $(WINDOW_LOOP_FAULTS)/late_writes.log 2>&1; then \
+	  cat $(WINDOW_LOOP_FAULTS)/late_writes.log; echo "window-loop passed with late writes"; exit 1; fi
+	@grep -q "loops in 39 cycles" $(WINDOW_LOOP_FAULTS)/late_writes.log || { cat $(WINDOW_LOOP_FAULTS)/late_writes.log; exit 1; }
+	@grep -E "^  (monitor|u_tile)|^window-loop" $(WINDOW_LOOP_FAULTS)/late_writes.log
+	@if python3 scripts/window_loop.py --out $(WINDOW_LOOP_FAULTS)/hop_register --jobs $(WINDOW_LOOP_JOBS) \
+	    --fault tests/faults/window_loop_hop_register.sed > $(WINDOW_LOOP_FAULTS)/hop_register.log 2>&1; then \
+	  cat $(WINDOW_LOOP_FAULTS)/hop_register.log; echo "window-loop passed with a register more on a hop"; exit 1; fi
+	@grep -q "is not the tile's" $(WINDOW_LOOP_FAULTS)/hop_register.log || { cat $(WINDOW_LOOP_FAULTS)/hop_register.log; exit 1; }
+	@grep -m 3 "ERROR" $(WINDOW_LOOP_FAULTS)/hop_register.log; grep "^window-loop" $(WINDOW_LOOP_FAULTS)/hop_register.log
+	@echo "window-loop failed on both planted faults, as it should"
+
+# every planted fault of the three checks
+.PHONY: simulation-faults
+simulation-faults: scan-shift-fault xprop-fault window-loop-fault
