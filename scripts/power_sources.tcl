@@ -6,7 +6,7 @@
 # center. A pad (16 um over the tiles, 8 um over the center) feeds the M9 straps of its rail
 # under it, taken as a point every 2 um along each. A pad that covers no strap of its rail
 # feeds the nearest one at its own height. A tile alone is fed where the top's M7 straps cross
-# its M6 supply pins, one pair every 10.8 um from 2.016 um.
+# its M6 supply pins, one pair every TILE_M7_PITCH um (the top's tile grid) from 2.016 um.
 
 read_db $::env(LEVEL_DB)
 set block [ord::get_db_block]
@@ -97,11 +97,12 @@ if {[$block getName] eq "sdfec_top"} {
 } else {
   set layer M6
   set count 0
+  set pitch $::env(TILE_M7_PITCH)
   foreach net {VDD VSS} offset {2.016 2.656} {
     foreach strap [strap_boxes $block $net M6] {
       lassign $strap x0 y0 x1 y1
       set strap_y [expr {($y0 + $y1) / 2}]
-      for {set x [expr {$offset + 0.144}]} {$x < $x1} {set x [expr {$x + 10.8}]} {
+      for {set x [expr {$offset + 0.144}]} {$x < $x1} {set x [expr {$x + $pitch}]} {
         if {$x < $x0} continue
         dict lappend points $net [list $x $strap_y]
         incr count

@@ -58,7 +58,11 @@ export POST_DETAIL_PLACE_TCL = flow/sdfec_tile/detail_place.tcl
 
 # Clock tree
 # Flat timing across the hierarchy reads a tile's hold 4 to 6 ps worse than the tile alone.
+# Sign-off found scan enable pins 2 ps over the slew limit and four paths 12 ps short after
+# routing, so repair keeps margins for both.
 export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
 export PRE_CTS_TCL = flow/sdfec_tile/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sdfec_tile/post_cts.tcl

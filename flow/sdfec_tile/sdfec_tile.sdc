@@ -76,3 +76,10 @@ set_input_delay {*}$outside -max 200 [get_ports inner_scan_en]
 set_input_delay {*}$outside -min 25 [get_ports inner_scan_en]
 set_output_delay {*}$outside -max 200 [get_ports outer_scan_en]
 set_output_delay {*}$outside -min -25 [get_ports outer_scan_en]
+
+# The enable changes only at the shift period, which sign-off's shift mode times. At 833 ps its
+# path to the clock gates, whose clocks run 150 ps ahead of the registers, held up the flow's
+# repair, so the flow keeps only its hold checks. Sign-off never reads this mode.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports inner_scan_en]
+}

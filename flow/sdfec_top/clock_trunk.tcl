@@ -51,7 +51,7 @@ foreach side {east west} sign {1 -1} {
   set previous $port_net
   for {set index 0} {$index * $step <= $far + $step / 2} {incr index} {
     set x [expr {$port_x + $sign * $index * $step}]
-    set net [odb::dbNet_create $block clock_trunk_${side}_$index]
+    set net [odb::dbNet_create $block clknet_trunk_${side}_$index]
     $net setSigType CLOCK
     add_buffer $block $trunk_master clock_trunk_${side}_$index $previous $net $x $band_y
     lappend taps [list $net $x $sign]
@@ -72,7 +72,7 @@ foreach pin $pins {
       set best $tap
     }
   }
-  set net [odb::dbNet_create $block clock_riser_$inst_name]
+  set net [odb::dbNet_create $block clknet_riser_$inst_name]
   $net setSigType CLOCK
   add_buffer $block $trunk_master clock_riser_$inst_name [lindex $best 0] $net $x $band_y
   $iterm connect $net
@@ -107,7 +107,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign $riser source net x pads
     set count [expr {int(([dict get $arrivals $inst_name] < $latest - 10) ? ($latest - [dict get $arrivals $inst_name]) / 25 : 0)}]
     for {set pad 0} {$pad < $count} {incr pad} {
-      set pad_net [odb::dbNet_create $block clock_pad_${inst_name}_$pads]
+      set pad_net [odb::dbNet_create $block clknet_pad_${inst_name}_$pads]
       $pad_net setSigType CLOCK
       set riser_inst [$block findInst clock_riser_$inst_name]
       set input [$riser_inst findITerm A]
@@ -145,7 +145,7 @@ for {set round 0} {$round < 4} {incr round} {
   set count [expr {int(($target - $mean) / 25)}]
   if {$count <= 0} break
   for {set index 0} {$index < $count} {incr index} {
-    set net [odb::dbNet_create $block clock_root_delay_$delays]
+    set net [odb::dbNet_create $block clknet_root_delay_$delays]
     $net setSigType CLOCK
     add_buffer $block $trunk_master clock_root_delay_$delays $port_net $net $port_x $band_y
     foreach iterm [$port_net getITerms] {

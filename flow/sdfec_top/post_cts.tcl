@@ -69,9 +69,11 @@ foreach entry $::sdfec_sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Tiles on their own trunk, timed against the built tree
+# Gate branches to one arrival, then the tiles on their own trunk, timed against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW_DIR)/gate_balance.tcl
 source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
 
 # Port budgets count from the built tree, so the SDC is read again before timing repair
