@@ -91,7 +91,7 @@ top-early: $(TOP_EARLY_INPUT)
 # Power sources of each level from the plan's bump map, written from the grid once it is built
 .PHONY: power-sources
 power-sources: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
-	LEVEL_DB=$(TILE_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/sdfec_tile.power.toml \
+	LEVEL_DB=$(TILE_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/sdfec_tile.power.toml TILE_M7_PITCH=10.8 \
 	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl
 	LEVEL_DB=$(TOP_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/sdfec_top.power.toml \
 	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl
@@ -101,10 +101,11 @@ power-sources: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 
 # Function checks of both levels, each in its own folder
 # They share the machine with the layout steps in CI, hence fewer cores.
-# MUTANTS names the levels whose mutants run too; both benches pass now.
+# MUTANTS names the levels whose mutants run too; both benches pass now. Coverage runs
+# since the RTL freeze.
 MUTANTS ?= sdfec_tile sdfec_top
 comma = ,
-function_checks = lock,design,bench$(if $(filter $(1),$(MUTANTS)),$(comma)mutants)
+function_checks = lock,design,bench,coverage$(if $(filter $(1),$(MUTANTS)),$(comma)mutants)
 
 .PHONY: tile-function top-function
 tile-function:

@@ -9,8 +9,12 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/sdfec_top/base
 TOP_VIEWS ?= $(TOP_WORK)/views
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
-# DFFHQx4 has no scan twin.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. The platform's *xp* pattern also bars the hold buffers HB1xp67
+# to HB4xp67, so the other *xp* cells are listed by name: with BUFx2 alone, hold repair after
+# the tree put 5,700 buffers into the feeder and global route did not converge.
+TOP_XP_CELLS := $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*xp[0-9]*\)_ASAP7_75t_.*$$/\1/p' \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef | sort -u))
+TOP_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) SDF* ICG* DFFHQx4*
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/sdfec_top/config.mk WORK_HOME=$(TOP_WORK) \
