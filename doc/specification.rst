@@ -444,13 +444,39 @@ supply straps.
 Power
 ~~~~~
 
-The tile has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its
-supply pins. The top has an M7, M8 and M9 mesh, joined to the tiles' M6 where M7
+The tile has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
+5.4 um, and its M6 straps are its supply pins. With M5 every 5.4 um the tile
+dropped 1.0% on VDD and 1.2% on VSS in sign-off (tile run F), most of it in the
+rails between straps. The top has an M7, M8 and M9 mesh, joined to the tiles' M6 where M7
 crosses them, and only M5 and M7 straps in the center so that M6 is left to the
 buses. The integration assumption for bumps is a 50 um pitch per rail over the
 tiles and 25 um over the center span. Bump sites lie on a 25 um grid over the
 tiles and a 12.5 um grid over the center, with VDD and VSS alternating in a
 checkerboard, and sign-off feeds each rail at points every 2 um along its M9
 straps under each pad (16 um square over the tiles, 8 um over the center). A
-tile alone is fed where the top's M7 straps cross its M6 supply pins. The static drop budget of 3% a rail is
-shared as 0.5% in the tile and 2.5% at the top, with 3 mW per SRAM.
+tile alone is fed where the top's M7 straps cross its M6 supply pins. The
+static drop budget of 3% a rail is shared as 0.5% in the tile and 2.5% at the
+top, with 3 mW per SRAM.
+
+Clock tree
+~~~~~~~~~~
+
+The tile's tree is built by the flow from the tile's clk pin, at the south end
+of its inner edge. In the routed tile it reaches the registers 218 to 265 ps
+after the pin at SS (rising edge, the view of tile run F).
+
+At the top, the tiles and the SRAMs are taken off the clock net before the
+tree is built, and the tree builder clocks the top's registers and clock gates
+alone. The builder balances the gates' clock pins rather than the registers
+behind them, which left the ungated registers up to 230 ps ahead of the gated
+ones, so each gate's branch is then padded at its clock pin until every group
+of registers has one mean arrival. The SRAMs' clock pins are hung on the
+nearest ungated leaf. The tiles get a trunk of their own: a buffer every 80 um
+east and west along the clock band, a riser under each tile's clk pin, and
+pads on the nearer risers so that all eight pins see one arrival. A delay
+between the clock port and the register tree then brings the top's mean
+register arrival to the tile pins' arrival plus the tile's mean insertion, so
+that the registers on both sides of every hop are clocked together. Left to
+itself, the builder had balanced the tiles against their insertion by padding
+every other sink, clock gates included, and clocked the top's registers about
+900 ps after the port.

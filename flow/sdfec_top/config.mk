@@ -51,11 +51,13 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 
 # placement
-# Timing repair during global placement grows the cells by about a third, and
-# what no longer fits the center at the target density spills under the
-# tiles. The band is closed after global placement, so legalization may move
-# a cell up to 220 um to bring it back into the center.
-export PLACE_DENSITY = 0.80
+# The SRAM row sets the center's width, so its logic fills under a third of it.
+# At a target density of 0.80 the feeder packed into the north middle of the
+# center, and once hold repair had added its buffers there, global route still
+# overflowed by 2,000 gcells after 15 extra iterations; at 0.55 it spreads.
+# The band is closed after global placement, so legalization may move a cell
+# up to 220 um to bring it back into the center.
+export PLACE_DENSITY = 0.55
 export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
 # The improvement pass after legalization stopped (DPL-0201, then a crash)
 # with the SRAMs turned R90. It stays off until it has been tried again with
