@@ -123,13 +123,15 @@ top-function:
 CI_FUNCTION = tile-function top-function
 CI_LAYOUT = tile-placed-check tile-early top-early tile-floorplan-check
 CI_LOGS = build/sdfec_tile/ci
+# The top's netlist in CI is synthesized on views of the placed tile, not the routed one.
+CI_SETTINGS = TILE_STAGE=3_place
 
 ci:
 	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_LOGS)/*.passed $(CI_LOGS)/*.failed
 	@run() { \
 	  for step in "$$@"; do \
-	    if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step $(CI_SETTINGS) > $(CI_LOGS)/$$step.log 2>&1; then \
 	      echo "pass $$step"; \
 	      touch $(CI_LOGS)/$$step.passed; \
 	    else \

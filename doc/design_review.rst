@@ -186,9 +186,11 @@ Found in the project
        registers in the same cycle, but it shares the data's 600 ps outside
        budget, and the gate's clock comes earlier than its registers'. After
        the clock tree the gate's enable misses by up to 80 ps.
-     - Open: the valid and start bits get budgets of their own, with less
-       outside and more inside, matched on the outer edge.
-     - the tile's clock tree and first global route (runs)
+     - The valid and start bits of every lane, read and write-back, get 450
+       ps outside and 358 inside, and the sending side leaves them 368 ps
+       outside, so the hop still closes. The write-back lane's valid bit
+       had the same miss (64 ps in tile run F's first clock tree).
+     - sign-off timing of the tile (tile runs F and G)
    * - P5
      - serious
      - The center of the first top floorplan (two rows of eight SRAMs, 67 of
@@ -198,3 +200,31 @@ Found in the project
        leaves every horizontal layer over about 70% of the height. Turned
        SRAMs in four rows were tried first and have no legal pin access.
      - the top's third global route: no overflow (runs)
+   * - P6
+     - serious
+     - At the top the tree builder counts the clock gates as macros with the
+       tiles and pads every other sink to the tiles' insertion. The top's
+       registers were clocked about 900 ps after the port, and the ungated
+       ones up to 230 ps ahead of the gated ones, which cost 110 ps of setup
+       and 3,270 hold misses before repair.
+     - The tiles and SRAMs come off the clock net before the tree is built.
+       Gate branches are padded to one arrival, the SRAMs hang on the
+       register tree, and the tiles get a trunk of their own in the clock
+       band, with a delay at the port that meets their insertion.
+     - top runs 7 to 9 (runs, top clock tree record), flat skew check
+   * - P7
+     - moderate
+     - With BUFx2 as the only hold buffer and the center placed at a density
+       of 0.80, hold repair put thousands of buffers into the feeder and the
+       top's global route did not converge.
+     - The hold buffers HB1xp67 to HB4xp67 are allowed and the top is placed
+       at a density of 0.55, since the SRAM row leaves the center's logic
+       under a third of its span.
+     - top run 9: global route converges (runs)
+   * - P8
+     - moderate
+     - With M5 straps every 5.4 um the tile's static drop was 1.0% on VDD
+       and 1.2% on VSS against its 0.5% share, most of it in the rails
+       between straps.
+     - M5 straps every 2.7 um.
+     - sign-off ir of the tile (tile run G)

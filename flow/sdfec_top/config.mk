@@ -86,5 +86,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
+# The tiles' own GDS goes into the top's; the SRAMs have none.
+TILE_GDS ?= build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 export SKIP_REPORT_METRICS = 1
