@@ -6,8 +6,11 @@ the slow corner (SS, 0.63 V, 100 C) in func mode at 833 ps, with 25 ps of
 uncertainty and 5% derates, both corners loaded; placement figures use
 placement parasitics and ideal clocks, later stages the built tree. Hold is not
 repaired before the clock tree. Overflow is the global router's count after its
-last iteration (H horizontal, V vertical). No run has reached detailed routing,
-so there is no DRC count yet. Area is the cell area the stage reports.
+last iteration (H horizontal, V vertical). From the clock tree on, hold is
+repaired; sign-off rows give the worst setup and hold slack of all modes and
+corners with extracted parasitics, and DRC counts the router's violations
+after detailed route and the kit deck's in sign-off. Area is the cell area
+the stage reports.
 
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 run         stage reached              WNS ps       TNS ps        hold      overflow        DRC    area um2
@@ -34,9 +37,28 @@ top 3       global placement           +46.8        0             not run   not 
 top 3       detailed placement         +49.5        0             not run   not run         --
 top 3       clock tree                 -209.3       -60,800       not run   not run         --
 top 3       global route               -444.7       -244,500      not run   0               --
+tile F      detailed placement         +16.1        0             not run   not run         --
+tile F      clock tree                 +0.2         0             repaired  not run         --
+tile F      global route               +0.1         0             repaired  0               --
+tile F      sign-off                   -11.7        -24.3         +3.0      --              0      5,002
+tile G      detailed placement         +7.9         0             not run   not run         --
+tile G      clock tree                 +10.7        0             repaired  not run         --
+tile G      global route               +9.5         0             repaired  0               --
+tile G      sign-off                   +3.1         0             +2.6      --              0      5,012
+top 4       detailed placement (flow)  -651.4       -835,700      not run   not run         --
+top 6       clock tree                 -246.4       -14,600       repaired  not converged   --
+top 7       clock tree                 -230.1       -10,500       repaired  not converged   --
+top 8       clock tree                 -162.3       -3,300        repaired  2,043 (15 it.)  --
+top 9       detailed placement         +28.0        0             not run   not run         --
+top 9       clock tree                 +3.0         0             repaired  not run         --
+top 9       global route               +0.3         0             repaired  0               --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
-Tiles A to D have 16 test patterns and the RTL of their day (tile placement
+Tile F is the first pass to GDS and tile G the second, with M5 straps at
+2.7 um and repair margins (tile first pass record); tile G is signed off.
+Top 4 is placed in the flow's own mode, with scan_en free and its setup
+timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the
+top clock tree record. Tiles A to D have 16 test patterns and the RTL of their day (tile placement
 record). Tile E has 8 patterns, the count that the Sizes section of the design
 specification chose. Top 1 used the views of tile D and the top RTL before its
 select copies (top first route record). Top 2 used the views of tile E, the top
@@ -58,3 +80,7 @@ Records
   that did to timing and overflow.
 * sdfec_top_third_route.rst: why turned SRAMs have no pin access, one row of
   sixteen upright SRAMs, and the first global route without overflow.
+* sdfec_tile_first_pass.rst: hold repair and the scan chains, the tile's two
+  runs to GDS, and its sign-off.
+* sdfec_top_clock_tree.rst: what the tree builder did at the top, the tiles'
+  own clock trunk, hold buffers and the center's congestion.
