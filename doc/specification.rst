@@ -480,3 +480,17 @@ that the registers on both sides of every hop are clocked together. Left to
 itself, the builder had balanced the tiles against their insertion by padding
 every other sink, clock gates included, and clocked the top's registers about
 900 ps after the port.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f5776be. The first full pass to GDS found no cause
+to change it: the tile signs off (tile run G), the top meets setup after
+repair at global route (top run 9), and no review case or failing test calls
+for a change. Every later RTL change needs a reason from a report, a review or
+a failing test, and CI runs coverage from here on.
+
+At 52% utilization of the logic outside the SRAMs and their halos, the top's
+die would be 833.5 x 110.2 um (91,810 um2), with a center of 130.8 um. The row
+of sixteen SRAMs and the lane columns need 193.8 um, so the die as built is
+899.5 x 110.2 um (99,086 um2). Both come from the floorplan of top run 9.

@@ -1,6 +1,8 @@
 # Power sources are the M9 straps under the pads of the plan's bump map (generated).
 include = ["signoff/sdfec_top.limits.toml", "signoff/sdfec_top.power.toml"]
 design = "design.json"
+# The gate-level runs hold eight tiles' netlists, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/sdfec_top/results/asap7/sdfec_top/base/1_2_yosys.v"

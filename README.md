@@ -8,7 +8,9 @@ and sends 64 hard decisions per cycle. The top holds the window of 16 two-port
 SRAMs, the feeder, the scheduler, the output stage and the APB registers, with
 four tiles to the east and four mirrored tiles to the west.
 
-![the strip after global route: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_grt.png)
+![the strip of top run 9 after global route: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_run9_grt.png)
+
+![the routed tile of tile run G](runs/pictures/sdfec_tile_final.png)
 
 The design is described in doc/specification.rst (the plan), doc/interface.rst
 (ports and registers) and doc/design_review.rst (the review table). runs/ holds
@@ -16,40 +18,71 @@ the run table and the records of each run that decided something.
 
 ## Status
 
-The full-size design (8 tiles, 16 SRAMs, every unit) exists as RTL, passes all
-twelve testbench runs against the reference model, and has been placed at both
-levels at 833 ps. It is not signed off: no level has been routed, and the
-first pass to GDS and the full `signoff` runs are the next step.
+The tile is signed off: `signoff run signoff/sdfec_tile.toml` gave SIGNOFF
+PASS on tile run G, its second pass to GDS (runs/, tile first pass record).
+The top is not signed off. Top run 9 is placed, its clock tree built and
+repaired, and its global route converges with no overflow and setup +0.3 ps
+after repair, on the views of the routed tile; its detailed route had not
+converged when this was written (25,013, 5,879 and 5,008 violations after the
+first three iterations, 75 minutes on 8 threads, mostly M3 spacing and M2
+end-of-line keep-outs), so the top has no GDS, no full `signoff` run and no
+flat timing on final netlists yet. Those, and every own check that needs the
+routed top, are open and listed in signoff/pending.
 
-The RTL and cases have not changed since commit f5776be, on which
-the bench, mutants and tile run E were run; top run 3 used the flow scripts of the
-commit that brought its record. Run names refer to the table in runs/.
+The RTL is frozen at commit f5776be: this pass found no cause for an RTL change
+(the tile signs off, the top meets setup at global route after repair, and no
+review case or failing test calls for one). From now on an RTL change needs a
+reason from a report, a review or a failing test, and CI runs coverage.
+
+At 52% utilization of the logic outside the SRAMs and their halos the top
+would be 833.5 x 110.2 um (91,810 um2, a center of 130.8 um); the row of
+sixteen SRAMs needs 193.8 um, so the die as built is 899.5 x 110.2 um (99,086
+um2), from the floorplan of top run 9.
+
+Run names refer to the table in runs/. The figures come from the commits that
+brought their records; `signoff` figures are from its report.json of the run
+named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| decoded bits per cycle | at least 63.9 | 64.0 | `signoff run signoff/sdfec_top.toml --only bench`, workload run |
-| bench runs on RTL | all pass | 12 of 12 | same run |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `--only mutants` at the top |
-| tile cells (plan 26,000) | nearest count over 8 to 32 patterns | 31,384 at 8 patterns (29,376 without buffers) | tile synthesis, run E |
-| tile setup at placement, SS func | WNS no worse than -42 ps | +10.9 ps (global placement +4.2 ps) | tile run E |
-| top setup at placement, SS func | WNS no worse than -42 ps | +49.5 ps (global placement +46.8 ps) | top run 3 |
-| tile global route | no overflow | 0 | tile run E |
-| top global route | no overflow | 0 after 12 iterations (first floorplan: H 14,537, V 3,153) | top runs 3 and 1 |
-| window loop | at most 38 cycles | 37 by construction (P = 13) | not yet measured in simulation |
-| SLVT share | at most 25% | 0.3% tile (run D), 7.5% top synthesis | placement reports |
+| decoded bits per cycle | at least 63.9 | 64.0 | bench, workload run (tile run G sign-off) |
+| bench runs on RTL and on both netlists | all pass | 12 of 12, gatesim 24 of 24 (tile) | tile run G sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile run G sign-off; top coverage run |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30, 14 of 20; top 29 of 30, 19 of 20 | tile run G sign-off; top mutants run |
+| tile setup / hold, all modes, SS and FF | not negative | +3.1 ps / +2.6 ps | tile run G sign-off |
+| tile static drop | at most 0.5% | 0.45% VDD, 0.43% VSS | tile run G sign-off |
+| tile DRC, LVS, router | clean | 0, pass, 0 | tile run G sign-off |
+| tile workload power | no target | 23.6 mW (clock 10.1 mW) | tile run G sign-off |
+| tile idle power | at most 15% of workload | 1.05 mW, 4.5% | `make idle-power`, tile run G |
+| tile cells, area | plan 26,000 cells | 31,384 after synthesis; cells 5,012 um2 in a core of 8,519 um2 | tile run G |
+| tile starting utilization | 52% | 51.96% | `make layout-checks`, tile run G |
+| SLVT share | at most 25% a level | tile 0.75% | `make layout-checks`, tile run G |
+| hold buffers | under 8% of cell area | tile 2.39% | `make layout-checks`, tile run G |
+| window loop | at most 38 cycles | 37 at position 3, both sides | `make window-loop` (RTL) |
+| scan shift | every chain shifts | tile: 16 of 16 paths on the routed netlist | `make scan-shift` |
+| four-state reset | no control output unknown | 0 unknown at both levels | `make xprop` (RTL) |
+| top setup at placement, SS func | WNS no worse than -42 ps | +28.0 ps (global placement +26.7 ps) | top run 9 |
+| top setup after the tree and global route, SS | repaired | +3.0 ps and +0.3 ps after repair, hold repaired | top run 9 (flow reports, flow mode) |
+| top global route | no overflow | 0 | top run 9 |
+| top starting utilization | 52% outside SRAMs and halos | 20.2% (28.8% over the center span) | `make layout-checks`, top run 9; pending |
+| SLVT share, top | at most 25% | 5.82% | `make layout-checks` on top run 9's global route |
+| hold buffers, top | under 8% of cell area | 7.23% | `make layout-checks` on top run 9's global route |
+| top detailed route, sign-off, flat timing, skew, idle power | clean, PASS | not converged, not run | open, signoff/pending |
 
-Closed: the plan and interface specification, the review table with its
-tests, the reference model and cases, the RTL of both levels, the testbench,
-mutants, both levels through placement at 833 ps, the tile's first global
-route, and the redesign of the center after the top's first global route,
-which now routes globally with no overflow.
+Closed in this pass: scan chains stitched one clock gate at a time, the
+tile's clock tree and hold repair, routing, GDS and a full `signoff` run of
+the tile (PASS), the tile's abstract and its SS and FF views written one corner
+a session, the top's clock tree with the tiles on their own trunk (review P6),
+the top's hold buffers and congestion (P7), the tile's grid (P8), the
+valid-bit budgets (P4), the project's own scripts with their planted faults,
+bench coverage of 100%, and the RTL freeze.
 
-Open: setup after the clock tree and global route (tile -80 ps, top -445 ps,
-no repair after the tree yet); hold repair and
-the port budgets of the tile's valid bits after the clock tree; scan shift
-simulation; routing, GDS and every sign-off group after placement; the
-project's own sign-off scripts (flat timing, skew, window loop from
-simulation, idle power, hold-buffer share); coverage.
+Open: the top's detailed route, GDS and full `signoff` run; flat timing and
+skew across the hierarchy and the top's idle power, which need them; the
+top's starting utilization (20.2% against 52%, set by the SRAM row); the
+improvement pass after legalization, still off at the top. The own checks of
+the tile level all pass. signoff/pending lists every open item with its
+figure.
 
 ## Building
 
@@ -59,10 +92,18 @@ platform), Yosys with read_slang, Verilator and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (lock, design, bench, mutants) of both levels, the tile through global placement with its placed-design check, early sign-off of both levels, the floorplan check |
-| `make tile-place`, `make tile-grt` | the tile through placement, or through its clock tree and global route |
-| `make top-place`, `make top-grt` | the top through placement or global route, on views written from the placed tile |
+| `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of both levels, the tile through global placement with its placed-design check, early sign-off of both levels, the floorplan check |
+| `make tile-final`, `make top-final` | each level to GDS (the top on views written one corner a session from the routed tile) |
+| `make signoff` | both levels to GDS, `signoff` in full on each, then the project's own scripts (`make own-checks`) |
+| `make scan-shift`, `make xprop`, `make window-loop` | scan shift through every chain of the routed netlists, the four-state reset run in Icarus, the window loop from simulation |
+| `make layout-checks`, `make flat-timing`, `make skew`, `make idle-power` | starting utilization, SLVT share, hold buffers, channel nets, wires over tiles, clock-pin slew; flat timing and skew across the hierarchy; idle power of each level |
+| `make power-sources` | sign-off's feed points from the bump map, written from each level's grid |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
 | `python3 model/check_model.py` | the model's self-check |
+
+Each own check has a `-fault` target (`layout-faults`, `scan-shift-fault`,
+`xprop-fault`, `window-loop-fault`, `flat-timing-fault`, `skew-fault`,
+`idle-power-fault`) that plants a fault and expects the check to fail.
+The own checks need Icarus Verilog besides the tools above.
 
 build/ is where every result goes; nothing under it is committed.
