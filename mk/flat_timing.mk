@@ -6,10 +6,10 @@ FLAT_OUT ?= $(FLAT_DIR)/run
 # inputs, the final ones by default
 TILE_NETLIST ?= build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.v
 TOP_NETLIST ?= build/sdfec_top/results/asap7/sdfec_top/base/6_final.v
-TILE_SPEF_SLOW ?= build/signoff/sdfec_tile/parasitics/slow.spef
-TILE_SPEF_FAST ?= build/signoff/sdfec_tile/parasitics/fast.spef
-TOP_SPEF_SLOW ?= build/signoff/sdfec_top/parasitics/slow.spef
-TOP_SPEF_FAST ?= build/signoff/sdfec_top/parasitics/fast.spef
+TILE_SPEF_SLOW ?= build/signoff/sdfec_tile/parasitics/SS.spef
+TILE_SPEF_FAST ?= build/signoff/sdfec_tile/parasitics/FF.spef
+TOP_SPEF_SLOW ?= build/signoff/sdfec_top/parasitics/SS.spef
+TOP_SPEF_FAST ?= build/signoff/sdfec_top/parasitics/FF.spef
 FLAT_SDC ?= flow/sdfec_top/sdfec_top.sdc
 
 # FLAT_PARASITICS = none and FLAT_CLOCKS = ideal serve netlists from before routing or the clock tree.

@@ -8,7 +8,7 @@ and sends 64 hard decisions per cycle. The top holds the window of 16 two-port
 SRAMs, the feeder, the scheduler, the output stage and the APB registers, with
 four tiles to the east and four mirrored tiles to the west.
 
-![the strip of top run 9 after global route: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_run9_grt.png)
+![the routed strip of top run 9: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_run9_final.png)
 
 ![the routed tile of tile run G](runs/pictures/sdfec_tile_final.png)
 
@@ -20,14 +20,15 @@ the run table and the records of each run that decided something.
 
 The tile is signed off: `signoff run signoff/sdfec_tile.toml` gave SIGNOFF
 PASS on tile run G, its second pass to GDS (runs/, tile first pass record).
-The top is not signed off. Top run 9 is placed, its clock tree built and
-repaired, and its global route converges with no overflow and setup +0.3 ps
-after repair, on the views of the routed tile; its detailed route had not
-converged when this was written (25,013, 5,879 and 5,008 violations after the
-first three iterations, 75 minutes on 8 threads, mostly M3 spacing and M2
-end-of-line keep-outs), so the top has no GDS, no full `signoff` run and no
-flat timing on final netlists yet. Those, and every own check that needs the
-routed top, are open and listed in signoff/pending.
+The top is not signed off. Top run 9 routed with no violations (detailed
+route 25,013, 5,879, 5,008, 358, 92 and then 0 violations) and its full
+`signoff` run gave SIGNOFF FAIL with 22 checks passed (levels, DRC, LVS,
+routing, gatesim, mutants, coverage, equiv among them) and seven failed:
+setup -55.5 ps and hold -10.4 ps, drop 10.4%, clock port skew and slew, slew,
+unlisted unread inputs, crossing names and the tile LEF the top was placed
+with. Flat timing (setup -55.5 ps, hold -19.0 ps), skew (179.5 ps), idle power
+(69.6%) and channel-net checks also fail on the routed top. Every miss is in
+signoff/pending with its figure, as a row of the project's own.
 
 The RTL is frozen at commit f5776be: this pass found no cause for an RTL change
 (the tile signs off, the top meets setup at global route after repair, and no
@@ -67,7 +68,9 @@ named.
 | top starting utilization | 52% outside SRAMs and halos | 20.2% (28.8% over the center span) | `make layout-checks`, top run 9; pending |
 | SLVT share, top | at most 25% | 5.82% | `make layout-checks` on top run 9's global route |
 | hold buffers, top | under 8% of cell area | 7.23% | `make layout-checks` on top run 9's global route |
-| top detailed route, sign-off, flat timing, skew, idle power | clean, PASS | not converged, not run | open, signoff/pending |
+| top sign-off | PASS | FAIL: 22 passed, 7 failed (setup -55.5 ps, hold -10.4 ps, drop 10.4%) | top run 9 sign-off; signoff/pending |
+| top flat timing, skew, idle power | met | -55.5 / -19.0 ps, 179.5 ps, 69.6% | `make flat-timing skew idle-power`, top run 9 |
+| top scan shift | every chain shifts | 37 of 37 paths on the routed netlists | `make scan-shift` |
 
 Closed in this pass: scan chains stitched one clock gate at a time, the
 tile's clock tree and hold repair, routing, GDS and a full `signoff` run of
@@ -77,8 +80,7 @@ the top's hold buffers and congestion (P7), the tile's grid (P8), the
 valid-bit budgets (P4), the project's own scripts with their planted faults,
 bench coverage of 100%, and the RTL freeze.
 
-Open: the top's detailed route, GDS and full `signoff` run; flat timing and
-skew across the hierarchy and the top's idle power, which need them; the
+Open: every failed item of the top's sign-off and own checks (signoff/pending); the
 top's starting utilization (20.2% against 52%, set by the SRAM row); the
 improvement pass after legalization, still off at the top. The own checks of
 the tile level all pass. signoff/pending lists every open item with its
