@@ -16,11 +16,12 @@ all: tile-place
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_WORK ?= build/sdfec_tile
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/sdfec_tile/config.mk WORK_HOME=build/sdfec_tile \
+  DESIGN_CONFIG=flow/sdfec_tile/config.mk WORK_HOME=$(TILE_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
-TILE_RESULTS = build/sdfec_tile/results/asap7/sdfec_tile/base
-TILE_OBJECTS = build/sdfec_tile/objects/asap7/sdfec_tile/base
+TILE_RESULTS = $(TILE_WORK)/results/asap7/sdfec_tile/base
+TILE_OBJECTS = $(TILE_WORK)/objects/asap7/sdfec_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-vars
 tile-synth:
@@ -44,11 +45,11 @@ tile-grt: tile-place
 	$(TILE_FLOW) $(TILE_RESULTS)/5_1_grt.odb
 
 tile-congestion: tile-grt
-	sed -n '/Final congestion report/,/^Total/p' build/sdfec_tile/logs/asap7/sdfec_tile/base/5_1_grt.log \
-	  > build/sdfec_tile/reports/asap7/sdfec_tile/base/5_1_grt_congestion.txt
-	LEVEL_DB=$(TILE_RESULTS)/5_1_grt.odb IMAGE=build/sdfec_tile/reports/asap7/sdfec_tile/base/5_1_grt.png \
+	sed -n '/Final congestion report/,/^Total/p' $(TILE_WORK)/logs/asap7/sdfec_tile/base/5_1_grt.log \
+	  > $(TILE_WORK)/reports/asap7/sdfec_tile/base/5_1_grt_congestion.txt
+	LEVEL_DB=$(TILE_RESULTS)/5_1_grt.odb IMAGE=$(TILE_WORK)/reports/asap7/sdfec_tile/base/5_1_grt.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/common/congestion_image.tcl \
-	  > build/sdfec_tile/logs/asap7/sdfec_tile/base/congestion_image.log 2>&1
+	  > $(TILE_WORK)/logs/asap7/sdfec_tile/base/congestion_image.log 2>&1
 
 # Detailed route and the final database with its GDS
 .PHONY: tile-cts tile-route tile-final

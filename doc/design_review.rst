@@ -228,3 +228,40 @@ Found in the project
        between straps.
      - M5 straps every 2.7 um.
      - sign-off ir of the tile (tile run G)
+
+Review of the revised outline
+-----------------------------
+
+The revision of the outline, center and clock at the RTL freeze was reviewed
+in the same way, against the requirements and the first pass's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - At 52% the center is about 116 x 124.6 um. With the SRAM rows at the
+       edges, the maps, feeder, output and APB (about 4,000 um2) land in a
+       band of about 116 x 53 um less the lane columns, 60 to 77% locally.
+       The first two-row center overflowed at a density of 0.80.
+     - Rows against the north and south edges with 1 um halos, gaps between
+       columns sized for pin access alone, lane registers in the east and
+       west lane columns, rotator stages in the band in column order.
+     - the revised top's first global route with its congestion map (runs)
+   * - D2
+     - serious
+     - The center keeps only M5 and M7 straps, both vertical, so an M5 strap
+       on an SRAM's bars reaches the mesh only where M7 lies over it. That
+       left the middle SRAMs of the one-row center on M8 and M9 alone, and
+       the revision puts the same 48 mW into about two thirds of the area.
+     - M6 straps over both SRAM rows (the buses stay in the band), M5 straps
+       across every SRAM column with vias onto its M4 bars, M6 tying M5 to
+       M7.
+     - static drop on the revised floorplan with 3 mW per SRAM before
+       placement, then sign-off ir of the top (runs)

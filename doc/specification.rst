@@ -387,11 +387,12 @@ PATTERNS    synth cells   logic cells     area um2      die at 52%, um
 
 We therefore build the tile with 8 patterns (L = 3), the count that comes
 nearest the 26,000 cells of the plan, and take its measured size as the plan
-size. Throughput does not change with the pattern count. The height of 105.6 um
-is set by the read lanes' M4 tracks (bit i of lane m on track 16i + 4m, plus
-the first-track offset), so the extra area goes into the width, and with the
-wider center of the Floorplan section the strip is 899.5 x 110.2 um, 8.2:1
-rather than 6:1. The top synthesizes to about 23,300 cells (25,800 with the
+size. Throughput does not change with the pattern count. The read lanes' M4
+tracks (bit i of lane m on track 16i + 4m, plus the first-track offset) need
+105.6 um of height. In the first pass that was the tile's height, the extra
+area went into the width, and with a one-row center the strip came to 899.5 x
+110.2 um, 8.2:1 rather than 6:1. The Floorplan section gives the revised
+outline. The top synthesizes to about 23,300 cells (25,800 with the
 select copies of the rotators) against the plan's 16,000, so its plan size is
 taken from the flow too.
 
@@ -403,43 +404,61 @@ and four tiles to the east. The SRAMs, feeder, output and registers sit in the
 center. West tiles are mirrored (MY), which keeps every pin's height, so facing
 pins meet on the same track whether a tile is mirrored or not. Channels are
 4 um wide, hold no cell, and every net in them is a straight wire between
-facing pins.
+facing pins on the pins' layer and track, drawn by a scripted stage before
+global route.
 
-==========  ==================  ==================  ===========================
-region      first estimate      now                 plan
-==========  ==================  ==================  ===========================
-strip       650 x 110 um        899.5 x 110.2 um    8.2:1, set by the tiles at
-                                                    8 patterns and the SRAM row
-tile        61 x 106 um         83.3 x 105.6 um     west tiles MY; height from
-                                                    the read lanes' M4 tracks
-center      about 110 um wide   196.8 um wide       16 upright SRAMs in one
-                                                    row, pairs in the order 0,
-                                                    4, 2, 6, 1, 5, 3, 7 from
-                                                    west to east; feeder
-                                                    north, output and APB
-                                                    south; lane registers at
-                                                    the east and west edges
-clock band  4 um under tiles    4.2 um              top clock buffers only
-==========  ==================  ==================  ===========================
+The outline is about six times as wide as it is tall, at 52% utilization in
+the tiles and in the center outside the SRAMs and their 1 um halos:
 
-The plan's two rows of eight upright SRAMs did not route. Their abstract blocks
-M1 to M4, so over the 67 um that the two rows take of the 110 um height only M6
-runs east-west, and the first global route overflowed across the whole center
-(runs, top first route). Turning the SRAMs R90 in four rows of four cleared
-most of that, but a turned SRAM has no legal pin access: its M4 pins sit 24 nm
-from the ends of its own wide M4 supply bars, and with M4 running along the
-pin edge every way in breaks the 72 nm spacing to the bar (runs, top third
-route). The SRAMs therefore stand upright in one row of sixteen, which takes
-the same 33.6 um of height as the four turned rows. The bank pairs keep the
-plan's bit-reversed order, the rotator stages by one and by two run east-west
-in the bands above and below the row, and the first global route of this
-floorplan converges with no overflow. The row sets the center's width (193.8
-um, against 130.8 um by the 52% rule).
+==========  ==================  ===================  ===========================
+region      first pass          plan                 rule
+==========  ==================  ===================  ===========================
+strip       899.5 x 110.2 um    about 742 x 124.6    aspect 5.5 to 6.5, die at
+                                um                   most 92,500 um2
+tile        83.3 x 105.6 um     about 73 x 120 um    die at most 8,850 um2,
+                                                     west tiles MY
+center      196.8 um, one row   about 116 um, two    52% outside SRAMs and
+            of 16 SRAMs         rows of 8 SRAMs      halos
+clock band  4.2 um under tiles  4.2 um under tiles   top clock buffers only
+==========  ==================  ===================  ===========================
+
+The tile's height is a setting (TILE_HEIGHT, 120 um) and its width follows
+from its cells at 52%. The read lanes keep their tracks from the south end of
+the edge, which need 105.6 um, and the M4 tracks above them stay free for the
+router. The write-back lanes spread over the free M6 tracks of the whole
+edge. The taller, narrower tile shortens the hop between neighbours by about
+10 um.
+
+The center holds 16 upright SRAMs (R0, pins west) in two rows of eight, one
+against the north edge and one against the south edge, each 1 um from the
+core's edge. Column b from west to east holds the bank pair of the order 0, 4,
+2, 6, 1, 5, 3, 7, with bank 2b in the north row and 2b + 1 in the south row,
+so pairs 4 apart are neighbours and the rotator stages by one and by two run
+east-west in the band between the rows. The band, about 50 um tall, carries
+the lanes and the rotators on every layer. The lane registers sit in 6 um
+columns along the center's east and west edges, next to the tiles' pins. The
+gaps between SRAM columns (about 3 um besides the halos) are for pin access
+only. din ports are on the north edge of the center span and cross the north
+row on M5 and M7, and dout and APB ports are on the south edge and cross the
+south row the same way.
+
+The first two-row center (top run 1) overflowed, but it was placed at a
+density of 0.80 on a netlist without the rotators' select copies, after a
+repair that had grown the center by 2,000 cells, so it did not decide the
+question. The one-row center of top runs 9 and 10 routed but set the center at
+196.8 um, the strip at 8.2:1 and the top's utilization at 20%, and it put 180
+um of wire between the lane registers and the SRAMs. It can still be built by
+setting TOP_SRAM_ROWS to 1. The two-row center is judged at the top's first
+global route (no overflow, setup within a few tens of ps after repair) before
+either level is routed in detail.
+
+Turned SRAMs are not an option: their M4 pins sit 24 nm from the ends of their
+own wide M4 supply bars, and with M4 running along the pin edge every way in
+breaks the 72 nm spacing to the bar (runs, top third route).
 
 Read lanes use M4 and write-back lanes M6. Bit i of read lane m sits on M4
-track 16i + 4m of the edge, so the lanes are interleaved bit by bit over the
-whole edge, and the outer edge uses the same tracks. M6 pins sit between the
-supply straps.
+track 16i + 4m of the edge, so the lanes are interleaved bit by bit, and the
+outer edge uses the same tracks. M6 pins sit between the supply straps.
 
 Power
 ~~~~~
@@ -448,8 +467,13 @@ The tile has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every
 5.4 um, and its M6 straps are its supply pins. With M5 every 5.4 um the tile
 dropped 1.0% on VDD and 1.2% on VSS in sign-off (tile run F), most of it in the
 rails between straps. The top has an M7, M8 and M9 mesh, joined to the tiles' M6 where M7
-crosses them, and only M5 and M7 straps in the center so that M6 is left to the
-buses. The integration assumption for bumps is a 50 um pitch per rail over the
+crosses them. In the center's band there are only M5 and M7 straps, so M6 is
+left to the buses. Over the SRAM rows, M5 straps cross every SRAM column and
+drop vias onto its M4 supply bars, and M6 straps over the rows tie them to M7.
+M5 and M7 both run north-south and never cross, so without M6 an M5 strap
+reaches the mesh only where M7 happens to lie over it, which left the middle
+SRAMs of the one-row center fed through M8 and M9 alone (2.96% VDD and 3.45%
+VSS in top run 10). The integration assumption for bumps is a 50 um pitch per rail over the
 tiles and 25 um over the center span. Bump sites lie on a 25 um grid over the
 tiles and a 12.5 um grid over the center, with VDD and VSS alternating in a
 checkerboard, and sign-off feeds each rail at points every 2 um along its M9
@@ -494,6 +518,48 @@ One change has come since, from the crossings check of top run 9's sign-off.
 The flushing bit of STATUS was a decode of the scheduler's state, which can
 glitch into its apb_pclk synchronizer, so the top now registers it in the clk
 domain first (one more cycle of latency on the status bit).
+
+A second change comes from the idle-power report of top run 10. With no input
+for 1,400 cycles, the top's own cells drew 31.2 mW against 45.0 mW at full
+load, 69.4% where the limit is 15%. Most of it was data that no row needed.
+The rotators' select counters ran on with the slot counter, so the maps kept
+turning the last SRAM words and write-back values over the lane and bank
+inputs, and the history line, the window's address and select registers and
+the output's count selects were loaded every cycle with the rows of empty
+records:
+
+==================================================  =========  ==========
+group (top run 10, standard cells of the top)       idle, mW   full, mW
+==================================================  =========  ==========
+logic of the read and write maps and addresses      18.8       19.3
+clock tree to ungated registers and gates           4.4        4.4
+clock gate pads                                     1.6        1.6
+tile clock trunk and SRAM clock taps                1.8        1.8
+ungated registers                                   2.9        2.9
+gated registers                                     0.6        6.5
+other logic, gate cells and clock root delay        1.1        1.8
+clock tree behind the gates                         0.0        6.6
+total                                               31.2       45.0
+==================================================  =========  ==========
+
+We now stop everything that only moves with a record. The rotators' counters,
+the history and write lines (valid bits, rows and young flags), the window's
+read and write addresses and data selects, the output's count selects and
+store registers, and the row counters are clocked through sdfec_icg gates,
+about 1,150 registers behind 14 new gates. The enables are off whenever the
+schedule holds no record and none is entering. A stopped rotator loads its
+amount from the slot counter on its first edge after a stop, so its enable
+must be high in the cycle before its output is used. The bank enables stay on
+the free-running clock, so that they fall after the last record, and an empty
+odd record takes the row count, so that the entry row does not alternate. In
+the bench's idle run every one of these gates then stays closed and only the
+slot counter still toggles. The flow's clock gate pads, the tile clock trunk
+and the SRAM clock taps do not depend on the RTL, and they will set most of
+what is left.
+
+The idle check also judges the whole block, the top's own cells and eight
+tiles from their own idle run, against the same at full load. For top run 10
+and tile run G that was 39.6 mW against 234.1 mW (16.9%).
 
 At 52% utilization of the logic outside the SRAMs and their halos, the top's
 die would be 833.5 x 110.2 um (91,810 um2), with a center of 130.8 um. The row

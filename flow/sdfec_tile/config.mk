@@ -34,6 +34,8 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
 export FLOORPLAN_UTILIZATION = 52
+# about 6:1 for the strip of eight tiles and the center
+export TILE_HEIGHT = 120
 export CORE_EDGE_SITES = 20
 export PIN_FIRST_TRACK = 12
 export CLOCK_PIN_TRACK = 4

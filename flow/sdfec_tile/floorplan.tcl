@@ -29,9 +29,11 @@ set lane_bits [expr {$lane_bits / $lanes}]
 
 # Height
 # Bit i of lane m sits on M4 track first + 4 (lanes i + m), with half a micron above the last one.
+# The strip's aspect sets a taller tile, and the tracks above the lanes stay free for the router.
 set m4_pitch [expr {double([[$tech findLayer M4] getPitchY]) / $dbu}]
 set last_track [expr {$::env(PIN_FIRST_TRACK) + 4 * ($lanes * ($lane_bits - 1) + $lanes - 1)}]
 set rows [expr {int(ceil(($last_track * $m4_pitch + 0.5) / $row_height))}]
+set rows [expr {max($rows, int(floor($::env(TILE_HEIGHT) / $row_height + 1e-9)))}]
 set die_height [expr {$rows * $row_height}]
 set core_height [expr {($rows - 2) * $row_height}]
 
@@ -55,5 +57,5 @@ set die_width [expr {$core_width + 2 * $edge}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $edge $row_height [expr {$edge + $core_width}] \
   [expr {$row_height + $core_height}]]
-puts [format "Tile %.3f x %.3f um for %.1f um2 of cells at %s%%, %d lanes of %d bits" \
-  $die_width $die_height $area $::env(FLOORPLAN_UTILIZATION) $lanes $lane_bits]
+puts [format "Tile %.3f x %.3f um for %.1f um2 of cells at %s%%, %d lanes of %d bits up to %.1f um" \
+  $die_width $die_height $area $::env(FLOORPLAN_UTILIZATION) $lanes $lane_bits [expr {$last_track * $m4_pitch}]]

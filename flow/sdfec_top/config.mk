@@ -42,6 +42,8 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+# two SRAM rows against the north and south edges; 1 gives the one-row center of top runs 9 and 10
+export TOP_SRAM_ROWS = 2
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
@@ -51,13 +53,15 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 
 # placement
-# The SRAM row sets the center's width, so its logic fills under a third of it.
-# At a target density of 0.80 the feeder packed into the north middle of the
-# center, and once hold repair had added its buffers there, global route still
-# overflowed by 2,000 gcells after 15 extra iterations; at 0.55 it spreads.
-# The band is closed after global placement, so legalization may move a cell
-# up to 220 um to bring it back into the center.
-export PLACE_DENSITY = 0.55
+# With two SRAM rows the logic fills the band between them and the lane
+# columns, about 63% of that area at 52% of the center outside the SRAMs. The
+# one-row center (top runs 9 and 10) was placed at 0.55. At a target density
+# of 0.80 the first two-row center (top run 1) packed its feeder into the
+# north middle, and once hold repair had added its buffers there, global
+# route overflowed by 2,000 gcells. The band under the tiles is closed after
+# global placement, so legalization may move a cell up to 220 um to bring it
+# back into the center.
+export PLACE_DENSITY = 0.70
 export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
 # The improvement pass after legalization stopped (DPL-0201, then a crash)
 # with the SRAMs turned R90. It stays off until it has been tried again with

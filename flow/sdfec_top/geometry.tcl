@@ -8,11 +8,11 @@ set ::sdfec_lane_column 6.0
 set ::sdfec_sram_gap_min 3.0
 set ::sdfec_logic_util 0.52
 
-# SRAM row
+# SRAM rows
 # The SRAMs stay upright (R0), pins west, so that their M4 pins are reached
 # along M4. Turned R90, the pins next to the ends of the SRAM's M4 supply bars
-# have no legal access.
-set ::sdfec_sram_rows 1
+# have no legal access. TOP_SRAM_ROWS 1 gives the older one-row center.
+set ::sdfec_sram_rows [expr {[info exists ::env(TOP_SRAM_ROWS)] ? $::env(TOP_SRAM_ROWS) : 2}]
 set ::sdfec_sram_orientation R0
 
 # Macro origins sit on this grid: it holds whole M4 (48 nm) and M6 (64 nm)
@@ -59,14 +59,6 @@ proc sdfec_geometry {center_width} {
   set center_x0 [sdfec_snap $side $::sdfec_site_width]
   set center_x1 [sdfec_snap [expr {$center_x0 + $center_width}] $::sdfec_site_width]
   set width [sdfec_snap [expr {$center_x1 + $side}] $::sdfec_site_width]
-
-  # The rows of each end margin are cut off from the rest of the grid by the
-  # outermost tile, so the width is stretched until an M5 strap pair lands in
-  # the east margin as one already does in the west margin.
-  while {fmod($width - $::sdfec_m5_offset - $::sdfec_m5_pair - 0.3, $::sdfec_m5_pitch) > $::sdfec_site_width} {
-    set center_x1 [expr {$center_x1 + $::sdfec_site_width}]
-    set width [expr {$width + $::sdfec_site_width}]
-  }
 
   set geometry [dict create width $width height $height band $band \
     center_x0 $center_x0 center_x1 $center_x1 tile_width $tile_width tile_height $tile_height]

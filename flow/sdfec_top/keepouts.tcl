@@ -59,3 +59,28 @@ foreach row [$block getRows] {
     incr index
   }
 }
+
+# SRAM rows
+# With two rows, the gaps between SRAM columns are for pin access alone, so
+# each row is kept free of cells from one lane column to the other.
+if {$::sdfec_sram_rows == 2} {
+  set halo [sdfec_dbu $::env(MACRO_ROWS_HALO_Y)]
+  set center_x0 [sdfec_dbu [expr {[dict get $geometry center_x0] + $::sdfec_lane_column}]]
+  set center_x1 [sdfec_dbu [expr {[dict get $geometry center_x1] - $::sdfec_lane_column}]]
+  set middle [sdfec_dbu [expr {$height / 2}]]
+  foreach side {north south} {
+    set y0 ""
+    set y1 ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+      set box [$inst getBBox]
+      if {($side eq "north") != ([$box yMin] > $middle)} continue
+      set y0 [expr {$y0 eq "" ? [$box yMin] : min($y0, [$box yMin])}]
+      set y1 [expr {$y1 eq "" ? [$box yMax] : max($y1, [$box yMax])}]
+    }
+    if {$y0 eq ""} {
+      utl::error FLW 807 "no SRAM in the $side row"
+    }
+    odb::dbBlockage_create $block $center_x0 [expr {$y0 - $halo}] $center_x1 [expr {$y1 + $halo}]
+  }
+}

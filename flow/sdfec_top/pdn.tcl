@@ -11,6 +11,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+# The outermost tiles cut the end margins' rows off from the rest of the grid. The west margin
+# holds the first M5 pair, and the east margin gets one of its own at the same distance.
+set die [[ord::get_db_block] getDieArea]
+set die_width [expr {([$die xMax] - [$die xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset [expr {$die_width - 0.612}] \
+  -number_of_straps 1
 # M7 at twice the M8 density: at 10.8 um, a strap pair fell into the halo of the west SRAM, and
 # the lane column between it and tile w0 hung on M2 rails fed from 9 um away (top run 9 dropped
 # 73 mV there, against 13 to 21 mV elsewhere in the center).
@@ -26,13 +32,19 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.096 0.096}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs
-# Upright, the SRAM's M4 supply bars run east-west under every M7 strap. Two
-# strap pairs a SRAM (pitch 5.12) still cross every bar, and leave M7 over
-# the SRAMs to the signals that cross the row.
+# Upright, the SRAM's M4 supply bars run east-west. M5 straps cross every bar,
+# M6 straps over the SRAM rows tie them to M7, and M7 goes on to the mesh. M5
+# and M7 both run north-south, so without M6 an M5 strap would reach the mesh
+# only where M7 happens to lie over it. The buses stay in the band between the
+# rows, so M6 over the SRAMs is free for power.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
 add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 0.352 -pitch 5.12 -offset 0.6
-add_pdn_connect -grid sram -layers {M4 M7}
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.096 0.096}
 
 # tiles: their M6 straps are the supply pins, met by M7 where it crosses
