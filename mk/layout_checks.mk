@@ -30,19 +30,25 @@ endef
 
 .PHONY: layout-checks layout-checks-tile layout-checks-top
 layout-checks-tile: layout-utilization-tile layout-slvt-tile layout-hold-tile layout-clock-slew-tile
-layout-checks-top: layout-utilization-top layout-slvt-top layout-hold-top layout-channels layout-over-tiles \
+layout-checks-top: layout-utilization-top layout-aspect-top layout-slvt-top layout-hold-top layout-channels layout-over-tiles \
   layout-clock-slew-top
 
 # Every check runs, and the target fails at the end if any of them failed.
 layout-checks:
 	@failed=0; \
-	for check in layout-utilization-tile layout-utilization-top layout-slvt-tile layout-slvt-top \
+	for check in layout-utilization-tile layout-utilization-top layout-aspect-top layout-slvt-tile layout-slvt-top \
 	  layout-hold-tile layout-hold-top layout-channels layout-over-tiles layout-clock-slew-tile \
 	  layout-clock-slew-top; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "layout checks: $$failed failed"; \
 	test $$failed -eq 0
+
+# Aspect of the strip, on the top's floorplan
+.PHONY: layout-aspect-top
+layout-aspect-top:
+	$(call layout_copy,$(LAYOUT_TOP_FLOORPLAN),aspect_top,sdfec_top aspect)
+	@DB=$(LAYOUT_DIR)/copies/aspect_top.odb $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/aspect.tcl
 
 # Starting utilization, on the floorplans
 .PHONY: layout-utilization-tile layout-utilization-top
@@ -111,11 +117,11 @@ layout_fault = @mkdir -p $(LAYOUT_FAULTS) && rm -f $(LAYOUT_FAULTS)/$(1).faults.
   $(LAYOUT_OPENROAD) tests/faults/layout_$(2).tcl > $(LAYOUT_FAULTS)/$(1).log 2>&1 || \
   { echo "FAIL the fault script tests/faults/layout_$(2).tcl stopped, log $(LAYOUT_FAULTS)/$(1).log"; exit 1; }
 
-.PHONY: layout-faults layout-fault-utilization layout-fault-slvt layout-fault-hold layout-fault-channels \
+.PHONY: layout-faults layout-fault-utilization layout-fault-aspect layout-fault-slvt layout-fault-hold layout-fault-channels \
   layout-fault-channel-jog layout-fault-over-tiles layout-fault-clock-slew
 layout-faults:
 	@failed=0; \
-	for fault in layout-fault-utilization layout-fault-slvt layout-fault-hold layout-fault-channels \
+	for fault in layout-fault-utilization layout-fault-aspect layout-fault-slvt layout-fault-hold layout-fault-channels \
 	  layout-fault-channel-jog layout-fault-over-tiles layout-fault-clock-slew; do \
 	  $(MAKE) --no-print-directory $$fault || failed=$$((failed + 1)); \
 	done; \
@@ -127,6 +133,12 @@ layout-fault-utilization:
 	$(call layout_fault,fault_utilization,utilization)
 	$(call layout_expect,LEVEL=sdfec_tile DB=$(LAYOUT_FAULTS)/fault_utilization.odb \
 	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/utilization.tcl,FAIL sdfec_tile starting utilization)
+
+layout-fault-aspect:
+	$(call layout_copy,$(LAYOUT_TOP_FLOORPLAN),fault_aspect,sdfec_top aspect)
+	$(call layout_fault,fault_aspect,aspect)
+	$(call layout_expect,DB=$(LAYOUT_FAULTS)/fault_aspect.odb \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/aspect.tcl,FAIL sdfec_top aspect)
 
 layout-fault-slvt:
 	$(call layout_copy,$(LAYOUT_TILE_DB),fault_slvt,sdfec_tile SLVT share)

@@ -94,6 +94,10 @@ export TNS_END_PERCENT = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+# The estimate after global route had the worst setup path 46 ps better than the extraction
+# (top run 10), mostly coupling in the dense center and the detailed route's extra vias; the
+# fitted layer values bring it to 14 ps.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # The tiles' own GDS goes into the top's; the SRAMs have none.
 TILE_GDS ?= build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.gds

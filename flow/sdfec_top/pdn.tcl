@@ -19,8 +19,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
   -number_of_straps 1
 # M7 at twice the M8 density: at 10.8 um, a strap pair fell into the halo of the west SRAM, and
 # the lane column between it and tile w0 hung on M2 rails fed from 9 um away (top run 9 dropped
-# 73 mV there, against 13 to 21 mV elsewhere in the center).
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 5.4 -offset 2.016
+# 73 mV there, against 13 to 21 mV elsewhere in the center). Where an M7 strap lies over an M5
+# strap of the same net, pdngen drops its via stack to the rails, and at an offset of 2.016 um
+# that hit the only VDD M7 strap of both 7 um lane columns of the two-row center (221 mV at the
+# floorplan). At 3.096 um every M7 pair clears the M5 pairs there.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 5.4 -offset 3.096
 add_pdn_stripe -grid core -layer M8 -width 0.96 -spacing 1.04 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 0.96 -spacing 1.04 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}

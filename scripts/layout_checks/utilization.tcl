@@ -66,8 +66,13 @@ if {$::env(LEVEL) eq "sdfec_tile"} {
   set geometry [sdfec_saved_geometry]
   set center_width [expr {[dict get $geometry center_x1] - [dict get $geometry center_x0]}]
   set center_free [expr {$center_width * [$core dy] / $dbu - $sram_area}]
-  set detail [format "%.1f um2 of %d cells in %.1f um2 of core outside 8 tiles and 16 SRAMs with %s um halos\
-(center span alone %.1f%%)" $cells $count $free $halo_x [expr {100.0 * $cells / $center_free}]]
+  set detail [format "%.1f um2 of %d cells in %.1f um2 of the center span outside 16 SRAMs with %s um halos\
+(%.1f%% of the core outside the tiles, channels and clock band included)" $cells $count $center_free $halo_x \
+    [expr {100.0 * $cells / $free}]]
+
+  # The channels, the end margins and the clock band under the tiles hold no logic by plan, so
+  # the top is judged on its center span.
+  set free $center_free
 }
 
 set utilization [expr {100.0 * $cells / $free}]
