@@ -1,6 +1,9 @@
 # Idle power of each level: the power group again, with the idle run's activity, against the
 # full run's workload power (build/signoff/LEVEL from make signoff)
 IDLE_LEVELS = sdfec_tile sdfec_top
+BLOCK_TILES = 8
+IDLE_BLOCK = build/signoff/sdfec_top/report.json build/signoff/sdfec_top.idle/report.json \
+  --block build/signoff/sdfec_tile/report.json build/signoff/sdfec_tile.idle/report.json --tiles $(BLOCK_TILES)
 
 .PHONY: idle-power idle-power-fault
 idle-power:
@@ -10,8 +13,15 @@ idle-power:
 	    > build/signoff/$$level.idle.log 2>&1; \
 	  python3 scripts/idle_power.py build/signoff/$$level/report.json build/signoff/$$level.idle/report.json || status=1; \
 	done; \
+	python3 scripts/idle_power.py $(IDLE_BLOCK) || status=1; \
 	exit $$status
 
-# The check must fail on a level whose idle power is 20% of its full load
+# The check must fail on a level whose idle power is 20% of its full load, and on a block
+# whose top passes at 10% while its tiles idle at 30%.
+FAULTS = tests/faults/idle_power
+
 idle-power-fault:
-	! python3 scripts/idle_power.py tests/faults/idle_power/workload.json tests/faults/idle_power/idle.json
+	! python3 scripts/idle_power.py $(FAULTS)/workload.json $(FAULTS)/idle.json
+	python3 scripts/idle_power.py $(FAULTS)/top_workload.json $(FAULTS)/top_idle.json
+	! python3 scripts/idle_power.py $(FAULTS)/top_workload.json $(FAULTS)/top_idle.json \
+	  --block $(FAULTS)/tile_workload.json $(FAULTS)/tile_idle.json --tiles $(BLOCK_TILES)

@@ -16,9 +16,11 @@ module sdfec_feeder
   input  logic [255:0]     din_llr,
   output logic             commit,
 
-  // slot of schedule stage 0, and first decodes at stages 0, 2, 4 and 6
+  // slot of schedule stage 0, first decodes at stages 0, 2, 4 and 6, and
+  // any record in the schedule
   input  logic [2:0]       slot,
   input  logic [3:0]       first_at,
+  input  logic             busy,
 
   // real half of the even lanes
   output logic [3:0][63:0] even_lane_real
@@ -126,6 +128,8 @@ module sdfec_feeder
 
   sdfec_rotator #(.WIDTH(TILE_BITS), .AMOUNT(3'd0)) u_rotator (
     .clk(clk),
+    .scan_en(scan_en),
+    .enable(busy),
     .slot(slot),
     .in_words(reversed_tiles),
     .out_words(rotated_tiles)

@@ -79,9 +79,15 @@ module sdfec_output
   logic [7:0]        store_entry;
   logic [3:0]        store_value;
   logic [127:0][3:0] count_store;
+  logic              store_clk;
 
   always_ff @(posedge clk) begin
     store_group <= !rst && count_write ? 16'd1 << count_row[6:3] : '0;
+  end
+
+  sdfec_icg u_icg_store (.clk(clk), .enable(count_write), .test_enable(scan_en), .gated_clk(store_clk));
+
+  always_ff @(posedge store_clk) begin
     store_entry <= 8'd1 << count_row[2:0];
     store_value <= count_value;
   end
@@ -110,10 +116,18 @@ module sdfec_output
   logic [15:0] count_group;
   logic [7:0]  count_entry;
   logic [3:0]  leaving_count;
+  logic        leaving_clk;
 
   assign leaving_row = 7'(next_output_row - 8'(OUTPUT_LAG));
 
-  always_ff @(posedge clk) begin
+  sdfec_icg u_icg_leaving (
+    .clk(clk),
+    .enable(record_output[FIRST_BEAT - 1]),
+    .test_enable(scan_en),
+    .gated_clk(leaving_clk)
+  );
+
+  always_ff @(posedge leaving_clk) begin
     count_group <= 16'd1 << leaving_row[6:3];
     count_entry <= 8'd1 << leaving_row[2:0];
   end
@@ -162,13 +176,22 @@ module sdfec_output
     end
   end
 
-  // row counters
-  always_ff @(posedge clk) begin
+  // row counters, clocked only in reset and on a row's first beat
+  logic counter_clk;
+
+  sdfec_icg u_icg_counters (
+    .clk(clk),
+    .enable(rst || (dout_valid && dout_row_start)),
+    .test_enable(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (rst) begin
       rows_sent <= '0;
       corrections_sent <= '0;
       rows_failed <= '0;
-    end else if (dout_valid && dout_row_start) begin
+    end else begin
       rows_sent <= rows_sent + 32'd1;
       if (dout_corrections == COUNT_FAILED) begin
         rows_failed <= rows_failed + 32'd1;

@@ -4,12 +4,16 @@
 // counter reads 0. Every 64 output bits have their own copy of the amount and of
 // its complement, and we keep each copy as a small counter of its own. Copies
 // loaded from one shared value would have equal inputs, and flat synthesis would
-// merge them back into one select behind a deep buffer tree.
+// merge them back into one select behind a deep buffer tree. The counters stop
+// while enable is low, so an idle rotator toggles nothing, and they load the
+// amount from the slot counter on their first edge after a stop.
 module sdfec_rotator #(
   parameter int         WIDTH = 64,
   parameter logic [2:0] AMOUNT = 3'd0
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic                  enable,
   input  logic [2:0]            slot,
   input  logic [7:0][WIDTH-1:0] in_words,
   output logic [7:0][WIDTH-1:0] out_words
@@ -27,12 +31,24 @@ module sdfec_rotator #(
   // multiplexer.
   logic [COPIES-1:0][2:0] shift;
   logic [COPIES-1:0][2:0] hold;
+  logic [2:0]             amount;
+  logic                   running;
+  logic                   counter_clk;
+
+  // The enable must be high in the cycle before every cycle whose output is used.
+  sdfec_icg u_icg_counters (.clk(clk), .enable(enable), .test_enable(scan_en), .gated_clk(counter_clk));
 
   always_ff @(posedge clk) begin
+    running <= enable;
+  end
+
+  assign amount = AMOUNT - slot;
+
+  always_ff @(posedge counter_clk) begin
     for (int c = 0; c < COPIES; c++) begin
-      if (slot == 3'd0) begin
-        shift[c] <= AMOUNT;
-        hold[c] <= ~AMOUNT;
+      if (slot == 3'd0 || !running) begin
+        shift[c] <= amount;
+        hold[c] <= ~amount;
       end else begin
         shift[c] <= shift[c] - 3'd1;
         hold[c] <= hold[c] + 3'd1;

@@ -14,6 +14,7 @@ module sdfec_scheduler
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      scan_en,
 
   // configuration
   input  logic                      enable,
@@ -29,6 +30,9 @@ module sdfec_scheduler
   output logic                      flushing,
   output logic                      zero_start,
   output logic                      next_zero_start,
+
+  // a decode or an output read anywhere in the history or write line
+  output logic                      busy,
 
   // history line, stage 0 read on the next edge
   output logic [2:0]                slot,
@@ -210,14 +214,28 @@ module sdfec_scheduler
     end
   end
 
-  // history line
+  // history line; an empty odd record takes the row count, so nothing toggles while idle
+  logic entry_valid;
+
   assign entry_first = take_row;
   assign entry_second = !even_decision && second_due;
   assign entry_output = take_even && past_output;
-  assign entry_row = even_decision ? row_count : record_row[0] - 8'(SECOND_LAG);
-  assign entry_young = even_decision ? !row_wrapped && row_count < 8'(LONGEST_DELAY) : second_young;
+  assign entry_valid = take_even || entry_second;
+  assign entry_row = entry_second ? record_row[0] - 8'(SECOND_LAG) : row_count;
+  assign entry_young = entry_second ? second_young : !row_wrapped && row_count < 8'(LONGEST_DELAY);
 
-  always_ff @(posedge clk) begin
+  // The line only moves while it holds a record or takes one. The gate is
+  // open in reset so that the reset clears it.
+  logic history_clk;
+
+  sdfec_icg u_icg_history (
+    .clk(clk),
+    .enable(rst || entry_valid || busy),
+    .test_enable(scan_en),
+    .gated_clk(history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
     if (rst) begin
       record_first <= '0;
       record_second <= '0;
@@ -229,14 +247,15 @@ module sdfec_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // row and young fields are read only where a record is
+  always_ff @(posedge history_clk) begin
     record_row <= {record_row[HISTORY-2:0], entry_row};
     record_young <= {record_young[HISTORY-2:0], entry_young};
   end
 
   // Position k writes beat 0 of a decode WRITE_DELAY + 2k edges after reading
-  // it. Exactly one of the four candidate stages holds a decode of the matching
-  // position in every cycle.
+  // it. Exactly one of the four candidate stages matches the slot in every
+  // cycle, and its fields are taken only when it holds a decode.
   logic       pick_first;
   logic       pick_second;
   logic       pick_young;
@@ -248,7 +267,8 @@ module sdfec_scheduler
     pick_young = 1'b0;
     pick_row = '0;
     for (int k = 0; k < LANES; k++) begin
-      if (2'(slot - 3'(WRITE_DELAY + 2 * k - 1)) == 2'(k)) begin
+      if (2'(slot - 3'(WRITE_DELAY + 2 * k - 1)) == 2'(k)
+          && (record_first[WRITE_DELAY + 2 * k - 1] || record_second[WRITE_DELAY + 2 * k - 1])) begin
         pick_first = record_first[WRITE_DELAY + 2 * k - 1];
         pick_second = record_second[WRITE_DELAY + 2 * k - 1];
         pick_young = record_young[WRITE_DELAY + 2 * k - 1];
@@ -258,15 +278,20 @@ module sdfec_scheduler
   end
 
   // write line
-  logic [7:0]      write_first;
-  logic [7:0]      write_young;
+  logic [7:0] write_first;
+  logic [7:0] write_young;
+  logic       write_clk;
 
   assign next_write_first = {write_first[6:0], pick_first};
   assign next_write_second = {write_second[6:0], pick_second};
   assign next_write_young = {write_young[6:0], pick_young};
   assign next_write_row = {write_row[6:0], pick_row};
 
-  always_ff @(posedge clk) begin
+  assign busy = |record_first || |record_second || |record_output || |write_first || |write_second;
+
+  sdfec_icg u_icg_write (.clk(clk), .enable(rst || busy), .test_enable(scan_en), .gated_clk(write_clk));
+
+  always_ff @(posedge write_clk) begin
     if (rst) begin
       write_first <= '0;
       write_second <= '0;
@@ -276,7 +301,7 @@ module sdfec_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_young <= next_write_young;
     write_row <= next_write_row;
   end

@@ -61,6 +61,7 @@ module sdfec_top
   // schedule
   logic                    ready;
   logic                    commit;
+  logic                    busy;
   logic                    flushing;
   logic                    zero_start;
   logic                    next_zero_start;
@@ -89,6 +90,7 @@ module sdfec_top
   ) u_scheduler (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .enable(enable),
     .stream_start(stream_start),
     .config_seen(config_seen),
@@ -96,6 +98,7 @@ module sdfec_top
     .commit(commit),
     .ready(ready),
     .flushing(flushing),
+    .busy(busy),
     .zero_start(zero_start),
     .next_zero_start(next_zero_start),
     .slot(slot),
@@ -132,6 +135,7 @@ module sdfec_top
     .commit(commit),
     .slot(slot),
     .first_at({record_first[6], record_first[4], record_first[2], record_first[0]}),
+    .busy(busy),
     .even_lane_real(even_lane_real)
   );
 
@@ -148,7 +152,9 @@ module sdfec_top
   ) u_window (
     .clk(clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .next_zero_start(next_zero_start),
+    .busy(busy),
     .slot(slot),
     .next_read_first({record_first[6:0], entry_first}),
     .next_read_second({record_second[6:0], entry_second}),
@@ -192,6 +198,8 @@ module sdfec_top
 
   sdfec_rotator #(.WIDTH(1), .AMOUNT(3'd0)) u_valid_rotator (
     .clk(clk),
+    .scan_en(scan_en),
+    .enable(busy),
     .slot(slot),
     .in_words(reversed_valid),
     .out_words(launch_valid)

@@ -12,7 +12,11 @@ module sdfec_window
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               next_zero_start,
+
+  // a decode or an output read anywhere in the schedule
+  input  logic               busy,
 
   // schedule records as stage b holds them on the next cycle, read on the edge after
   input  logic [2:0]         slot,
@@ -70,32 +74,55 @@ module sdfec_window
     return young && row < 8'(LONGEST_DELAY - 12 * beat);
   endfunction
 
-  // read addresses and enables
+  // Read enables stay on the free-running clock so that they fall after the
+  // last record. Addresses and selects load only while a record is near.
+  logic       read_next;
+  logic       read_active;
+  logic       address_clk;
+  logic       select_clk;
   logic [7:0] read_startup;
   logic [7:0] read_parity;
 
+  assign read_next = |next_read_first || |next_read_second || |next_read_output;
+
+  always_ff @(posedge clk) begin
+    read_active <= read_next;
+  end
+
+  sdfec_icg u_icg_read_address (.clk(clk), .enable(read_next), .test_enable(scan_en), .gated_clk(address_clk));
+  sdfec_icg u_icg_read_select (.clk(clk), .enable(read_active), .test_enable(scan_en), .gated_clk(select_clk));
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      logic [7:0] buffer_row;
-      logic [7:0] real_row;
-      logic       second;
-      logic       startup;
-      logic       buffer_read;
-      logic       real_read;
-      logic       parity;
+      logic second;
+      logic startup;
+      logic buffer_read;
+      logic real_read;
+      logic parity;
 
       second = !rst && next_read_second[b];
       startup = next_zero_start && before_stream(next_read_young[b], next_read_row[b], b);
-      buffer_row = next_read_row[b] + buffer_offset(b);
-      real_row = second ? next_read_row[b] : next_read_row[b] - 8'(OUTPUT_LAG);
       buffer_read = !rst && (next_read_first[b] || second) && !startup;
       real_read = second || (!rst && next_read_output[b]);
       parity = next_read_row[b][0];
 
-      read_startup[b] <= startup;
-      read_parity[b] <= parity;
       bank_read_enable[2*b] <= parity ? buffer_read : real_read;
       bank_read_enable[2*b+1] <= parity ? real_read : buffer_read;
+    end
+  end
+
+  always_ff @(posedge address_clk) begin
+    for (int b = 0; b < 8; b++) begin
+      logic [7:0] buffer_row;
+      logic [7:0] real_row;
+      logic       parity;
+
+      buffer_row = next_read_row[b] + buffer_offset(b);
+      real_row = next_read_second[b] ? next_read_row[b] : next_read_row[b] - 8'(OUTPUT_LAG);
+      parity = next_read_row[b][0];
+
+      read_startup[b] <= next_zero_start && before_stream(next_read_young[b], next_read_row[b], b);
+      read_parity[b] <= parity;
       bank_read_address[2*b] <= parity ? buffer_row[7:1] : real_row[7:1];
       bank_read_address[2*b+1] <= parity ? real_row[7:1] : buffer_row[7:1];
     end
@@ -109,7 +136,7 @@ module sdfec_window
   logic [7:0] real_low;
   logic [7:0] real_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge select_clk) begin
     for (int b = 0; b < 8; b++) begin
       buffer_low[b] <= !read_startup[b] && read_parity[b];
       buffer_high[b] <= !read_startup[b] && !read_parity[b];
@@ -150,6 +177,8 @@ module sdfec_window
 
   sdfec_rotator #(.WIDTH(64), .AMOUNT(3'd0)) u_read_buffer (
     .clk(clk),
+    .scan_en(scan_en),
+    .enable(busy),
     .slot(slot),
     .in_words(reversed_buffer),
     .out_words(lane_buffer)
@@ -158,6 +187,8 @@ module sdfec_window
   // first decodes take their real tile from the feeder, so only odd lanes use it
   sdfec_rotator #(.WIDTH(64), .AMOUNT(3'd0)) u_read_real (
     .clk(clk),
+    .scan_en(scan_en),
+    .enable(busy),
     .slot(slot),
     .in_words(reversed_real),
     .out_words(rotated_real)
@@ -186,6 +217,8 @@ module sdfec_window
 
   sdfec_rotator #(.WIDTH(128), .AMOUNT(WRITE_AMOUNT)) u_write (
     .clk(clk),
+    .scan_en(scan_en),
+    .enable(busy),
     .slot(slot),
     .in_words(permuted_write),
     .out_words(pair_write)
@@ -194,6 +227,8 @@ module sdfec_window
   // decisions of the second decodes, for real tiles written as hard decisions
   sdfec_rotator #(.WIDTH(16), .AMOUNT(WRITE_AMOUNT)) u_write_final (
     .clk(clk),
+    .scan_en(scan_en),
+    .enable(busy),
     .slot(slot),
     .in_words(permuted_decision),
     .out_words(pair_decision)
@@ -206,24 +241,39 @@ module sdfec_window
   logic [7:0] high_buffer;
   logic [7:0] high_soft;
   logic [7:0] high_hard;
+  logic       write_next;
+  logic       write_clk;
+
+  assign write_next = |next_write_first || |next_write_second;
+
+  sdfec_icg u_icg_write (.clk(clk), .enable(write_next), .test_enable(scan_en), .gated_clk(write_clk));
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      logic [7:0] buffer_row;
-      logic       buffer_write;
-      logic       real_write;
-      logic       parity;
-      logic       hard;
+      logic buffer_write;
+      logic real_write;
+      logic parity;
 
-      buffer_row = next_write_row[b] + buffer_offset(b);
       real_write = !rst && (next_write_first[b] || next_write_second[b]);
       buffer_write = real_write
                      && !(next_zero_start && before_stream(next_write_young[b], next_write_row[b], b));
       parity = next_write_row[b][0];
-      hard = next_write_hard[b];
 
       bank_write_enable[2*b] <= parity ? buffer_write : real_write;
       bank_write_enable[2*b+1] <= parity ? real_write : buffer_write;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    for (int b = 0; b < 8; b++) begin
+      logic [7:0] buffer_row;
+      logic       parity;
+      logic       hard;
+
+      buffer_row = next_write_row[b] + buffer_offset(b);
+      parity = next_write_row[b][0];
+      hard = next_write_hard[b];
+
       bank_write_address[2*b] <= parity ? buffer_row[7:1] : next_write_row[b][7:1];
       bank_write_address[2*b+1] <= parity ? next_write_row[b][7:1] : buffer_row[7:1];
       low_buffer[b] <= parity;
