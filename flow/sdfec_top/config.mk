@@ -58,9 +58,8 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 # one-row center (top runs 9 and 10) was placed at 0.55. At a target density
 # of 0.80 the first two-row center (top run 1) packed its feeder into the
 # north middle, and once hold repair had added its buffers there, global
-# route overflowed by 2,000 gcells. The band under the tiles is closed after
-# global placement, so legalization may move a cell up to 220 um to bring it
-# back into the center.
+# route overflowed by 2,000 gcells. The clock band under the tiles has no rows
+# until the clock tree, so no cell is placed there.
 export PLACE_DENSITY = 0.70
 export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
 # The improvement pass after legalization stopped (DPL-0201, then a crash)
