@@ -249,3 +249,99 @@ cycles late, and the check fails at 39 cycles on both position-3 tiles. With
 registers has one more register on the write-back data, and the check fails
 because the words written are not the tiles' results, while the loop stays at
 37.
+
+Mutants
+-------
+
+The ``signoff`` mutants check runs the testbench of ``sdfec_top`` against one
+mutant at a time. At the tile level it uses the same bench, so a tile mutant
+sits in all eight tiles and has to show on dout or on the APB port. The tables
+below list the survivors of the sign-off runs and what we did about each.
+
+Most tile survivors are in the valid and start bits, and the top cannot see
+them. The top uses the valid bits that return from the tiles only as clock
+enables of the capture registers in ``sdfec_lanes``, and leaves the start
+bits of lane 0 open. The write strobes and data selects come from the
+scheduler's write line. A tile gets each decode as 8 beats on consecutive
+cycles with start on beat 0, and at full rate the next decode follows on the
+next cycle, so every capture register must be read on the edge after it
+captured. An extra capture while no beat is due therefore never reaches an
+SRAM, and a beat counter that restarts on start sees the same beat numbers
+whether or not it also counts between decodes. Several of these mutants do
+show at the tile's own ports, and a bench that drives the tile alone would
+catch them. The mutants check has no such bench, because the tile is tested
+where it stands.
+
+=========  ===========================================  ==================================================
+survivor   change                                       verdict
+=========  ===========================================  ==================================================
+26 (all)   ``read_valid[1]`` stuck at 1                 Not observable at the top. The next tile's own
+                                                        lane reads as valid in every cycle. Its search,
+                                                        row store and extrinsic stage take their beat
+                                                        numbers from start, and its write-back valid only
+                                                        clocks capture registers. Shows at the tile's
+                                                        ``outer_rd_valid[0]``.
+92         enable of the search's ``beat_count`` stuck  Not observable at the top. The count advances in
+           at 1                                         every cycle, which equals the beat number on every
+                                                        beat because a decode's beats are consecutive.
+                                                        Shows at the tile's ports only with a gap inside a
+                                                        decode.
+95         ``read_valid[0]`` takes 1 instead of         Not observable at the top, as for 26, for the own
+           ``inner_rd_valid[0]`` out of reset           lane of every tile. Shows at
+                                                        ``inner_wb_valid[0]``.
+97, 105    reset value of one ``stage_start`` bit is 1  Equivalent at both levels, although the proof did
+                                                        not finish. The extra start leaves the row store
+                                                        ahead of every beat, and each stage register it
+                                                        loads is loaded again by the first decode before
+                                                        use. At the write-back lane it is masked by valid,
+                                                        which is 0 at that stage.
+103        reset value of one ``stage_valid`` bit is 1  Not observable at the top. One write-back valid
+                                                        pulse leaves the tile after each reset and clocks a
+                                                        capture register that nothing reads. Shows at
+                                                        ``inner_wb_valid[0]``.
+108        the tile's ``rst`` stuck at 0                Not observable at the top. The core reset is at
+                                                        least 49 cycles with every read lane invalid, and
+                                                        the tile pipeline (20 cycles plus the lane hops)
+                                                        drains before the first decode after it. Shows at
+                                                        ``outer_rst``.
+=========  ===========================================  ==================================================
+
+At the top, survivor 102 (106 in the later draw) holds ``stage_valid[19]`` of ``u_tile_e3`` at 1,
+which keeps that tile's result valid high. Its extrinsic beat counter and
+error slide then advance in every cycle, but the row strobe reloads the slide
+one cycle before beat 0 and start restarts the counter, so the result is the
+same on every beat. The extra valids reach the center through the lanes of
+tiles e2 to e0 and only clock capture registers, so we take this mutant as not
+observable at the top as well.
+
+Survivor 3 of the top holds bit 2 of ``first_q`` at 1 in the test of S1 = 0,
+in the decoder of pattern 7 in ``u_tile_w1``. Pattern 7 flips all three least
+reliable positions, and the fault only matters when S1 of that pattern is 0.
+A decode with S1 = 0 and S3 nonzero fails in that pattern, but the mutant
+solves it as a double error with both error values 0 and offers a candidate.
+``u_tile_w1`` runs second decodes only, so the count on dout shows it when
+every other pattern fails too. The last 19 rows of a flushed stream reach
+their second decode with the real half as received, because no later first
+decode rewrites it. ``model/make_cases.py`` therefore ends ``flush_b`` with 8
+rows that fail every pattern in both decodes and whose all-flip pattern has S1
+= 0 and S3 nonzero, drawn against the buffer halves that the model reads. Their
+second decodes run on four consecutive odd slots twice over, so two of them
+land on ``u_tile_w1`` whatever the slot phase. The generator redraws a row until
+a run of the model keeps all 8 that way, and stops with an error if it cannot.
+With the mutant, rows 94 and 98 of ``flush_b`` leave with counts 6 and 5
+instead of 15, and the flush test fails.
+
+=====================  ===============  ===============
+run                    all              control
+=====================  ===============  ===============
+tile, before           29 of 30         14 of 20
+tile, after            29 of 30         14 of 20
+top, before            29 of 30         19 of 20
+top, after             30 of 30         18 of 20
+=====================  ===============  ===============
+
+The top's after run is on the RTL with the clock gates for idle power, whose
+own run gave 29 of 30 and 18 of 20 before the new ``flush_b``. Its draw sets
+one control mutant aside (a clock gate of the scheduler's write line) and
+leaves survivor 93, ``amount[0]`` stuck at 1 where the decision rotator of the
+write map loads its shift, which we have not analysed yet.

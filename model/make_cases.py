@@ -22,7 +22,7 @@ L = 3
 
 class Segment:
     def __init__(self, name, rows, seed, scales=(6, 8), stream_start=True, flush=True,
-                 counters=False, encoder=None, skip=0):
+                 counters=False, encoder=None, skip=0, failing_tail=0):
         self.name = name
         self.rows = rows
         self.seed = seed
@@ -32,6 +32,7 @@ class Segment:
         self.counters = counters
         self.encoder = encoder
         self.skip = skip
+        self.failing_tail = failing_tail
 
 
 # Segments run in this order; counters carry over only where a run has several segments.
@@ -43,7 +44,7 @@ SEGMENTS = [
     Segment("scale_b", 300, 105, scales=(0, 2)),
     Segment("scale_c", 300, 106, scales=(15, 15), counters=True),
     Segment("flush_a", 200, 107),
-    Segment("flush_b", 100, 108),
+    Segment("flush_b", 100, 108, failing_tail=8),
     Segment("reset_core_a", 300, 109),
     Segment("reset_core_b", 300, 110),
     Segment("reset_apb", 400, 111),
@@ -161,8 +162,14 @@ def build_stream_cases():
             span = slice(segment.skip, segment.skip + segment.rows)
             sent, llrs, kinds = (data[span] for data in encoders[segment.encoder])
 
+        traced = []
+        if segment.failing_tail:
+            llrs = with_failing_tail(segment, sent, llrs)
         result = model.decode_stream(llrs, segment.scales[0], segment.scales[1],
-                                     segment.stream_start, segment.flush, L)
+                                     segment.stream_start, segment.flush, L,
+                                     trace=lambda *args: traced.append(args))
+        if segment.failing_tail:
+            check_failing_tail(segment, traced)
 
         run = next((r for r in COUNTER_RUNS if segment.name in r), (segment.name,))
         start = totals.get(run, (0, 0, 0))
@@ -280,6 +287,102 @@ def failing_row(rng, L_value):
     magnitude = rng.integers(2, 8, 256)
     magnitude[least] = rng.integers(0, 2, L_value)
     return np.where(word == 1, -magnitude, magnitude)
+
+
+# A flushed stream's last DELAYS[0] rows reach their second decode with the real
+# half as received, since no later first decode rewrites it. A tail row has three
+# errors and its three least reliable positions (at 0) in the real half, so that
+# both decodes fail in every pattern and the all-flip pattern has S1 = 0 with S3
+# nonzero. A decoder that misses that S1 = 0 sends a count other than 15.
+def failing_tail_row(rng, real, first_buffer, second_buffer):
+    for _ in range(2000):
+        least = sorted(rng.choice(np.arange(model.HALF, model.ROW - 1), L, replace=False).tolist())
+        word = real.copy()
+        word[np.array(least) - model.HALF] = 0
+        base = model.syndromes(np.concatenate([model.hard(second_buffer), word]))
+        all_first = int(np.bitwise_xor.reduce(model.LOCATOR[least]))
+        found = failing_syndromes(least)
+        found = found[(found >> 8) == all_first]
+        if not len(found):
+            continue
+        pick = int(found[rng.integers(0, len(found))])
+        choices = real_half_errors(((pick >> 8) ^ base[0], (pick & 0xFF) ^ base[1]), least)
+        if not choices:
+            continue
+        errors = choices[rng.integers(0, len(choices))]
+        word[np.array(errors) - model.HALF] ^= 1
+        magnitude = rng.integers(2, 8, model.HALF)
+        magnitude[np.array(least) - model.HALF] = 0
+        values = np.where(word == 1, -magnitude, magnitude)
+        rows = [np.concatenate([buffer, values]) for buffer in (first_buffer, second_buffer)]
+        if (all(model.decode_row(row, 0, False, False, L)[2] == model.COUNT_FAILED for row in rows)
+                and all_flip_first(rows[1]) == 0):
+            return values
+    raise RuntimeError("no failing tail row against these buffer halves")
+
+
+# every set of three real-half positions outside least with the given syndromes
+def real_half_errors(target, least):
+    found = []
+    for first in range(model.HALF, model.ROW - 1):
+        s1 = target[0] ^ int(model.LOCATOR[first])
+        s3 = target[1] ^ int(model.LOCATOR_CUBE[first])
+        cube = int(model.gf_cube(s1))
+        if s1 == 0 or s3 == cube:
+            continue
+        c = int(model.gf_div(s3 ^ cube, cube))
+        if model.TRACE[c]:
+            continue
+        z0 = int(model.ROOT[c])
+        others = [int(model.POSITION[int(model.gf_mul(s1, z))]) for z in (z0, z0 ^ 1)]
+        errors = sorted([first] + others)
+        if (first < min(others) and len(set(errors)) == 3 and errors[0] >= model.HALF
+                and not set(errors) & set(least)):
+            found.append(errors)
+    return found
+
+
+# Each tail row is drawn against the buffer halves of the last run, and since the
+# tail also changes what earlier rows hand on, rows are drawn again until a run keeps them all.
+def with_failing_tail(segment, sent, llrs):
+    if not segment.flush or segment.failing_tail > model.DELAYS[0]:
+        raise ValueError(f"{segment.name}: a failing tail needs a flush and at most {model.DELAYS[0]} rows")
+    rng = np.random.default_rng([segment.seed, 1])
+    llrs = llrs.copy()
+    for _ in range(8):
+        traced = []
+        model.decode_stream(llrs, segment.scales[0], segment.scales[1], segment.stream_start, True, L,
+                            trace=lambda *args: traced.append(args))
+        bad = tail_misses(segment, traced)
+        if not bad:
+            return llrs
+        buffers = {(kind, row): values[:model.HALF] for kind, row, values, *_ in traced}
+        for row in bad:
+            llrs[row] = failing_tail_row(rng, sent[row], buffers["first", row], buffers["second", row])
+    raise RuntimeError(f"{segment.name}: the failing tail does not settle")
+
+
+# S1 of the pattern that flips every least reliable position
+def all_flip_first(values):
+    least = np.argsort(np.abs(values) * 256 + model.ARRIVAL, kind="stable")[:L]
+    first, _ = model.syndromes(model.hard(values))
+    return first ^ int(np.bitwise_xor.reduce(model.LOCATOR[least]))
+
+
+def tail_misses(segment, traced):
+    last = max(row for _, row, *_ in traced)
+    tail = range(last + 1 - segment.failing_tail, last + 1)
+    decodes = {(kind, row): (values, decoded) for kind, row, values, _, _, _, decoded in traced}
+    return [row for row in tail
+            if decodes["first", row][1][2] != model.COUNT_FAILED
+            or decodes["second", row][1][2] != model.COUNT_FAILED
+            or all_flip_first(decodes["second", row][0]) != 0]
+
+
+def check_failing_tail(segment, traced):
+    missed = tail_misses(segment, traced)
+    if missed:
+        raise RuntimeError(f"{segment.name}: tail rows {missed} are decoded, or S1 of their all-flip pattern is not 0")
 
 
 def random_row(rng, style):
