@@ -62,7 +62,7 @@ foreach row [$block getRows] {
 
 # SRAM rows
 # With two rows, the gaps between SRAM columns are for pin access alone, so
-# each row is kept free of cells from one lane column to the other.
+# each row is kept free of cells and rows from one lane column to the other.
 if {$::sdfec_sram_rows == 2} {
   set halo [sdfec_dbu $::env(MACRO_ROWS_HALO_Y)]
   set center_x0 [sdfec_dbu [expr {[dict get $geometry center_x0] + $::sdfec_lane_column}]]
@@ -82,5 +82,27 @@ if {$::sdfec_sram_rows == 2} {
       utl::error FLW 807 "no SRAM in the $side row"
     }
     odb::dbBlockage_create $block $center_x0 [expr {$y0 - $halo}] $center_x1 [expr {$y1 + $halo}]
+
+    # The rows go too, so that no tap or rail is left in a gap that no strap reaches (PDN-0179).
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] row_x row_y
+      set site [$row getSite]
+      if {$row_y + [$site getHeight] <= $y0 - $halo || $row_y >= $y1 + $halo} continue
+      set site_width [$site getWidth]
+      set row_x1 [expr {$row_x + [$row getSiteCount] * $site_width}]
+      if {$row_x1 <= $center_x0 || $row_x >= $center_x1} continue
+      set orientation [$row getOrient]
+      set name [$row getName]
+      odb::dbRow_destroy $row
+      set index 0
+      foreach {x0 x1} [list $row_x [expr {min($center_x0, $row_x1)}] [expr {max($center_x1, $row_x)}] $row_x1] {
+        set x0 [expr {$row_x + (($x0 - $row_x + $site_width - 1) / $site_width) * $site_width}]
+        set count [expr {($x1 - $x0) / $site_width}]
+        if {$count > 0} {
+          odb::dbRow_create $block ${name}_${side}_$index $site $x0 $row_y $orientation HORIZONTAL $count $site_width
+        }
+        incr index
+      }
+    }
   }
 }
