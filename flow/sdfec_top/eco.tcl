@@ -1,108 +1,54 @@
-# Timing ECO on the routed top: repair against extracted parasitics, then an incremental route
+# Timing ECO on the routed top: Vt swaps only, so every wire stays as routed
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
+source flow/common/eco.tcl
 load_design eco_start.odb eco_start.sdc
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+set swap_file $::env(RESULTS_DIR)/eco_swaps.txt
 
-# Extraction as in the flow's final report, one SPEF for both corners
-proc extract_routed {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  file delete $::env(DESIGN_NAME).totCap
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
+# The resizer picks the swaps in a session of its own. On a routed design it drops the
+# wires of every net on a cell that it swaps, so its database is never written.
+if {$::env(ECO_STEP) eq "pick"} {
+  eco_extract eco_start
+  eco_report start
+  set before [eco_cells]
 
-proc report_eco {stage} {
-  set file [open $::env(REPORTS_DIR)/eco_${stage}.txt w]
-  foreach mode {flow func} {
-    if {$mode eq "func"} {
-      set_case_analysis 0 [get_ports $::env(SCAN_ENABLE_PORT)]
-    }
-    foreach {corner side} {slow max fast min slow min} {
-      set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-      set label [expr {$side eq "max" ? "setup" : "hold"}]
-      puts $file [format "%-4s %-4s %-5s worst %8.1f ps (%s)" $mode $corner $label $worst $stage]
-    }
-    foreach side {max min} {
-      puts $file [format "%-4s %s endpoints under 0: %d" $mode $side [sta::endpoint_violation_count $side]]
-    }
+  # Every move but the Vt swap would move, add or reconnect cells. The resizer marks
+  # the nets of each swapped cell in the global router, and crashes unless the router
+  # has been started.
+  global_route -start_incremental
+
+  # Hold buffers keep their Vt. They need their delay at the fast corner, and the resizer
+  # would take a plain buffer of the same area for their SLVT twin.
+  set hold_buffers [get_cells -hierarchical -filter "ref_name =~ HB*"]
+  if {[llength $hold_buffers] > 0} {
+    set_dont_touch $hold_buffers
   }
-  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
-  puts $file "slew violations [sta::max_slew_violation_count]"
-  close $file
-  puts [exec cat $::env(REPORTS_DIR)/eco_${stage}.txt]
+  log_cmd repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+  eco_write_swaps $swap_file [eco_check_swaps $before]
+  exit
 }
 
-extract_routed eco_start
-report_eco start
+set before [eco_cells]
+set kept [eco_wires]
+eco_apply_swaps $swap_file
 
-# Cells of the routed layout, to find what the repairs touched
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
+# planted fault of tile-eco-fault
+if {[info exists ::env(ECO_FAULT)] && $::env(ECO_FAULT) ne ""} {
+  source $::env(ECO_FAULT)
 }
 
-# repairs
-remove_fillers
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+puts [eco_swap_summary [eco_check_swaps $before]]
+eco_check_route $kept
 
-# Only new and resized cells move: the rest is locked while they are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Wires of every net on a new, resized or moved cell are routed again.
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
-set removed [expr {[dict size $before] - ([llength [$block getInsts]] - $changed)}]
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $changed cells new, resized or moved, $removed removed, [dict size $nets] nets to route again"
-
-global_route -end_incremental
+# The database is written ahead of the extraction, which drops the router's patches.
 filler_placement $::env(FILL_CELLS)
-global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
-}
-
-extract_routed eco_final
-report_eco final
-
+check_placement
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+eco_extract eco_final
+eco_report final

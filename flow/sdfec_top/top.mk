@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TOP_CORES ?= 6
-TOP_WORK = build/sdfec_top
+TOP_WORK ?= build/sdfec_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sdfec_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sdfec_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/sdfec_top/base
@@ -83,24 +83,36 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) finish
 
-# Timing ECO on the routed database, in a flow variant of its own: repairs against extracted
-# parasitics, an incremental route, then the flow's final report and GDS
+# Timing ECO on the routed database, in a flow variant of its own: Vt swaps against extracted
+# parasitics, with every wire kept, then the flow's final report and GDS
+TOP_ECO_CORES ?= 4
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sdfec_top/eco
 TOP_ECO_START ?= $(TOP_RESULTS)
+TOP_ECO_MARGIN ?= 10
+TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN)
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-swap
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: flow/sdfec_top/eco.tcl
-	test -f $(TOP_ECO_START)/6_final.odb || $(TOP_ORFS) finish
+top-eco-swap: $(TOP_ECO_RESULTS)/6_1_fill.odb
+
+# It starts from the routed database before fill. The first session picks the swaps, the
+# second applies them to that database.
+$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/sdfec_top/eco.tcl flow/common/eco.tcl
+	@test -f $(TOP_ECO_START)/5_2_route.odb || { echo "top-eco: no routed database in $(TOP_ECO_START)"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_ECO_START)/6_final.odb $(TOP_ECO_RESULTS)/eco_start.odb
-	cp $(TOP_ECO_START)/6_final.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco RUN_SCRIPT=flow/sdfec_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(TOP_ECO_START)/5_2_route.odb $(TOP_ECO_RESULTS)/eco_start.odb
+	cp $(TOP_ECO_START)/5_route.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
+	$(TOP_ECO_ORFS) ECO_STEP=pick RUN_SCRIPT=flow/sdfec_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pick run
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco_swaps.txt
+	$(TOP_ECO_ORFS) ECO_STEP=apply RUN_SCRIPT=flow/sdfec_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	LEVEL=sdfec_top DB=$@ openroad -no_init -exit -threads $(TOP_ECO_CORES) scripts/layout_checks/slvt_share.tcl || \
+	  { rm -f $@; exit 1; }
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(TOP_ECO_ORFS) do-6_report do-gds
 
 # congestion table, layout picture of the center and a map of the overflow
 # The map reads the router's last report; TOP_CONGESTION_REPORT can name one
