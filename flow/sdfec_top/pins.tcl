@@ -14,5 +14,13 @@ foreach port [get_ports *] {
     lappend south $name
   }
 }
+# Clocks enter at the south end of the west lane column: with two SRAM rows, the rest of the
+# south edge lies under an SRAM row, where the tree's root buffers would find no row.
+set clocks {clk apb_pclk}
+set south [lsearch -all -inline -not -exact $south clk]
+set south [lsearch -all -inline -not -exact $south apb_pclk]
+set lane_x0 [expr {[dict get $geometry center_x0] + 1.0}]
+set lane_x1 [expr {[dict get $geometry center_x0] + $::sdfec_lane_column - 1.0}]
+set_io_pin_constraint -pin_names $clocks -region bottom:$lane_x0-$lane_x1
 set_io_pin_constraint -pin_names $north -region top:$span
 set_io_pin_constraint -pin_names $south -region bottom:$span

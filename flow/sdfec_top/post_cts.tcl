@@ -91,8 +91,18 @@ dict for {inst_name pins} $srams {
   set source [[$leaf_buffer findITerm A] getNet]
   set load [odb::dbNet_create $block clknet_sram_$sram_buffers]
   $load setSigType CLOCK
-  # just west of the SRAM's halo, where its clock pins are
-  set bx [expr {[[$inst getBBox] xMin] - round(2.0 * $dbu)}]
+  # just west of the SRAM's halo, where its clock pins are, and with two rows at the row's
+  # edge towards the band, since the gaps between SRAM columns hold no rows
+  set box [$inst getBBox]
+  set bx [expr {[$box xMin] - round(2.0 * $dbu)}]
+  if {$::sdfec_sram_rows == 2} {
+    set die [$block getDieArea]
+    if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
+      set y [expr {[$box yMin] - round(2.0 * $dbu)}]
+    } else {
+      set y [expr {[$box yMax] + round(1.5 * $dbu)}]
+    }
+  }
   add_buffer $block [$leaf_buffer getMaster] clkbuf_sram_$sram_buffers $source $load $bx $y
   foreach pin $pins {
     [$inst findITerm $pin] connect $load
