@@ -61,8 +61,9 @@ export POST_DETAIL_PLACE_TCL = flow/sdfec_tile/detail_place.tcl
 # Clock tree
 # Flat timing across the hierarchy reads a tile's hold 4 to 6 ps worse than the tile alone.
 # Sign-off found scan enable pins 2 ps over the slew limit and four paths 12 ps short after
-# routing, so repair keeps margins for both.
-export HOLD_SLACK_MARGIN = 6
+# routing, so repair keeps margins for both. The narrower tile of run H missed output hold at
+# FF by 4.4 ps on 63 read-lane feedthroughs after routing, hence 12 ps.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 export PRE_CTS_TCL = flow/sdfec_tile/pre_cts.tcl

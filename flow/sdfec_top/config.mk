@@ -44,6 +44,8 @@ export SCAN_ENABLE_PORT = scan_en
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 # two SRAM rows against the north and south edges; 1 gives the one-row center of top runs 9 and 10
 export TOP_SRAM_ROWS = 2
+# cells may stand in the gaps between SRAM columns (closed keeps them for pin access alone)
+export TOP_SRAM_GAPS = open
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
@@ -53,14 +55,17 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 
 # placement
-# With two SRAM rows the logic fills the band between them and the lane
-# columns, about 63% of that area at 52% of the center outside the SRAMs. The
+# With two SRAM rows the logic fills the band between them, the lane columns
+# and the gaps between SRAM columns, about 56% of that area after placement. The
 # one-row center (top runs 9 and 10) was placed at 0.55. At a target density
 # of 0.80 the first two-row center (top run 1) packed its feeder into the
 # north middle, and once hold repair had added its buffers there, global
 # route overflowed by 2,000 gcells. The clock band under the tiles has no rows
 # until the clock tree, so no cell is placed there.
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.75
+# Routability-driven placement inflated the cells by 12 to 25% (top runs 11 and 12), more than
+# the band holds; congestion is judged at global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
 # The improvement pass after legalization stopped (DPL-0201, then a crash)
 # with the SRAMs turned R90. It stays off until it has been tried again with

@@ -61,9 +61,11 @@ foreach row [$block getRows] {
 }
 
 # SRAM rows
-# With two rows, the gaps between SRAM columns are for pin access alone, so
-# each row is kept free of cells and rows from one lane column to the other.
-if {$::sdfec_sram_rows == 2} {
+# With two rows and TOP_SRAM_GAPS closed, the gaps between SRAM columns are for
+# pin access alone, and each row is kept free of cells and rows from one lane
+# column to the other. That left the band about 1,700 um2 short, and global
+# placement spilled the center's logic into the end margins (top run 12).
+if {$::sdfec_sram_rows == 2 && $::env(TOP_SRAM_GAPS) eq "closed"} {
   set halo [sdfec_dbu $::env(MACRO_ROWS_HALO_Y)]
   set center_x0 [sdfec_dbu [expr {[dict get $geometry center_x0] + $::sdfec_lane_column}]]
   set center_x1 [sdfec_dbu [expr {[dict get $geometry center_x1] - $::sdfec_lane_column}]]

@@ -17,6 +17,21 @@ set die [[ord::get_db_block] getDieArea]
 set die_width [expr {([$die xMax] - [$die xMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset [expr {$die_width - 0.612}] \
   -number_of_straps 1
+# Each gap between SRAM columns gets an M5 pair in its middle, since the regular pitch leaves
+# some gaps without one and their rails unfed (PDN-0179).
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set sram_x {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  lappend sram_x [list [$box xMin] [$box xMax]]
+}
+set sram_x [lsort -unique -integer -index 0 $sram_x]
+foreach left [lrange $sram_x 0 end-1] right [lrange $sram_x 1 end] {
+  set middle [expr {([lindex $left 1] + [lindex $right 0]) / 2.0 / $dbu}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset [expr {$middle - 0.156}] \
+    -number_of_straps 1
+}
 # M7 at twice the M8 density: at 10.8 um, a strap pair fell into the halo of the west SRAM, and
 # the lane column between it and tile w0 hung on M2 rails fed from 9 um away (top run 9 dropped
 # 73 mV there, against 13 to 21 mV elsewhere in the center). Where an M7 strap lies over an M5
