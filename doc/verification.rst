@@ -272,6 +272,72 @@ show at the tile's own ports, and a bench that drives the tile alone would
 catch them. The mutants check has no such bench, because the tile is tested
 where it stands.
 
+Lane monitors
+~~~~~~~~~~~~~
+
+``tb/lane_monitor/sdfec_lane_monitor.sv`` watches the lane protocol at the
+ports of all eight tiles while the signoff testbench runs. It is bound into
+``sdfec_tb`` and reports through the bench's own error count, so a broken rule
+ends the run with BENCH FAIL. It refers only to the ports of ``u_tile_e0`` to
+``u_tile_w3``, which the tile netlist keeps, so the same build runs with a tile
+netlist in place of the tile RTL. It cannot run where ``sdfec_top`` is
+flattened, as in the top's mutant runs. The sign-off's design check does not
+accept a bench that reaches into the design, so the monitors run as one of the
+project's own checks: ``make lane-monitors`` builds the tile bench with them
+in Verilator and runs its 12 tests, and ``make lane-monitors-fault`` plants
+mutant 26 by a patch and expects the monitors to fail every test.
+
+===========================  ===============================================
+rule                         where
+===========================  ===============================================
+a decode is 8 consecutive    every read and write-back lane, in and out,
+valid beats with start on    from the release of the tile's reset
+beat 0, and valid is low
+between decodes
+start only with valid        outer_rd and inner_wb
+outer lane m is inner lane   read lanes 1 to 3, every field, compared when
+m + 1 one edge later         valid
+inner lane m + 1 is outer    write-back lanes 0 to 2, every field, compared
+lane m one edge later        when valid
+write-back lane 0 repeats    valid and start, TILE_LATENCY + 1 edges
+read lane 0                  between the samples at the ports
+outer read lane 3 is low     valid, start, data, scale, pass and bypass
+outer_rst is inner_rst two   every edge once the core reset has reached
+edges later                  the tile
+lane outputs are low in      valid and start of outer_rd and inner_wb, from
+reset                        the third edge of inner_rst
+===========================  ===============================================
+
+A tile is judged only after the core reset has reached it, because the
+netlist runs start from random state. Framing restarts after every core reset,
+which may cut decodes on any lane.
+
+The monitors are not part of the signoff bench. With them compiled into it
+(enabled by a define in the tile's configuration only), the design check
+failed with "192 places where the bench reaches inside the design", since
+that bench may not refer into the design at all. The tile's mutant draw in
+the same run caught 30 of 30 and 17 of 20, but those figures do not count.
+We build the monitors with the signoff bench's files and run its twelve tests
+ourselves, with the tile RTL, with the mutated tile netlist of the sign-off
+mutants run (``+signoff_mutant=N``), and with the tile's final netlist.
+
+=================================  ==========================================
+run                                result
+=================================  ==========================================
+tile RTL, 12 tests                 all pass
+no mutant, mutated netlist         all pass
+tile final netlist, 12 tests from  all 48 pass
+all ones and three random starts
+survivors 26, 95, 103, 108         every test fails
+survivors 92, 97, 105              every test passes
+=================================  ==========================================
+
+With survivor 26 the first error is ``u_tile_e3 lane outputs during reset:
+outer_rd_valid 0001``, and each tile's read lanes then fail the framing rule
+in every idle cycle. Survivors 95 and 103 fail with ``u_tile_e0 inner_wb lane
+0: valid without start outside a decode`` right after the power-on reset, and
+108 with ``u_tile_e3 outer_rst is 0, inner_rst was 1 two edges before``.
+
 =========  ===========================================  ==================================================
 survivor   change                                       verdict
 =========  ===========================================  ==================================================
@@ -279,31 +345,33 @@ survivor   change                                       verdict
                                                         lane reads as valid in every cycle. Its search,
                                                         row store and extrinsic stage take their beat
                                                         numbers from start, and its write-back valid only
-                                                        clocks capture registers. Shows at the tile's
-                                                        ``outer_rd_valid[0]``.
+                                                        clocks capture registers. Caught by the lane
+                                                        monitors at the tile's ``outer_rd_valid[0]``.
 92         enable of the search's ``beat_count`` stuck  Not observable at the top. The count advances in
            at 1                                         every cycle, which equals the beat number on every
                                                         beat because a decode's beats are consecutive.
                                                         Shows at the tile's ports only with a gap inside a
-                                                        decode.
+                                                        decode, which no bench of the top can send, so the
+                                                        lane monitors pass as well.
 95         ``read_valid[0]`` takes 1 instead of         Not observable at the top, as for 26, for the own
-           ``inner_rd_valid[0]`` out of reset           lane of every tile. Shows at
-                                                        ``inner_wb_valid[0]``.
+           ``inner_rd_valid[0]`` out of reset           lane of every tile. Caught by the lane monitors
+                                                        at ``inner_wb_valid[0]``.
 97, 105    reset value of one ``stage_start`` bit is 1  Equivalent at both levels, although the proof did
                                                         not finish. The extra start leaves the row store
                                                         ahead of every beat, and each stage register it
                                                         loads is loaded again by the first decode before
                                                         use. At the write-back lane it is masked by valid,
-                                                        which is 0 at that stage.
+                                                        which is 0 at that stage, so the lane monitors
+                                                        pass.
 103        reset value of one ``stage_valid`` bit is 1  Not observable at the top. One write-back valid
                                                         pulse leaves the tile after each reset and clocks a
-                                                        capture register that nothing reads. Shows at
-                                                        ``inner_wb_valid[0]``.
+                                                        capture register that nothing reads. Caught by
+                                                        the lane monitors at ``inner_wb_valid[0]``.
 108        the tile's ``rst`` stuck at 0                Not observable at the top. The core reset is at
                                                         least 49 cycles with every read lane invalid, and
                                                         the tile pipeline (20 cycles plus the lane hops)
-                                                        drains before the first decode after it. Shows at
-                                                        ``outer_rst``.
+                                                        drains before the first decode after it. Caught
+                                                        by the lane monitors at ``outer_rst``.
 =========  ===========================================  ==================================================
 
 At the top, survivor 102 (106 in the later draw) holds ``stage_valid[19]`` of ``u_tile_e3`` at 1,
@@ -312,7 +380,9 @@ error slide then advance in every cycle, but the row strobe reloads the slide
 one cycle before beat 0 and start restarts the counter, so the result is the
 same on every beat. The extra valids reach the center through the lanes of
 tiles e2 to e0 and only clock capture registers, so we take this mutant as not
-observable at the top as well.
+observable at the top as well. The lane monitors would catch it at
+``inner_wb_valid[0]`` of ``u_tile_e3``, but the top's mutant runs flatten
+``sdfec_top``, so there is no tile port to watch.
 
 Survivor 3 of the top holds bit 2 of ``first_q`` at 1 in the test of S1 = 0,
 in the decoder of pattern 7 in ``u_tile_w1``. Pattern 7 flips all three least
@@ -336,12 +406,32 @@ run                    all              control
 =====================  ===============  ===============
 tile, before           29 of 30         14 of 20
 tile, after            29 of 30         14 of 20
+tile, with monitors    30 of 30         17 of 20
 top, before            29 of 30         19 of 20
 top, after             30 of 30         18 of 20
 =====================  ===============  ===============
+
+The row with monitors is the tile's draw with the lane monitors compiled into
+the signoff bench, a run whose design check failed as described above, so the
+tile stands at 29 of 30 and 14 of 20. The top's draw, run again on the same
+RTL and bench, still gives 30 of 30 and 18 of 20 with survivors 93 and 106.
 
 The top's after run is on the RTL with the clock gates for idle power, whose
 own run gave 29 of 30 and 18 of 20 before the new ``flush_b``. Its draw sets
 one control mutant aside (a clock gate of the scheduler's write line) and
 leaves survivor 93, ``amount[0]`` stuck at 1 where the decision rotator of the
-write map loads its shift, which we have not analysed yet.
+write map (``u_window.u_write_final``) loads its shift.
+
+Survivor 93 changes no SRAM write. The rotator loads its shift either at slot
+0 or on its first edge after busy was low. At slot 0 the amount is
+WRITE_DELAY - 1 = 23, which is 7 modulo 8, so bit 0 is already 1 and only the
+load after a stop can differ, for at most the 7 cycles until the next slot 0.
+The decisions it rotates reach a bank only in a hard write, and a write needs
+a decode on the scheduler's write line. That decode has been in the history
+line since it read beat 0, at least WRITE_DELAY cycles earlier, and busy stays
+high while a decode is in either line, so the rotator has passed slot 0 before
+any write that uses it. The mutant therefore alters only the write data of
+banks whose write enable is low. The sign-off sets such a mutant aside only for
+a kit RAM's pins, and the banks here sit behind ``sdfec_sram``, so it stays a
+survivor. No port of the top shows it, and the SRAM pins are inside the
+flattened top that the mutant runs simulate.

@@ -1,4 +1,4 @@
-# Scan shift of the netlists, four-state reset of the RTL and the window loop from simulation
+# Scan shift of the netlists, four-state reset of the RTL, the window loop and the lane monitors from simulation
 
 SIMULATION_DIR = build/checks/simulation
 
@@ -101,6 +101,83 @@ window-loop-fault:
 	@grep -m 3 "ERROR" $(WINDOW_LOOP_FAULTS)/hop_register.log; grep "^window-loop" $(WINDOW_LOOP_FAULTS)/hop_register.log
 	@echo "window-loop failed on both planted faults, as it should"
 
-# every planted fault of the three checks
+# Lane monitors
+# The monitors refer into sdfec_tb.dut, which the signoff bench may not, so we
+# build that bench here from its own file list with the monitors bound in and
+# run every one of its tests. A test passes only with BENCH PASS, no error line
+# and a clean exit.
+LANE_MONITOR_DIR = build/checks/lane_monitors
+LANE_MONITOR_OUT ?= $(LANE_MONITOR_DIR)/rtl
+LANE_MONITOR_RTL ?= .
+LANE_MONITOR_JOBS ?= 3
+LANE_MONITOR_SECONDS ?= 60
+LANE_MONITOR_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LANE_MONITOR_SOURCES = $(shell python3 -c 'import json; design = json.load(open("designs/sdfec_tile.json")); \
+  print(*design["files"], *design["bench"]["files"])')
+LANE_MONITOR_TESTS = $(shell python3 -c 'import json; design = json.load(open("designs/sdfec_tile.json")); \
+  print(*(arg[6:] for arg in design["bench"]["plusargs"] if arg.startswith("+test=")))')
+LANE_MONITOR_FILES = $(patsubst rtl/%,$(LANE_MONITOR_RTL)/rtl/%,$(LANE_MONITOR_SOURCES)) \
+  tb/lane_monitor/sdfec_lane_monitor.sv $(LANE_MONITOR_CELLS)
+
+.PHONY: lane-monitors lane-monitors-fault
+lane-monitors:
+	@test -n "$(LANE_MONITOR_TESTS)" || { echo "FAIL lane-monitors: no tests read from designs/sdfec_tile.json"; exit 1; }
+	@for file in $(LANE_MONITOR_FILES); do \
+	  test -f $$file || { echo "FAIL lane-monitors: $$file is missing"; exit 1; }; \
+	done
+
+	@rm -rf $(LANE_MONITOR_OUT)/obj $(LANE_MONITOR_OUT)/tests
+	@mkdir -p $(LANE_MONITOR_OUT)/tests
+	@verilator --binary --timing -j $(LANE_MONITOR_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    --timescale 1ns/1ps --x-assign unique --x-initial unique --top-module sdfec_tb \
+	    --Mdir $(LANE_MONITOR_OUT)/obj -o bench $(LANE_MONITOR_FILES) \
+	    > $(LANE_MONITOR_OUT)/verilator.log 2>&1 \
+	  || { grep -m 5 "%Error" $(LANE_MONITOR_OUT)/verilator.log; \
+	       echo "FAIL lane-monitors: Verilator failed, log in $(LANE_MONITOR_OUT)/verilator.log"; exit 1; }
+
+	@echo $(LANE_MONITOR_TESTS) | tr ' ' '\n' | xargs -P $(LANE_MONITOR_JOBS) -I{} sh -c \
+	  'timeout $(LANE_MONITOR_SECONDS) $(LANE_MONITOR_OUT)/obj/bench +test={} +period_ns=0.833 \
+	     +cases=$(CURDIR)/tests/cases +verilator+seed+1 +verilator+rand+reset+2 \
+	     > $(LANE_MONITOR_OUT)/tests/{}.log 2>&1; echo $$? > $(LANE_MONITOR_OUT)/tests/{}.status'
+
+	@failed=0; total=0; \
+	for test in $(LANE_MONITOR_TESTS); do \
+	  total=$$((total + 1)); \
+	  log=$(LANE_MONITOR_OUT)/tests/$$test.log; \
+	  status=$$(cat $(LANE_MONITOR_OUT)/tests/$$test.status 2>/dev/null || echo none); \
+	  if [ "$$status" = 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "^ERROR" $$log; then \
+	    echo "  pass $$test: $$(grep -m 1 -E "^test $$test: " $$log | sed "s/^test $$test: //")"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    if [ "$$status" = 124 ]; then reason="did not finish in $(LANE_MONITOR_SECONDS) s"; \
+	    else reason=$$(grep -m 1 "^ERROR" $$log || echo "no BENCH PASS, exit status $$status"); fi; \
+	    echo "  FAIL $$test: $$reason, log in $$log"; \
+	  fi; \
+	done; \
+	if [ $$failed = 0 ]; then echo "pass lane-monitors: $$total tests, 8 tiles"; \
+	else echo "FAIL lane-monitors: $$failed of $$total tests failed"; exit 1; fi
+
+# Planted fault on a copy of the tile RTL: read_valid[1] of u_lanes stuck at 1
+# at the outer edge. The bench's own checks pass with it, as for the sign-off's
+# mutant 26, so only the monitors can fail the run.
+LANE_MONITOR_FAULT = tests/faults/lane_monitor_read_valid.patch
+LANE_MONITOR_FAULTS = $(LANE_MONITOR_DIR)/faults/read_valid
+
+lane-monitors-fault:
+	@rm -rf $(LANE_MONITOR_FAULTS)/source
+	@mkdir -p $(LANE_MONITOR_FAULTS)/source
+	@cp -r rtl $(LANE_MONITOR_FAULTS)/source/
+	@patch --batch --forward -s -p1 -d $(LANE_MONITOR_FAULTS)/source < $(LANE_MONITOR_FAULT) \
+	  || { echo "$(LANE_MONITOR_FAULT) does not apply to the tile RTL"; exit 1; }
+
+	@if $(MAKE) --no-print-directory lane-monitors LANE_MONITOR_RTL=$(LANE_MONITOR_FAULTS)/source \
+	    LANE_MONITOR_OUT=$(LANE_MONITOR_FAULTS)/run > $(LANE_MONITOR_FAULTS)/run.log 2>&1; then \
+	  cat $(LANE_MONITOR_FAULTS)/run.log; echo "lane-monitors passed with read_valid[1] stuck at 1"; exit 1; fi
+	@grep -qE "ERROR at .* ns: u_tile_[ew][0-3] .*outer_rd" $(LANE_MONITOR_FAULTS)/run.log \
+	  || { cat $(LANE_MONITOR_FAULTS)/run.log; echo "lane-monitors failed, but not on outer_rd"; exit 1; }
+	@cat $(LANE_MONITOR_FAULTS)/run.log
+	@echo "lane-monitors failed on the planted fault, as it should"
+
+# every planted fault of the simulation checks
 .PHONY: simulation-faults
-simulation-faults: scan-shift-fault xprop-fault window-loop-fault
+simulation-faults: scan-shift-fault xprop-fault window-loop-fault lane-monitors-fault
