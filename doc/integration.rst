@@ -86,9 +86,11 @@ sdfec_top    899.478 x 110.160     99,086.5     top run 10
 sdfec_tile   83.268 x 105.570      8,790.6      tile run G
 ===========  ====================  ===========  ===========
 
-The floorplan is being changed to a strip of about 742 x 124.6 um with tiles
-of about 73 x 120 um. No run has that outline yet, so none of its figures
-are given here.
+The revised outline has a tile of 73.548 x 119.880 um (8,817 um2, tile
+run H) and a strip of 742.176 x 124.470 um (92,378 um2, 5.96:1, floorplan of
+top runs 11 to 14). No top with that outline has been routed yet, so the pin
+places below are still those of top run 10. In the revised floorplan the clock
+ports enter at the south end of the center's west lane column.
 
 Every signal pin of ``sdfec_top`` is on M5, inside the center span of the
 strip. The demapper inputs are on the north edge and everything else is on
