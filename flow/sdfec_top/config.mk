@@ -45,7 +45,7 @@ export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 # two SRAM rows against the north and south edges; 1 gives the one-row center of top runs 9 and 10
 export TOP_SRAM_ROWS = 2
 # cells may stand in the gaps between SRAM columns (closed keeps them for pin access alone)
-export TOP_SRAM_GAPS = open
+export TOP_SRAM_GAPS = closed
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
@@ -62,7 +62,7 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 # north middle, and once hold repair had added its buffers there, global
 # route overflowed by 2,000 gcells. The clock band under the tiles has no rows
 # until the clock tree, so no cell is placed there.
-export PLACE_DENSITY = 0.75
+export PLACE_DENSITY = 0.80
 # Routability-driven placement inflated the cells by 12 to 25% (top runs 11 and 12), more than
 # the band holds; congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
