@@ -57,9 +57,26 @@ top 10      detailed placement         -20.9        -50.3         not run   not 
 top 10      clock tree                 +5.9         0             repaired  not run         --
 top 10      global route               -18.2        -20.5         -15.3     0               --
 top 10      sign-off                   -75.1        -2,003        -26.3     --              0      5,826
+tile H      global placement           +11.1        0             not run   not run         --
+tile H      clock tree                 +10.0        0             repaired  not run         --
+tile H      global route               +7.8         0             repaired  0               --
+tile H      sign-off                   +12.1        0             -4.4      --              0      4,974
+tile H2     sign-off                   +13.9        0             +0.6      --              0      5,102
+top 11a     global placement           -12.9        -38.4         DPL-0036  not run         --
+top 11b     detailed placement         -104.3       -2,538        DPL-0036  not run         --
+top 12      global placement           -2,785       -556,572      DPL-0036  not run         --
+top 13      global placement           --           --            GPL-0305  not run         --
+top 14      detailed placement         -170.1       -767.4        not run   not run         --
+top 14      clock tree                 -48.2        -125,384      DPL-0036  not run         --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
-Tile F is the first pass to GDS and tile G the second, with M5 straps at
+Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
+hold margin of 12 ps; tile H2 is signed off. Tops 11 to 14 are the two-row
+center of the revised outline (two-row center record): 11a on the first-pass
+RTL with the clock band open during placement, 11b with the clock gates of
+the idle-power change, 12 on the routed tile's views, 13 with the gaps between
+SRAM columns open, and 14 with them closed at a density of 0.80; top 14's
+clock-tree row gives the slack after setup repair. Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the
@@ -93,3 +110,5 @@ Records
   own clock trunk, hold buffers and the center's congestion.
 * sdfec_top_first_pass.rst: the top's route and sign-off (runs 9 and 10),
   the drop in the lane column, the SRAMs' leaf buffers and the ECO stage.
+* sdfec_top_two_row_center.rst: the revised outline, the taller tile, the
+  floorplan grid's drop, and the two-row center's runs up to the clock tree.
