@@ -253,7 +253,11 @@ in the same way, against the requirements and the first pass's figures.
      - Rows against the north and south edges with 1 um halos, gaps between
        columns sized for pin access alone, lane registers in the east and
        west lane columns, rotator stages in the band in column order.
-     - the revised top's first global route with its congestion map (runs)
+     - the revised top's first global route with its congestion map (runs,
+       two-row center record). Not covered yet: top runs 11 to 14 stopped
+       before global route. With the gaps kept for pin access the band and
+       lane columns hold the logic at about 71%, and top run 14's hold
+       repair found no room; with the gaps open, placement diverged.
    * - D2
      - serious
      - The center keeps only M5 and M7 straps, both vertical, so an M5 strap
@@ -264,4 +268,7 @@ in the same way, against the requirements and the first pass's figures.
        across every SRAM column with vias onto its M4 bars, M6 tying M5 to
        M7.
      - static drop on the revised floorplan with 3 mW per SRAM before
-       placement, then sign-off ir of the top (runs)
+       placement (make top-floorplan-ir: 0.93% VDD and 1.12% VSS on top run
+       14's floorplan, the SRAMs under 2 mV, after core M7 moved off the lane
+       columns' M5 straps), then sign-off ir of the top, not yet run on the
+       revised floorplan (runs, two-row center record)

@@ -450,7 +450,10 @@ question. The one-row center of top runs 9 and 10 routed but set the center at
 um of wire between the lane registers and the SRAMs. It can still be built by
 setting TOP_SRAM_ROWS to 1. The two-row center is judged at the top's first
 global route (no overflow, setup within a few tens of ps after repair) before
-either level is routed in detail.
+either level is routed in detail. Top runs 11 to 14 have not reached it yet:
+with the gaps between SRAM columns kept for pin access, the band and the lane
+columns hold the logic at about 71%, and the cells that the clock tree and
+hold repair add find no room.
 
 Turned SRAMs are not an option: their M4 pins sit 24 nm from the ends of their
 own wide M4 supply bars, and with M4 running along the pin edge every way in
@@ -491,19 +494,28 @@ after the pin at SS (rising edge, the view of tile run F).
 
 At the top, the tiles and the SRAMs are taken off the clock net before the
 tree is built, and the tree builder clocks the top's registers and clock gates
-alone. The builder balances the gates' clock pins rather than the registers
-behind them, which left the ungated registers up to 230 ps ahead of the gated
-ones, so each gate's branch is then padded at its clock pin until every group
-of registers has one mean arrival. The SRAMs' clock pins are hung on the
-nearest ungated leaf. The tiles get a trunk of their own: a buffer every 80 um
-east and west along the clock band, a riser under each tile's clk pin, and
-pads on the nearer risers so that all eight pins see one arrival. A delay
-between the clock port and the register tree then brings the top's mean
-register arrival to the tile pins' arrival plus the tile's mean insertion, so
-that the registers on both sides of every hop are clocked together. Left to
-itself, the builder had balanced the tiles against their insertion by padding
-every other sink, clock gates included, and clocked the top's registers about
-900 ps after the port.
+alone. Left to itself, the builder had balanced the tiles against their
+insertion by padding every other sink, clock gates included, and clocked the
+top's registers about 900 ps after the port.
+
+Every register and SRAM clock pin of the block has one arrival target: the
+tiles' clk pins plus the tile's mean insertion at the corner, so that the
+registers on both sides of every hop are clocked together. After the builder,
+every register and SRAM pin is grouped by the pin where its branch can be
+delayed alone (a clock gate's clock pin, an SRAM's own clock buffer, or the
+highest buffer above an ungated group that feeds no gate). Late branches are
+fixed at their cause: delay buffers of the builder that no group needs are
+taken out, and gates and buffers of late branches are moved to the middle of
+their sinks and sized up. Only early groups are padded, with BUFx24, the
+buffer of the tiles' own trees, so that both sides scale alike between SS
+and FF. Each tile gets a spoke of its own from the clock port, with the same
+number of buffers and the same wire as the spoke to the farthest tile, and a
+delay between the port and the register tree brings the top's sinks to the
+target. The clock ports enter at the south end of the center's west lane
+column, since the south SRAM row fills the rest of the edge. Skew across the
+hierarchy is measured with the project's skew script after the tree, at SS
+and FF, against 100 ps; port registers must lie within 41.65 ps of their
+mean.
 
 RTL freeze
 ----------
