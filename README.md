@@ -56,7 +56,7 @@ named.
 | tile DRC, LVS, router | clean | 0, pass, 0 | tile run H2 sign-off |
 | tile outline | die at most 8,850 um2 | 73.548 x 119.880 um, 8,817 um2 | tile run H2 |
 | tile workload power | no target | 23.6 mW | tile run H2 sign-off |
-| tile idle power | at most 15% of workload | 1.05 mW, 4.5% | `make idle-power`, tile run G |
+| tile idle power | at most 15% of workload | 1.01 mW, 4.3% | `make idle-power`, tile run H2 |
 | tile cells, area | plan 26,000 cells | 31,384 after synthesis; cells 5,102 um2 in a core of 8,519 um2 | tile run H2 |
 | tile starting utilization | 52% | 51.96% | `make layout-checks`, tile run H2 |
 | SLVT share | at most 25% a level | tile 0.76%; top 2.71% (run 10), 3.56% after the ECO stage | `make layout-checks`, tile run H2, top run 10 |
@@ -73,7 +73,7 @@ named.
 | top DRC, LVS, router | clean | 0, pass, 0 | top run 10 sign-off |
 | top static drop | at most 2.5% | 2.96% VDD, 3.45% VSS | top run 10 sign-off; pending |
 | top workload power | no target | 388.0 mW; cells 5,826 um2 | top run 10 sign-off |
-| top idle power | at most 15% of workload | 69.4% (31.2 of 45.0 mW), whole block 16.9%, before the clock gates | `make idle-power`, top run 10; pending |
+| top idle power | at most 15% of workload | 69.4% (31.2 of 45.0 mW), whole block 16.8% with tile run H2, before the clock gates | `make idle-power`, top run 10; pending |
 | top flat timing, skew | met, skew at most 100 ps | setup -75.1 ps, hold -49.3 ps; skew 254.3 ps SS, 131.4 ps FF | `make flat-timing skew`, top run 10; pending |
 | channel nets | straight, on their track, no cell | 1,698 of 8,308 off track | `make layout-checks`, top run 10; pending |
 
