@@ -19,15 +19,15 @@ tile-eco-swap: $(TILE_ECO_RESULTS)/6_1_fill.odb
 
 # It starts from the routed database before fill. The first session picks the swaps, the
 # second applies them to that database.
-$(TILE_ECO_RESULTS)/eco_swaps.txt: flow/sdfec_tile/eco.tcl flow/common/eco.tcl
+$(TILE_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl
 	@test -f $(TILE_ECO_START)/5_2_route.odb || { echo "tile-eco: no routed database in $(TILE_ECO_START)"; exit 1; }
 	mkdir -p $(TILE_ECO_RESULTS)
 	cp $(TILE_ECO_START)/5_2_route.odb $(TILE_ECO_RESULTS)/eco_start.odb
 	cp $(TILE_ECO_START)/5_route.sdc $(TILE_ECO_RESULTS)/eco_start.sdc
-	$(TILE_ECO_FLOW) FLOW_VARIANT=eco ECO_STEP=pick RUN_SCRIPT=flow/sdfec_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pick run
+	$(TILE_ECO_FLOW) FLOW_VARIANT=eco ECO_STEP=pick RUN_SCRIPT=flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco_pick run
 
 $(TILE_ECO_RESULTS)/6_1_fill.odb: $(TILE_ECO_RESULTS)/eco_swaps.txt
-	$(TILE_ECO_FLOW) FLOW_VARIANT=eco ECO_STEP=apply RUN_SCRIPT=flow/sdfec_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TILE_ECO_FLOW) FLOW_VARIANT=eco ECO_STEP=apply RUN_SCRIPT=flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	LEVEL=sdfec_tile DB=$@ openroad -no_init -exit -threads $(ECO_CORES) scripts/layout_checks/slvt_share.tcl || \
 	  { rm -f $@; exit 1; }
 
@@ -43,7 +43,7 @@ tile-eco-fault: $(TILE_ECO_RESULTS)/eco_swaps.txt
 	@mkdir -p $(TILE_ECO_FAULT_RESULTS)
 	@cp $(TILE_ECO_RESULTS)/eco_start.odb $(TILE_ECO_RESULTS)/eco_start.sdc $< $(TILE_ECO_FAULT_RESULTS)
 	@if $(TILE_ECO_FLOW) FLOW_VARIANT=eco_fault ECO_STEP=apply ECO_FAULT=tests/faults/eco/wider_swap.tcl \
-	    RUN_SCRIPT=flow/sdfec_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null 2>&1; then \
+	    RUN_SCRIPT=flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco run > /dev/null 2>&1; then \
 	  echo "FAIL $@: the stage passed a swap to a wider cell"; exit 1; \
 	fi
 	@grep -E '^(planted|ECO)' $(TILE_ECO_FAULT_LOG) || true

@@ -98,15 +98,15 @@ top-eco-swap: $(TOP_ECO_RESULTS)/6_1_fill.odb
 
 # It starts from the routed database before fill. The first session picks the swaps, the
 # second applies them to that database.
-$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/sdfec_top/eco.tcl flow/common/eco.tcl
+$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl
 	@test -f $(TOP_ECO_START)/5_2_route.odb || { echo "top-eco: no routed database in $(TOP_ECO_START)"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_START)/5_2_route.odb $(TOP_ECO_RESULTS)/eco_start.odb
 	cp $(TOP_ECO_START)/5_route.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
-	$(TOP_ECO_ORFS) ECO_STEP=pick RUN_SCRIPT=flow/sdfec_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_pick run
+	$(TOP_ECO_ORFS) ECO_STEP=pick RUN_SCRIPT=flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco_pick run
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco_swaps.txt
-	$(TOP_ECO_ORFS) ECO_STEP=apply RUN_SCRIPT=flow/sdfec_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(TOP_ECO_ORFS) ECO_STEP=apply RUN_SCRIPT=flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	LEVEL=sdfec_top DB=$@ openroad -no_init -exit -threads $(TOP_ECO_CORES) scripts/layout_checks/slvt_share.tcl || \
 	  { rm -f $@; exit 1; }
 

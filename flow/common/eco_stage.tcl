@@ -1,4 +1,4 @@
-# Timing ECO on the routed tile: Vt swaps only, so every wire stays as routed
+# Timing ECO on a routed level: Vt swaps only, so every wire stays as routed
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 source flow/common/eco.tcl
