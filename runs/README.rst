@@ -68,6 +68,7 @@ top 12      global placement           -2,785       -556,572      DPL-0036  not 
 top 13      global placement           --           --            GPL-0305  not run         --
 top 14      detailed placement         -170.1       -767.4        not run   not run         --
 top 14      clock tree                 -48.2        -125,384      DPL-0036  not run         --
+top 15      global placement           --           --            GPL-0305  not run         --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -76,7 +77,8 @@ center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between
 SRAM columns open, and 14 with them closed at a density of 0.80; top 14's
-clock-tree row gives the slack after setup repair. Tile F is the first pass to GDS and tile G the second, with M5 straps at
+clock-tree row gives the slack after setup repair. Top 15 is the one-row
+center on the taller tiles. Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the

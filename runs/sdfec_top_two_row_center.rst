@@ -116,6 +116,17 @@ at 439.1 ps, with the top's sinks at 692.8 ps against a target of 680.6 ps
 (tile insertion 241.5 ps). The skew script was not run on it, since the stage
 did not finish.
 
+Top run 15: the one-row center with the taller tiles
+----------------------------------------------------
+
+Run 15 is the fallback the plan names: the one-row center (TOP_SRAM_ROWS 1,
+density 0.55 with routability inflation, as in run 10) on the tiles of run H.
+Its floorplan is 818.694 x 124.470 um, 101,902 um2 and 6.58:1, so it misses
+both the die goal and the aspect limit before anything is placed. Timing-driven
+global placement diverged (GPL-0305) with the clock band closed before
+placement, the same error that had kept the band open until after placement in
+runs 9 and 10.
+
 Summary
 -------
 
@@ -131,6 +142,8 @@ top 12     detailed placement    -2,785 (placement)  logic spilled into the end
 top 13     global placement      --                  GPL-0305 at 0.75 and 0.70
 top 14     clock tree            -48.2 (repaired)    hold buffers found no room,
                                                      DPL-0036
+top 15     global placement      --                  one row: 6.58:1, 101,902 um2;
+                                                     GPL-0305
 =========  ====================  ==================  ============================
 
 Runs 11a and 11b used the views of the placed tile run H, runs 12 to 14 those
@@ -145,8 +158,9 @@ and the clock tree's and hold repair's cells do not fit; with the gaps open,
 placement diverges. The second is timing: the din ports reach the band across
 the north SRAM row, and the enables of the new clock gates have to arrive
 early. The next run either widens the band within the die goal (the halos and
-the lane columns), moves the gate enables one register earlier, or returns to
-the one-row center with the taller tiles, whose aspect is then about 6.6:1.
+the lane columns) or moves the gate enables one register earlier. The one-row
+center with the taller tiles (run 15) misses the aspect and the die goal by
+its floorplan alone.
 
 Channel nets
 ------------
