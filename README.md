@@ -28,8 +28,10 @@ in two rows against the north and south edges, has been floorplanned and
 placed in top runs 11 to 14, and none of them reached global route: the band
 between the SRAM rows holds the logic at about 71% with the gaps between SRAM
 columns kept for pin access, and run 14 stopped in the clock-tree step when
-hold repair found no room (setup -48.2 ps after repair). A clean `make
-signoff` therefore stops at the top's clock tree. Every miss is in
+hold repair found no room (setup -48.2 ps after repair). The one-row center
+on the taller tiles (top run 15) would be 818.7 x 124.5 um, 6.58:1, outside
+both the aspect limit and the die goal. A clean `make signoff` therefore
+stops at the top's clock tree. Every miss is in
 signoff/pending with its figure and cause.
 
 The RTL was frozen at commit f5776be. Two changes followed, each with its
