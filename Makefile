@@ -21,6 +21,8 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/sdfec_tile/config.mk WORK_HOME=$(TILE_WORK) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_WORK)/results/asap7/sdfec_tile/base
+# the tile as signed off: the ECO stage's variant of its routed database (mk/eco.mk)
+TILE_FINAL = $(TILE_WORK)/results/asap7/sdfec_tile/eco
 TILE_OBJECTS = $(TILE_WORK)/objects/asap7/sdfec_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-vars

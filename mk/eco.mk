@@ -19,7 +19,9 @@ tile-eco-swap: $(TILE_ECO_RESULTS)/6_1_fill.odb
 
 # It starts from the routed database before fill. The first session picks the swaps, the
 # second applies them to that database.
-$(TILE_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl
+# TILE_ECO_AFTER= leaves the routed database as it is, for a restart from a kept folder.
+TILE_ECO_AFTER ?= tile-route
+$(TILE_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl | $(TILE_ECO_AFTER)
 	@test -f $(TILE_ECO_START)/5_2_route.odb || { echo "tile-eco: no routed database in $(TILE_ECO_START)"; exit 1; }
 	mkdir -p $(TILE_ECO_RESULTS)
 	cp $(TILE_ECO_START)/5_2_route.odb $(TILE_ECO_RESULTS)/eco_start.odb

@@ -4,8 +4,8 @@ FLAT_DIR = build/checks/flat
 FLAT_OUT ?= $(FLAT_DIR)/run
 
 # inputs, the final ones by default
-TILE_NETLIST ?= build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.v
-TOP_NETLIST ?= build/sdfec_top/results/asap7/sdfec_top/base/6_final.v
+TILE_NETLIST ?= build/sdfec_tile/results/asap7/sdfec_tile/eco/6_final.v
+TOP_NETLIST ?= build/sdfec_top/results/asap7/sdfec_top/eco/6_final.v
 TILE_SPEF_SLOW ?= build/signoff/sdfec_tile/parasitics/SS.spef
 TILE_SPEF_FAST ?= build/signoff/sdfec_tile/parasitics/FF.spef
 TOP_SPEF_SLOW ?= build/signoff/sdfec_top/parasitics/SS.spef

@@ -10,8 +10,8 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 
 # routed databases, only read
-HANDOFF_TILE_RESULTS ?= $(TILE_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TILE_RESULTS ?= $(TILE_FINAL)
+HANDOFF_TOP_RESULTS ?= $(TOP_FINAL)
 HANDOFF_SOURCES = $(addprefix $(HANDOFF_TILE_RESULTS)/6_final,.odb .gds .v .sdc) \
   $(addprefix $(HANDOFF_TOP_RESULTS)/6_final,.odb .gds .v)
 
@@ -25,7 +25,7 @@ HANDOFF_FILES = $(foreach level,sdfec_tile sdfec_top,\
 # The flow's own rules would rebuild a missing database, so a missing one stops the hand-off instead.
 handoff:
 	@for source in $(HANDOFF_SOURCES); do \
-	  test -f $$source || { echo "FAIL handoff: $$source is missing (make tile-final top-final)"; exit 1; }; \
+	  test -f $$source || { echo "FAIL handoff: $$source is missing (make tile-eco top-eco)"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory handoff-views
 	@$(MAKE) --no-print-directory handoff-check
@@ -52,7 +52,7 @@ $(HANDOFF_TILE)/sdfec_tile.gds $(HANDOFF_TOP)/sdfec_top.gds $(HANDOFF_TILE)/sdfe
 # They come from the rules that write the top's views, pointed at a folder of our own, so the
 # Liberty of each corner is written in a session of its own from the SDC without driving cells.
 HANDOFF_TILE_VIEWS = $(MAKE) --no-print-directory TOP_VIEWS=$(HANDOFF_VIEWS) TOP_CORES=$(HANDOFF_THREADS) \
-  TILE_RESULTS=$(HANDOFF_TILE_RESULTS) TILE_STAGE=6_final
+  TILE_DB_RESULTS=$(HANDOFF_TILE_RESULTS) TILE_STAGE=6_final
 handoff_corner_SS = slow
 handoff_corner_FF = fast
 

@@ -10,8 +10,8 @@ LAYOUT_TOP_VIEWS ?= build/sdfec_top/views
 # databases, the final ones by default
 LAYOUT_TILE_FLOORPLAN ?= $(LAYOUT_TILE_RESULTS)/2_1_floorplan.odb
 LAYOUT_TOP_FLOORPLAN ?= $(LAYOUT_TOP_RESULTS)/2_1_floorplan.odb
-LAYOUT_TILE_DB ?= $(LAYOUT_TILE_RESULTS)/6_final.odb
-LAYOUT_TOP_DB ?= $(LAYOUT_TOP_RESULTS)/6_final.odb
+LAYOUT_TILE_DB ?= build/sdfec_tile/results/asap7/sdfec_tile/eco/6_final.odb
+LAYOUT_TOP_DB ?= build/sdfec_top/results/asap7/sdfec_top/eco/6_final.odb
 
 LAYOUT_SCRIPTS = scripts/layout_checks
 LAYOUT_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads 1

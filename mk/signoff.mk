@@ -1,14 +1,14 @@
-# Sign-off of every level: both levels to GDS, the command on each in full, then the project's
-# own scripts. Every step runs, each logged in build/signoff/logs, and the target fails at the end
+# Sign-off of every level: both levels to GDS and through the ECO stage, the command on each in
+# full, then the project's own scripts. Every step runs, each logged in build/signoff/logs, and the target fails at the end
 # if any failed. A whole run takes hours, so it stays out of CI.
 SIGNOFF_LOGS = build/signoff/logs
 OWN_CHECKS = scan-shift xprop window-loop lane-monitors layout-checks flat-timing skew idle-power
 
 .PHONY: signoff signoff-tile signoff-top own-checks
-signoff-tile: tile-final
+signoff-tile: tile-final tile-eco
 	$(SIGNOFF) run signoff/sdfec_tile.toml -j $(NUM_CORES)
 
-signoff-top: top-final signoff-tile
+signoff-top: top-final top-eco signoff-tile
 	$(SIGNOFF) run signoff/sdfec_top.toml -j $(NUM_CORES)
 
 own-checks:

@@ -3,8 +3,8 @@
 SIMULATION_DIR = build/checks/simulation
 
 # netlists, the final ones by default
-TILE_NETLIST ?= build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.v
-TOP_NETLIST ?= build/sdfec_top/results/asap7/sdfec_top/base/6_final.v
+TILE_NETLIST ?= build/sdfec_tile/results/asap7/sdfec_tile/eco/6_final.v
+TOP_NETLIST ?= build/sdfec_top/results/asap7/sdfec_top/eco/6_final.v
 SCAN_OUT ?= $(SIMULATION_DIR)/scan
 SCAN_LEVELS ?= tile,top
 

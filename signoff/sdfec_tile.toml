@@ -5,8 +5,8 @@ design = "designs/sdfec_tile.json"
 
 [files]
 synth = "build/sdfec_tile/results/asap7/sdfec_tile/base/1_2_yosys.v"
-odb = "build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.odb"
-gds = "build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.gds"
+odb = "build/sdfec_tile/results/asap7/sdfec_tile/eco/6_final.odb"
+gds = "build/sdfec_tile/results/asap7/sdfec_tile/eco/6_final.gds"
 
 # Modes
 # One SDC serves both; it reads SIGNOFF_MODE and holds inner_scan_en by case analysis.

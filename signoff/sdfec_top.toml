@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/sdfec_top/results/asap7/sdfec_top/base/1_2_yosys.v"
-odb = "build/sdfec_top/results/asap7/sdfec_top/base/6_final.odb"
-gds = "build/sdfec_top/results/asap7/sdfec_top/base/6_final.gds"
+odb = "build/sdfec_top/results/asap7/sdfec_top/eco/6_final.odb"
+gds = "build/sdfec_top/results/asap7/sdfec_top/eco/6_final.gds"
 
 # Window banks. The shipped model of the register file has the wrong ports.
 [[macro]]
@@ -18,7 +18,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "sdfec_tile"
 lef = "build/sdfec_top/views/sdfec_tile.lef"
-gds = "build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.gds"
+gds = "build/sdfec_tile/results/asap7/sdfec_tile/eco/6_final.gds"
 lib = { slow = "build/sdfec_top/views/sdfec_tile_slow.lib", typical = "build/sdfec_top/views/sdfec_tile_typical.lib", fast = "build/sdfec_top/views/sdfec_tile_fast.lib" }
 report = "build/signoff/sdfec_tile/report.json"
 

@@ -7,6 +7,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/sdfec_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/sdfec_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/sdfec_top/base
 TOP_VIEWS ?= $(TOP_WORK)/views
+# the top as signed off: the ECO stage's variant of its routed database
+TOP_FINAL = $(TOP_WORK)/results/asap7/sdfec_top/eco
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 # DFFHQx4 has no scan twin. The platform's *xp* pattern also bars the hold buffers HB1xp67
@@ -23,12 +25,14 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 TOP_SYNTH_INPUTS = $(wildcard rtl/common/*.sv rtl/top/*.sv) flow/sdfec_top/sdfec_top.sdc flow/sdfec_top/config.mk
 
-# tile views for the top, from the tile's routed database
-# TILE_STAGE=3_place or 4_cts lets the top start before the tile is routed.
+# tile views for the top, from the tile as signed off (the ECO stage's variant of its routed
+# database); TILE_STAGE=3_place or 4_cts lets the top start before the tile is routed.
 TILE_RESULTS ?= build/sdfec_tile/results/asap7/sdfec_tile/base
+TILE_FINAL ?= build/sdfec_tile/results/asap7/sdfec_tile/eco
 TILE_STAGE ?= 6_final
-TILE_DB ?= $(TILE_RESULTS)/$(TILE_STAGE).odb
-TILE_SDC ?= $(TILE_RESULTS)/$(TILE_STAGE).sdc
+TILE_DB_RESULTS ?= $(if $(filter 6_final,$(TILE_STAGE)),$(TILE_FINAL),$(TILE_RESULTS))
+TILE_DB ?= $(TILE_DB_RESULTS)/$(TILE_STAGE).odb
+TILE_SDC ?= $(TILE_DB_RESULTS)/$(TILE_STAGE).sdc
 TILE_VIEW_SCRIPT = flow/sdfec_top/tile_views.tcl
 
 # the tile's own flow builds its database when it is missing
@@ -36,7 +40,7 @@ TILE_VIEW_SCRIPT = flow/sdfec_top/tile_views.tcl
 TILE_STAGE_TARGET = $(or $(filter place cts,$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(TILE_STAGE)))),finish)
 ifdef TILE_FLOW
 $(TILE_DB):
-	$(TILE_FLOW) $(TILE_STAGE_TARGET)
+	$(if $(filter 6_final,$(TILE_STAGE)),$(MAKE) --no-print-directory tile-eco,$(TILE_FLOW) $(TILE_STAGE_TARGET))
 endif
 $(TILE_SDC): $(TILE_DB)
 
@@ -86,7 +90,7 @@ top-final: top-route
 # Timing ECO on the routed database, in a flow variant of its own: Vt swaps against extracted
 # parasitics, with every wire kept, then the flow's final report and GDS
 TOP_ECO_CORES ?= 4
-TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/sdfec_top/eco
+TOP_ECO_RESULTS = $(TOP_FINAL)
 TOP_ECO_START ?= $(TOP_RESULTS)
 TOP_ECO_MARGIN ?= 10
 TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN)
@@ -98,7 +102,9 @@ top-eco-swap: $(TOP_ECO_RESULTS)/6_1_fill.odb
 
 # It starts from the routed database before fill. The first session picks the swaps, the
 # second applies them to that database.
-$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl
+# TOP_ECO_AFTER= leaves the routed database as it is, for a restart from a kept folder.
+TOP_ECO_AFTER ?= top-route
+$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl | $(TOP_ECO_AFTER)
 	@test -f $(TOP_ECO_START)/5_2_route.odb || { echo "top-eco: no routed database in $(TOP_ECO_START)"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_START)/5_2_route.odb $(TOP_ECO_RESULTS)/eco_start.odb
@@ -162,3 +168,8 @@ top-clean-floorplan top-clean-place top-clean-cts:
 
 top-clean-grt:
 	$(TOP_ORFS) clean_route
+
+# One flow target alone, with no earlier stage rebuilt, for a restart from a kept database:
+# make top-orfs-do-cts TOP_WORK=... runs the clock tree step on that folder's placement.
+top-orfs-%:
+	$(TOP_ORFS) $*
