@@ -42,8 +42,10 @@ export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export SCAN_ENABLE_PORT = scan_en
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
-# two SRAM rows against the north and south edges; 1 gives the one-row center of top runs 9 and 10
-export TOP_SRAM_ROWS = 2
+# One row of SRAMs across the middle of the center (top runs 9, 10 and 18a). 2 gives two rows
+# against the north and south edges (top runs 11 to 17), whose band between the rows overflowed
+# at global route by 28,000 horizontal and 35,000 vertical gcell tracks (top run 17).
+export TOP_SRAM_ROWS ?= 1
 # cells may stand in the gaps between SRAM columns (closed keeps them for pin access alone)
 export TOP_SRAM_GAPS = closed
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
@@ -55,18 +57,33 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/keepouts.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/obstructions.tcl
 
 # placement
-# With two SRAM rows the logic fills the band between them, the lane columns
-# and the gaps between SRAM columns, about 56% of that area after placement. The
-# one-row center (top runs 9 and 10) was placed at 0.55. At a target density
-# of 0.80 the first two-row center (top run 1) packed its feeder into the
-# north middle, and once hold repair had added its buffers there, global
-# route overflowed by 2,000 gcells. The clock band under the tiles has no rows
-# until the clock tree, so no cell is placed there.
-export PLACE_DENSITY = 0.80
+# With two SRAM rows the logic fills the band between them, the lane columns and the gaps
+# between SRAM columns, about 56% of that area after placement; at a target density of 0.80
+# the first two-row center (top run 1) packed its feeder into the north middle, and once hold
+# repair had added its buffers there, global route overflowed by 2,000 gcells. Its clock band
+# under the tiles has no rows until the clock tree, so no cell is placed there.
 # Routability-driven placement inflated the cells by 12 to 25% (top runs 11 and 12), more than
-# the band holds; congestion is judged at global route instead.
+# the band holds; congestion is judged at global route instead. The one-row center is placed at
+# 0.55 as in top run 10, where its logic spread. On the taller tiles, placement with routability
+# inflation diverged (GPL-0305, top runs 15 and 18, the band closed before placement and after);
+# without it, it converged (top run 18a). Without timing-driven placement the scan stitch found a
+# resizer buffer on a chain's end (top runs 18b and 18c).
+ifeq ($(TOP_SRAM_ROWS),1)
+export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-export DETAIL_PLACEMENT_ARGS = -max_displacement {220 27}
+else
+export PLACE_DENSITY = 0.80
+export GPL_ROUTABILITY_DRIVEN = 0
+endif
+# Legalization reaches 60 um up and down: cells that global placement leaves beside a pin
+# of the north SRAM row (din port buffers, the SRAMs' tie cells) then go to the band 31 um
+# below. With a reach of 27 um they went 54 um sideways into the lane columns, and
+# legalization cost 144 ps (top run 16, -26.1 to -170.1 ps on din_llr into the feeder).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {220 60}
+# the same reach for every legalization from the clock tree on (displacement.tcl)
+export TOP_DPL_MAX_DISPLACEMENT = 220 60
+# The port buffers were HB3xp67, a hold delay cell, which took 196 ps on din_llr (top run 16).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_R
 # The improvement pass after legalization stopped (DPL-0201, then a crash)
 # with the SRAMs turned R90. It stays off until it has been tried again with
 # the SRAMs upright.
@@ -84,6 +101,7 @@ export TOP_SCAN_CHAINS = clk {16 17 18 19} apb_pclk {20}
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/displacement.tcl
 export TOP_SDC = $(SDC_FILE)
 # Top run 9 met setup by 0.3 ps at global route and missed it by 55 ps at sign-off, on long
 # lane-to-SRAM nets that the router took round the center; its slew missed by 40 ps on the
@@ -104,7 +122,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/parasitics.tcl
 
 # The tiles' own GDS goes into the top's; the SRAMs have none.
-TILE_GDS ?= build/sdfec_tile/results/asap7/sdfec_tile/base/6_final.gds
+TILE_GDS ?= build/sdfec_tile/results/asap7/sdfec_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 export SKIP_REPORT_METRICS = 1

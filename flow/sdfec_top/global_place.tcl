@@ -2,5 +2,12 @@
 source $::env(TOP_FLOW_DIR)/scan_stitch.tcl
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 
+# The one-row center's band loses its rows and taps only now, as in top run 10: closed before
+# placement, global placement diverged (GPL-0305, top run 15). Legalization moves out the cells
+# that landed in it.
+if {$::sdfec_sram_rows == 1} {
+  sdfec_close_band
+}
+
 estimate_parasitics -placement
 report_setup 3_3_place_gp

@@ -14,9 +14,11 @@ foreach inst [$block getInsts] {
 }
 
 # Clock band under the tiles
-# Its rows and taps go before placement. With them, global placement spread the two-row
-# center's logic into the band, and legalization could not bring 1,000 cells back past the
-# south SRAM row (DPL-0036, top run 11). The clock tree step gives the band new rows for its
-# own buffers.
+# With two SRAM rows its rows and taps go before placement. With them, global placement spread
+# the two-row center's logic into the band, and legalization could not bring 1,000 cells back
+# past the south SRAM row (DPL-0036, top run 11). The one-row center closes it after global
+# placement (global_place.tcl). The clock tree step gives the band new rows for its own buffers.
 source $::env(TOP_FLOW_DIR)/geometry.tcl
-sdfec_close_band
+if {$::sdfec_sram_rows == 2} {
+  sdfec_close_band
+}

@@ -2,8 +2,9 @@
 source flow/common/procs.tcl
 set block [ord::get_db_block]
 
-# An ungated leaf net of the tree: driven by a tree buffer, with flops among its sinks,
-# and no clock gate between it and the clock port.
+# An ungated leaf net of clk's tree: driven by a tree buffer, with flops among its sinks, no
+# clock gate between it and the clock port, and clk at its root. Without the last test, top
+# runs 16 and 17 hung a SRAM on a leaf of apb_pclk's tree.
 proc ungated_leaf_nets {block} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -21,6 +22,7 @@ proc ungated_leaf_nets {block} {
     }
     if {!$drives_flops} continue
     set gated 0
+    set root ""
     set upstream $inst
     while {1} {
       set input [[$upstream findITerm A] getNet]
@@ -31,7 +33,12 @@ proc ungated_leaf_nets {block} {
           set driver [$iterm getInst]
         }
       }
-      if {$driver eq ""} break
+      if {$driver eq ""} {
+        foreach bterm [$input getBTerms] {
+          set root [$bterm getName]
+        }
+        break
+      }
       if {[string match ICG* [[$driver getMaster] getName]]} {
         set gated 1
         break
@@ -39,7 +46,7 @@ proc ungated_leaf_nets {block} {
       if {[$driver findITerm A] eq "NULL"} break
       set upstream $driver
     }
-    if {!$gated} {
+    if {!$gated && $root eq "clk"} {
       lappend leaves [list $net {*}[center_of $inst]]
     }
   }

@@ -1,3 +1,5 @@
+source $::env(TOP_FLOW_DIR)/displacement.tcl
+
 # Rows and taps of the clock band under the tiles, for the tree's buffers
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 sdfec_open_band
