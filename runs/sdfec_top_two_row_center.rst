@@ -127,6 +127,53 @@ global placement diverged (GPL-0305) with the clock band closed before
 placement, the same error that had kept the band open until after placement in
 runs 9 and 10.
 
+Top run 16: run 14 on the signed-off tile
+-----------------------------------------
+
+Run 16 restarted run 14's placement with the views of the tile as signed off
+(the ECO variant of tile run H2) and a legalization reach of 60 um from the
+clock tree on, which let hold repair's buffers by the SRAMs' far pins reach
+the band. The clock tree step finished: setup -48.2 ps after setup repair,
+worst again at the read-address gate's enable, and -106.7 ps after hold
+repair, which put delay cells on paths that setup needed. Global route
+overflowed: 15,300 congested gcells after 5 extra iterations and 15,416 after
+10, horizontal in the band's middle and vertical over the SRAM columns, and it
+was stopped in its second round.
+
+Two faults of the set-up came out of its logs. The port buffers of din_llr
+were HB3xp67, the hold delay cell, which took 196 ps on 19 fF. And the cells
+that global placement had left beside the north row's pins (din port buffers,
+the SRAMs' tie cells) could move only 27 um up or down, so legalization sent
+them 54 um sideways into the lane columns: placement went from -26.1 to
+-170.1 ps in legalization. One SRAM (bank 1) was hung on a leaf buffer of
+apb_pclk's tree, since the SRAM clock script took any ungated leaf.
+
+Top run 17: the fixes, and the band's congestion
+------------------------------------------------
+
+Run 17 placed again with BUFx4 port buffers (BUFFER_PORTS_ARGS) and a
+legalization reach of 60 um, and its SRAM clocks were taken only from leaves
+of clk's tree. Placement reached -0.7 ps and legalization -1.6 ps. After the
+clock tree, setup repair left -37.7 ps at the read-address gate's enable, and
+hold repair, with 3,605 endpoints found, took it to -145.9 ps: the feeder's
+registers were clocked 107 ps before the mean arrival that the din budgets
+count from, and the hold buffers landed on the din paths. Global route then
+overflowed by more than run 16: 18,974 congested gcells after 5 extra
+iterations, 28,231 horizontal and 35,441 vertical tracks over.
+
+.. image:: pictures/sdfec_top_run17_overflow.png
+
+The map (horizontal layers above, vertical below, the SRAM columns outlined)
+shows where. Horizontally the band is over capacity along its whole middle,
+where the lanes, the rotators and the read data of 16 banks cross the center
+east-west, and over the outer SRAM columns, where those buses climb over the
+SRAMs. Vertically the band's middle is over where the din and dout buses and
+the SRAMs' own pins meet the east-west buses. The band is 52 um tall between
+the halos; its horizontal tracks on M2, M4 and M6 are about 3,200 before the
+grid's share, and the buses that must cross it take more. Widening it costs
+die area that the goal does not have (92,379 of 92,500 um2), so the floorplan
+cannot remove this cause.
+
 Summary
 -------
 
@@ -144,23 +191,27 @@ top 14     clock tree            -48.2 (repaired)    hold buffers found no room,
                                                      DPL-0036
 top 15     global placement      --                  one row: 6.58:1, 101,902 um2;
                                                      GPL-0305
+top 16     global route          -106.7 (repaired)   15,416 congested gcells
+                                                     after 10 iterations
+top 17     global route          -145.9 (repaired)   18,974 congested gcells
+                                                     after 5 iterations
 =========  ====================  ==================  ============================
 
 Runs 11a and 11b used the views of the placed tile run H, runs 12 to 14 those
-of the routed tile. Run 11a had the RTL of the first pass, the later runs the
-clock gates of the idle-power change.
+of the routed tile, runs 16 and 17 those of the tile as signed off (the ECO
+variant of tile run H2). Run 11a had the RTL of the first pass, the later runs
+the clock gates of the idle-power change.
 
-What was not run: global route, the congestion map of review D1, detailed
-route and sign-off of the two-row center. The runs show two causes, and
-neither is settled. The first is room: with the gaps between SRAM columns
-kept for pin access, the band and lane columns hold the logic at about 71%,
-and the clock tree's and hold repair's cells do not fit; with the gaps open,
-placement diverges. The second is timing: the din ports reach the band across
-the north SRAM row, and the enables of the new clock gates have to arrive
-early. The next run either widens the band within the die goal (the halos and
-the lane columns) or moves the gate enables one register earlier. The one-row
-center with the taller tiles (run 15) misses the aspect and the die goal by
-its floorplan alone.
+What decided it: the two-row center's first global routes (runs 16 and 17)
+overflowed by thousands of gcells in the band and over the SRAM columns, with
+the band's logic placed and legalized within 2 ps of the clock. Room for the
+clock tree's and hold repair's cells, the first cause that runs 11 to 14
+showed, was settled by the legalization reach; the congestion is a cause that
+the floorplan cannot remove within the die goal. As the plan says for that
+case, the top went back to the one-row center on the taller tiles (top one-row
+record), and the outline, aspect and utilization stand in signoff/pending with
+these runs behind them: the first two-row center (top run 1), the turned SRAMs
+(top run 2), the one-row center (top runs 3 to 10) and runs 11 to 17.
 
 Channel nets
 ------------

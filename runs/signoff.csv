@@ -9,8 +9,8 @@ sdfec_tile,excepted_endpoints,0
 sdfec_tile,exceptions,2
 sdfec_tile,hold_slack_ns,0.000563
 sdfec_tile,period_ns,0.833
-sdfec_tile,power_mw,23.6165
-sdfec_tile,setup_slack_ns,0.013886
+sdfec_tile,power_mw,23.623
+sdfec_tile,setup_slack_ns,0.026518
 sdfec_tile,synth_cells,31384
 sdfec_tile,timed_endpoints,21142
 sdfec_tile,wire_length_um,214889

@@ -99,6 +99,9 @@ export TOP_SCAN_CHAINS = clk {16 17 18 19} apb_pclk {20}
 
 # clock tree
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+# clock gates copied beside each 40 um square of their registers before the tree (gate_copies.tcl)
+export TOP_GATE_COPIES = u_window.u_icg_read_address.u_cell u_scheduler.u_icg_history.u_cell
+export TOP_GATE_COPY_BIN = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/displacement.tcl

@@ -126,6 +126,28 @@ set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW_DIR)/gate_balance.tcl
 source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
 
+# Tile-to-tile nets join facing pins across a channel with no top cell, so no repair may touch
+# them. Hold repair of top run 18a put a buffer on each of five of them; the buffers could only
+# go to the center, and global route then took those nets back over the west tiles (1,032
+# gcells over capacity). The flag stays in the database for the later repairs.
+set kept 0
+foreach net [$block getNets] {
+  set tile_pins 0
+  set other_pins [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sdfec_tile"} {
+      incr tile_pins
+    } else {
+      incr other_pins
+    }
+  }
+  if {$tile_pins == 2 && $other_pins == 0} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "tile-to-tile nets kept from repair: $kept"
+
 # Port budgets count from the built tree, so the SDC is read again before timing repair
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]

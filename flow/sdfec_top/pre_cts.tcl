@@ -33,3 +33,5 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "tile clock pins taken off the tree: [llength $::sdfec_tile_clock_pins]"
+
+source $::env(TOP_FLOW_DIR)/gate_copies.tcl
