@@ -445,15 +445,31 @@ south row the same way.
 The first two-row center (top run 1) overflowed, but it was placed at a
 density of 0.80 on a netlist without the rotators' select copies, after a
 repair that had grown the center by 2,000 cells, so it did not decide the
-question. The one-row center of top runs 9 and 10 routed but set the center at
-196.8 um, the strip at 8.2:1 and the top's utilization at 20%, and it put 180
-um of wire between the lane registers and the SRAMs. It can still be built by
-setting TOP_SRAM_ROWS to 1. The two-row center is judged at the top's first
-global route (no overflow, setup within a few tens of ps after repair) before
-either level is routed in detail. Top runs 11 to 14 have not reached it yet:
-with the gaps between SRAM columns kept for pin access, the band and the lane
-columns hold the logic at about 71%, and the cells that the clock tree and
-hold repair add find no room.
+question. The two-row center was judged at the top's first global route (top
+runs 16 and 17, the two-row center record): with its logic placed and
+legalized within 2 ps of the clock, the band overflowed by about 28,000
+horizontal and 35,000 vertical gcell tracks, along its whole middle where the
+lanes, rotators and read data of 16 banks cross the center, and over the SRAM
+columns. The band cannot grow within the die goal, so as the plan provides the
+top went back to the one-row center, on the taller tiles:
+
+==========  =====================================================
+item        one-row center as built (top run 19)
+==========  =====================================================
+strip       818.694 x 124.470 um, 6.58:1, 101,902 um2
+center      one row of 16 upright SRAMs across its middle, logic
+            above and below, lane columns along its east and west
+            edges
+setting     TOP_SRAM_ROWS 1 (2 builds the two-row center)
+==========  =====================================================
+
+It misses the aspect limit (6.5) and the die goal (92,500 um2) by its
+floorplan alone, and the top's starting utilization of the center span is
+far under 52%; all three stand in signoff/pending with these runs behind
+them. Its placement runs at a density of 0.55 without routability inflation:
+with inflation, timing-driven placement diverged (GPL-0305) on the taller
+tiles whether the clock band was closed before placement or after (top runs
+15 and 18).
 
 Turned SRAMs are not an option: their M4 pins sit 24 nm from the ends of their
 own wide M4 supply bars, and with M4 running along the pin edge every way in
@@ -517,6 +533,20 @@ hierarchy is measured with the project's skew script after the tree, at SS
 and FF, against 100 ps; port registers must lie within 41.65 ps of their
 mean.
 
+A clock gate's tree sets how far ahead of its registers the gate itself is
+clocked, and so how early its enable must arrive. The window's read-address
+gate and the scheduler's history gate each clocked registers across most of
+the center, their trees took 231 ps, and their enables, which follow
+din_row_start through the scheduler, missed by 56.8 and 43.8 ps after the
+tree (top run 18a). Before the tree the flow therefore gives each such gate
+(TOP_GATE_COPIES) a copy beside every 40 um square of its registers, with the
+same clock, enable and test enable.
+
+Channel nets between tiles get no top cell from any repair: the flow marks
+them before the first repair after the tree. Hold repair had put buffers on
+five of them, which could only stand in the center, and global route then
+took those nets back over the west tiles (top run 18a).
+
 RTL freeze
 ----------
 
@@ -572,6 +602,25 @@ what is left.
 The idle check also judges the whole block, the top's own cells and eight
 tiles from their own idle run, against the same at full load. For top run 10
 and tile run G that was 39.6 mW against 234.1 mW (16.9%).
+
+A third change comes from the clock tree of top runs 18a and 19. The enables
+of two clock gates depended on din in the same cycle: the window's
+read-address gate loaded the addresses of all eight beats, beat 0 from the
+scheduler's entry, and the scheduler's history gate opened for an entering
+record. Each enable ran from din_row_start (330 ps of input budget) through
+the scheduler's entry logic into a gate clocked ahead of its registers, with
+76 ps of setup at SS, and missed by 56.8 and 43.8 ps after the tree (run
+18a); copies of the gates beside their registers took the miss only to
+-49.0 ps at global route (run 19). Stage 0 of the history line and the beat-0
+addresses now load on every edge from the free-running clock, and the gates
+of the later stages and beats take enables from registers alone: the history
+gate opens while the line holds a record (busy), the read-address gate while
+a record of beats 1 to 7 is due. An empty entry has its valid bits low and
+takes the row count, which stands still while idle, so the 16 beat-0 address
+registers and the stage-0 fields move no data at idle; their clock pins run.
+Bench 16 of 16, coverage 100% and 100%, mutants 30 of 30 and 18 of 20 on the
+changed RTL (top function run); top run 21 then met setup after the clock
+tree (+10.2 ps, against -54.4 ps in run 19).
 
 At 52% utilization of the logic outside the SRAMs and their halos, the top's
 die would be 833.5 x 110.2 um (91,810 um2), with a center of 130.8 um. The row

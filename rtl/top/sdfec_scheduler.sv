@@ -224,33 +224,56 @@ module sdfec_scheduler
   assign entry_row = entry_second ? record_row[0] - 8'(SECOND_LAG) : row_count;
   assign entry_young = entry_second ? second_young : !row_wrapped && row_count < 8'(LONGEST_DELAY);
 
-  // The line only moves while it holds a record or takes one. The gate is
-  // open in reset so that the reset clears it.
+  // Stage 0 of the line takes the entry on every edge; an empty entry has its
+  // valid bits low and takes the row count, which stands still while idle.
+  // The later stages move only while the line holds a record, so their gate's
+  // enable comes from registers alone. With the entry in that enable, it ran
+  // from din_row_start through this unit into a gate clocked well ahead of its
+  // registers, and missed the gate's setup by 43.8 to 54.1 ps after the clock
+  // tree (top runs 18a and 19). The gate is open in reset so that the reset
+  // clears the line.
   logic history_clk;
 
   sdfec_icg u_icg_history (
     .clk(clk),
-    .enable(rst || entry_valid || busy),
+    .enable(rst || busy),
     .test_enable(scan_en),
     .gated_clk(history_clk)
   );
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_first[0] <= 1'b0;
+      record_second[0] <= 1'b0;
+      record_output[0] <= 1'b0;
+    end else begin
+      record_first[0] <= entry_first;
+      record_second[0] <= entry_second;
+      record_output[0] <= entry_output;
+    end
+  end
+
   always_ff @(posedge history_clk) begin
     if (rst) begin
-      record_first <= '0;
-      record_second <= '0;
-      record_output <= '0;
+      record_first[HISTORY-1:1] <= '0;
+      record_second[HISTORY-1:1] <= '0;
+      record_output[OUTPUT_STAGES-1:1] <= '0;
     end else begin
-      record_first <= {record_first[HISTORY-2:0], entry_first};
-      record_second <= {record_second[HISTORY-2:0], entry_second};
-      record_output <= {record_output[OUTPUT_STAGES-2:0], entry_output};
+      record_first[HISTORY-1:1] <= record_first[HISTORY-2:0];
+      record_second[HISTORY-1:1] <= record_second[HISTORY-2:0];
+      record_output[OUTPUT_STAGES-1:1] <= record_output[OUTPUT_STAGES-2:0];
     end
   end
 
   // row and young fields are read only where a record is
+  always_ff @(posedge clk) begin
+    record_row[0] <= entry_row;
+    record_young[0] <= entry_young;
+  end
+
   always_ff @(posedge history_clk) begin
-    record_row <= {record_row[HISTORY-2:0], entry_row};
-    record_young <= {record_young[HISTORY-2:0], entry_young};
+    record_row[HISTORY-1:1] <= record_row[HISTORY-2:0];
+    record_young[HISTORY-1:1] <= record_young[HISTORY-2:0];
   end
 
   // Position k writes beat 0 of a decode WRITE_DELAY + 2k edges after reading

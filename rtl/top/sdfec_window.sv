@@ -75,8 +75,14 @@ module sdfec_window
   endfunction
 
   // Read enables stay on the free-running clock so that they fall after the
-  // last record. Addresses and selects load only while a record is near.
+  // last record. Addresses and selects load only while a record is near. The
+  // addresses of beat 0 come from the scheduler's entry, which follows din in
+  // the same cycle, so they load on every edge; those of beats 1 to 7 come from
+  // the history line's registers, and their gate's enable with them. With the
+  // entry in that enable, it missed the gate's setup by 56.8 ps after the clock
+  // tree (top run 18a).
   logic       read_next;
+  logic       read_recorded;
   logic       read_active;
   logic       address_clk;
   logic       select_clk;
@@ -84,12 +90,13 @@ module sdfec_window
   logic [7:0] read_parity;
 
   assign read_next = |next_read_first || |next_read_second || |next_read_output;
+  assign read_recorded = |next_read_first[7:1] || |next_read_second[7:1] || |next_read_output[7:1];
 
   always_ff @(posedge clk) begin
     read_active <= read_next;
   end
 
-  sdfec_icg u_icg_read_address (.clk(clk), .enable(read_next), .test_enable(scan_en), .gated_clk(address_clk));
+  sdfec_icg u_icg_read_address (.clk(clk), .enable(read_recorded), .test_enable(scan_en), .gated_clk(address_clk));
   sdfec_icg u_icg_read_select (.clk(clk), .enable(read_active), .test_enable(scan_en), .gated_clk(select_clk));
 
   always_ff @(posedge clk) begin
@@ -111,7 +118,11 @@ module sdfec_window
     end
   end
 
-  always_ff @(posedge address_clk) begin
+  logic [7:0]      next_startup;
+  logic [7:0]      next_parity;
+  logic [15:0][6:0] next_read_address;
+
+  always_comb begin
     for (int b = 0; b < 8; b++) begin
       logic [7:0] buffer_row;
       logic [7:0] real_row;
@@ -121,11 +132,23 @@ module sdfec_window
       real_row = next_read_second[b] ? next_read_row[b] : next_read_row[b] - 8'(OUTPUT_LAG);
       parity = next_read_row[b][0];
 
-      read_startup[b] <= next_zero_start && before_stream(next_read_young[b], next_read_row[b], b);
-      read_parity[b] <= parity;
-      bank_read_address[2*b] <= parity ? buffer_row[7:1] : real_row[7:1];
-      bank_read_address[2*b+1] <= parity ? real_row[7:1] : buffer_row[7:1];
+      next_startup[b] = next_zero_start && before_stream(next_read_young[b], next_read_row[b], b);
+      next_parity[b] = parity;
+      next_read_address[2*b] = parity ? buffer_row[7:1] : real_row[7:1];
+      next_read_address[2*b+1] = parity ? real_row[7:1] : buffer_row[7:1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_startup[0] <= next_startup[0];
+    read_parity[0] <= next_parity[0];
+    bank_read_address[1:0] <= next_read_address[1:0];
+  end
+
+  always_ff @(posedge address_clk) begin
+    read_startup[7:1] <= next_startup[7:1];
+    read_parity[7:1] <= next_parity[7:1];
+    bank_read_address[15:2] <= next_read_address[15:2];
   end
 
   // Bank selects for the read data, registered with the read. Each select
