@@ -254,10 +254,14 @@ in the same way, against the requirements and the first pass's figures.
        columns sized for pin access alone, lane registers in the east and
        west lane columns, rotator stages in the band in column order.
      - the revised top's first global route with its congestion map (runs,
-       two-row center record). Not covered yet: top runs 11 to 14 stopped
-       before global route. With the gaps kept for pin access the band and
-       lane columns hold the logic at about 71%, and top run 14's hold
-       repair found no room; with the gaps open, placement diverged.
+       two-row center record). Covered by top runs 16 and 17, and the fix
+       did not hold: with the band's logic placed and legalized within 2 ps
+       of the clock (run 17), global route overflowed by 18,974 gcells after
+       5 iterations, 28,231 horizontal and 35,441 vertical tracks over,
+       along the band's middle and over the SRAM columns. The band cannot
+       grow within the die goal, so the top went back to the one-row center
+       on the taller tiles (top run 21: no overflow), and the outline, aspect
+       and utilization stand in signoff/pending.
    * - D2
      - serious
      - The center keeps only M5 and M7 straps, both vertical, so an M5 strap
@@ -270,5 +274,6 @@ in the same way, against the requirements and the first pass's figures.
      - static drop on the revised floorplan with 3 mW per SRAM before
        placement (make top-floorplan-ir: 0.93% VDD and 1.12% VSS on top run
        14's floorplan, the SRAMs under 2 mV, after core M7 moved off the lane
-       columns' M5 straps), then sign-off ir of the top, not yet run on the
-       revised floorplan (runs, two-row center record)
+       columns' M5 straps), then sign-off ir of the top. The same SRAM grid
+       serves the one-row center as built; its sign-off drop is in the top
+       one-row record (top run 21)

@@ -409,12 +409,21 @@ tile, after            29 of 30         14 of 20
 tile, with monitors    30 of 30         17 of 20
 top, before            29 of 30         19 of 20
 top, after             30 of 30         18 of 20
+top, gate enables      30 of 30         18 of 20
 =====================  ===============  ===============
 
 The row with monitors is the tile's draw with the lane monitors compiled into
 the signoff bench, a run whose design check failed as described above, so the
 tile stands at 29 of 30 and 14 of 20. The top's draw, run again on the same
 RTL and bench, still gives 30 of 30 and 18 of 20 with survivors 93 and 106.
+
+The gate-enables row is the top's function run (lock, design, bench,
+coverage, mutants) on the RTL whose history line and beat-0 read addresses
+load on the free-running clock (the specification's freeze section): bench 16
+of 16, coverage 100% of lines and branches, survivors 93 and 105, the same two
+mutants as before under the new draw's numbering (105 holds
+``stage_valid[19]`` of ``u_tile_e3`` at 1, which the paragraph above takes as
+not observable at the top).
 
 The top's after run is on the RTL with the clock gates for idle power, whose
 own run gave 29 of 30 and 18 of 20 before the new ``flush_b``. Its draw sets
