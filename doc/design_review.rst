@@ -275,5 +275,5 @@ in the same way, against the requirements and the first pass's figures.
        placement (make top-floorplan-ir: 0.93% VDD and 1.12% VSS on top run
        14's floorplan, the SRAMs under 2 mV, after core M7 moved off the lane
        columns' M5 straps), then sign-off ir of the top. The same SRAM grid
-       serves the one-row center as built; its sign-off drop is in the top
-       one-row record (top run 21)
+       serves the one-row center as built, whose sign-off drop has not been
+       run (top run 21 was in detailed route at the end of the pass)

@@ -86,11 +86,14 @@ sdfec_top    899.478 x 110.160     99,086.5     top run 10
 sdfec_tile   83.268 x 105.570      8,790.6      tile run G
 ===========  ====================  ===========  ===========
 
-The revised outline has a tile of 73.548 x 119.880 um (8,817 um2, tile
-run H) and a strip of 742.176 x 124.470 um (92,378 um2, 5.96:1, floorplan of
-top runs 11 to 14). No top with that outline has been routed yet, so the pin
-places below are still those of top run 10. In the revised floorplan the clock
-ports enter at the south end of the center's west lane column.
+The outline that the block will be handed off with is the one-row center on
+the taller tiles: a tile of 73.548 x 119.880 um (8,817 um2, the tile as signed
+off) and a strip of 818.694 x 124.470 um (101,902 um2, 6.58:1, floorplan of
+top run 21). The two-row strip of 742.176 x 124.470 um overflowed at global
+route and was dropped. Top run 21 had not finished detailed route when these
+notes were last updated, so the views, pin places and figures below are still
+those of top run 10 and tile run G. In top run 21 the clock ports enter at the
+south end of the center's west lane column.
 
 Every signal pin of ``sdfec_top`` is on M5, inside the center span of the
 strip. The demapper inputs are on the north edge and everything else is on

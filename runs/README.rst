@@ -32,7 +32,7 @@ top 2       global placement           +28.2        0             not run   not 
 top 2       detailed placement         +31.0        0             not run   not run         --
 top 2       clock tree                 -185.9       -19,700       not run   not run         --
 top 2       global route by hand       --           --            --        H 36, V 695     --
-                                                                            (10 iterations)
+                                                                            (10 it.)
 top 3       global placement           +46.8        0             not run   not run         --
 top 3       detailed placement         +49.5        0             not run   not run         --
 top 3       clock tree                 -209.3       -60,800       not run   not run         --
@@ -69,6 +69,20 @@ top 13      global placement           --           --            GPL-0305  not 
 top 14      detailed placement         -170.1       -767.4        not run   not run         --
 top 14      clock tree                 -48.2        -125,384      DPL-0036  not run         --
 top 15      global placement           --           --            GPL-0305  not run         --
+top 16      clock tree                 -106.7       -2,226        repaired  15,416 (10 it)  --
+top 17      detailed placement         -1.6         -3.7          not run   not run         --
+top 17      clock tree                 -145.9       -4,299        repaired  18,974 (5 it.)  --
+top 18      global placement           --           --            GPL-0305  not run         --
+top 18a     detailed placement         -37.2        -227          not run   not run         --
+top 18a     clock tree                 -61.0        -1,625        repaired  0, DPL-0036     --
+top 19      clock tree                 -54.4        -1,205        repaired  not run         --
+top 19      global route               -49.0        -377          -18.0     0               --
+top 20      clock tree                 -51.0        -1,642        repaired  not run         --
+top 21      detailed placement         +3.3         0             not run   not run         --
+top 21      clock tree                 +10.2        0             repaired  not run         --
+top 21      global route               -6.2         -80           -37.3     0               --
+top 21      detailed route (running)   --           --            --        --              23
+tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -78,7 +92,14 @@ RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between
 SRAM columns open, and 14 with them closed at a density of 0.80; top 14's
 clock-tree row gives the slack after setup repair. Top 15 is the one-row
-center on the taller tiles. Tile F is the first pass to GDS and tile G the second, with M5 straps at
+center on the taller tiles. Tops 16 and 17 are the two-row center's first
+global routes, whose overflow sent the top back to the one-row center; tops
+18 to 21 are the one-row center on the taller tiles (top one-row record):
+18a placed without routability inflation, 19 and 20 with copies of two clock
+gates and the channel nets kept from repair, 21 on the RTL whose gate enables
+no longer depend on din. Their global-route rows give the slack after repair
+and, in the hold column, where hold repair stopped as its report gives it.
+The tile H2 ECO row is the tile as signed off, after the Vt-swap ECO stage. Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the
@@ -113,4 +134,7 @@ Records
 * sdfec_top_first_pass.rst: the top's route and sign-off (runs 9 and 10),
   the drop in the lane column, the SRAMs' leaf buffers and the ECO stage.
 * sdfec_top_two_row_center.rst: the revised outline, the taller tile, the
-  floorplan grid's drop, and the two-row center's runs up to the clock tree.
+  floorplan grid's drop, and the two-row center's runs up to its first
+  global routes, with the overflow map.
+* sdfec_top_one_row_closure.rst: the one-row center on the taller tiles, its
+  placement, the clock gates' enables and the detailed route of top run 21.

@@ -91,3 +91,21 @@ top 21      detailed placement          +3.3          0
 top 21      clock tree, repaired        +10.2         0
 top 21      global route, repaired      -6.2          -80         0
 ==========  ==========================  ============  ==========  ===========
+
+Detailed route
+--------------
+
+Run 21's detailed route (8 threads, from 23:44) went from 31,882 violations
+after the first iteration to 9,605, 8,045, 812, 77 and 23, and then held at
+23 (16 M3 spacing, 3 M4 end-of-line keep-out, 3 shorts and one V3 cut
+spacing) for the next iterations, which took 10 to 20 minutes each and grew
+to 32.8 GB. Top run 10 had gone the same way (851, 148, 23, 11, 9, 1, 0) and
+finished at its 17th iteration after 1 hour 56 minutes. The route was still
+running when this record was written, so the ECO stage, sign-off and the
+project's own checks of the one-row top on the taller tiles have not been
+run; the next pass starts from this database.
+
+.. image:: pictures/sdfec_top_run21_grt.png
+
+What was not run: detailed route to the end, the ECO stage, sign-off, flat
+timing, skew, idle power, channel nets and the hand-off views of top run 21.

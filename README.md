@@ -8,39 +8,42 @@ and sends 64 hard decisions per cycle. The top holds the window of 16 two-port
 SRAMs, the feeder, the scheduler, the output stage and the APB registers, with
 four tiles to the east and four mirrored tiles to the west.
 
-![the routed strip of top run 10: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_run10_final.png)
+![the one-row strip of top run 21 at global route: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_run21_grt.png)
 
-![the routed tile of tile run G](runs/pictures/sdfec_tile_final.png)
+![the routed tile: the ECO variant of tile run H2, 73.5 x 119.9 um](runs/pictures/sdfec_tile_final.png)
 
 The design is described in doc/specification.rst (the plan), doc/interface.rst
-(ports and registers) and doc/design_review.rst (the review table). runs/ holds
-the run table and the records of each run that decided something.
+(ports and registers), doc/integration.rst (what a chip needs around it) and
+doc/design_review.rst (the review table). runs/ holds the run table and the
+records of each run that decided something.
 
 ## Status
 
-The tile is signed off in its revised outline: `signoff run
-signoff/sdfec_tile.toml` gave SIGNOFF PASS with 28 checks on tile run H2,
-73.5 x 119.9 um (runs/, two-row center record). The top is not signed off.
-Its last routed and signed-off form is top run 10, the one-row center on tile
-run G (SIGNOFF FAIL, 24 passed, 5 failed; runs/, top first pass record). The
-revised top, a strip of 742.2 x 124.5 um (5.96:1, 92,379 um2) with its SRAMs
-in two rows against the north and south edges, has been floorplanned and
-placed in top runs 11 to 14, and none of them reached global route: the band
-between the SRAM rows holds the logic at about 71% with the gaps between SRAM
-columns kept for pin access, and run 14 stopped in the clock-tree step when
-hold repair found no room (setup -48.2 ps after repair). The one-row center
-on the taller tiles (top run 15) would be 818.7 x 124.5 um, 6.58:1, outside
-both the aspect limit and the die goal. A clean `make signoff` therefore
-stops at the top's clock tree. Every miss is in
-signoff/pending with its figure and cause.
+The tile is signed off: `signoff run signoff/sdfec_tile.toml` gave SIGNOFF
+PASS with 28 checks on the ECO variant of tile run H2, 73.548 x 119.880 um
+(8,817 um2), and its figures are recorded in runs/signoff.csv.
 
-The RTL was frozen at commit f5776be. Two changes followed, each with its
-report: the flushing status bit registered ahead of its synchronizer (the
-crossings report of top run 9), and clock gates on the maps, scheduler, window
-and output, which left 69.4% of the top's full-load power running at idle in
-top run 10 (the specification's freeze section gives the breakdown). In the
-bench's idle run every clock gate of the top now passes no edge; the top's
-idle power has not been measured on a routed top since.
+The top is not signed off. The two-row center of the revised plan overflowed
+at its first global route (top runs 16 and 17: 18,974 congested gcells,
+28,231 horizontal and 35,441 vertical tracks over, along the band between the
+SRAM rows), which the floorplan cannot remove within the die goal, so the top
+went back to the one-row center on the taller tiles, as the plan provides.
+That strip is 818.694 x 124.470 um (6.58:1, 101,902 um2), outside the aspect
+limit and the die goal by its floorplan, and its center span starts at
+24.79% utilization. Top run 21, on the tile as signed off, routed
+globally with no overflow and -6.2 ps of setup after repair, and was in
+detailed route when this pass ended (23 violations left after six
+iterations), so the ECO stage, sign-off and the own checks of the top have
+not run on it. The last signed-off top is still top run 10 (SIGNOFF FAIL,
+24 passed, 5 failed), the one-row center on tile run G. Every miss is in
+signoff/pending with its best figure and cause, and a clean `make signoff`
+runs the flow to the same detailed route.
+
+Two RTL changes came in this pass, each with its report (the specification's
+freeze section): clock gates for idle power (top run 10's idle report), and
+the enables of the history and read-address gates taken off din (the clock
+tree of top runs 18a and 19). On the latter the top met setup after the
+clock tree (+10.2 ps, top run 21) where run 19 had missed by 54.4 ps.
 
 Run names refer to the table in runs/. The figures come from the commits that
 brought their records; `signoff` figures are from its report.json of the run
@@ -48,65 +51,74 @@ named.
 
 | target | required | measured | run |
 |---|---|---|---|
-| decoded bits per cycle | at least 63.9 | 64.0 | bench, workload run (tile run H2 sign-off) |
-| bench runs on RTL and on both netlists | all pass | 12 of 12, gatesim of the tile on all tests and starts | tile run H2 sign-off |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile run H2 sign-off; top function run on the changed RTL |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30, 14 of 20; top 30 of 30, 18 of 20 | tile run H2 sign-off; top function run on the changed RTL |
-| lane monitors (own check) | every tile's lanes keep the protocol | 12 of 12 tests; catch tile survivors 26, 95, 103, 108 | `make lane-monitors` |
-| tile setup / hold, all modes, SS and FF | not negative | +13.9 ps / +0.6 ps | tile run H2 sign-off |
-| tile static drop | at most 0.5% | 0.43% VDD, 0.44% VSS | tile run H2 sign-off |
-| tile DRC, LVS, router | clean | 0, pass, 0 | tile run H2 sign-off |
+| decoded bits per cycle | at least 63.9 | 64.0 | bench, workload run (tile ECO sign-off) |
+| bench runs on RTL and on both netlists | all pass | tile 16 of 16 items with gatesim; top 16 of 16 on the changed RTL | tile ECO sign-off; top function run |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile ECO sign-off; top function run on the changed RTL |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30, 14 of 20; top 30 of 30, 18 of 20 | tile ECO sign-off; top function run on the changed RTL |
+| lane monitors (own check) | every tile's lanes keep the protocol | 12 of 12 tests, 8 tiles | `make lane-monitors` on the changed RTL |
+| window loop | at most 38 cycles | 37 | `make window-loop` on the changed RTL |
+| four-state reset | no control output unknown | 0 unknown at both levels | `make xprop` on the changed RTL |
+| tile setup / hold, all modes, SS and FF | not negative | +26.5 ps / +0.6 ps (output hold) | tile ECO sign-off |
+| tile static drop | at most 0.5% | 0.43% VDD, 0.44% VSS | tile ECO sign-off |
+| tile DRC, LVS, router | clean | 0, pass, 0 | tile ECO sign-off |
 | tile outline | die at most 8,850 um2 | 73.548 x 119.880 um, 8,817 um2 | tile run H2 |
-| tile workload power | no target | 23.6 mW | tile run H2 sign-off |
-| tile idle power | at most 15% of workload | 1.01 mW, 4.3% | `make idle-power`, tile run H2 |
+| tile workload power | no target | 23.62 mW | tile ECO sign-off |
+| tile idle power | at most 15% of workload | 1.01 mW, 4.3% | tile ECO idle run |
 | tile cells, area | plan 26,000 cells | 31,384 after synthesis; cells 5,102 um2 in a core of 8,519 um2 | tile run H2 |
 | tile starting utilization | 52% | 51.96% | `make layout-checks`, tile run H2 |
-| SLVT share | at most 25% a level | tile 0.76%; top 2.71% (run 10), 3.56% after the ECO stage | `make layout-checks`, tile run H2, top run 10 |
-| hold buffers | under 8% of cell area | tile 4.03%; top 7.75% | `make layout-checks`, tile run H2, top run 10 |
-| window loop | at most 38 cycles | 37 at position 3, both sides | `make window-loop` (RTL) |
-| scan shift | every chain shifts | tile 16 of 16 paths (run G); top 21 of 21 (run 10) | `make scan-shift` |
-| four-state reset | no control output unknown | 0 unknown at both levels | `make xprop` (RTL) |
-| top outline | about 6:1, aspect 5.5 to 6.5, die at most 92,500 um2 | 742.176 x 124.470 um, 5.96:1, 92,379 um2 (floorplan, not routed); run 10 as built 99,086 um2, 8.2:1 | `make layout-checks`, top run 14; pending |
-| top starting utilization | 52% of the center span outside SRAMs and halos | 51.99% | `make layout-checks`, top run 14 |
-| top floorplan static drop | at most 2.5% | 0.93% VDD, 1.12% VSS with 3 mW a SRAM | `make top-floorplan-ir`, top run 14's floorplan |
-| top global route | no overflow | 0 in run 10; not reached with two SRAM rows | top runs 10 and 14 |
-| top sign-off | PASS | FAIL: 24 passed, 5 failed (setup -75.1 ps, hold -26.3 ps, drop 3.45%, port skew 141 ps, slew) | top run 10 sign-off; signoff/pending |
-| top setup after the ECO stage | not negative | -30.1 ps by the flow's extraction (306 Vt swaps, no wire changed) | `make top-eco` on top run 10, not signed off |
-| top DRC, LVS, router | clean | 0, pass, 0 | top run 10 sign-off |
-| top static drop | at most 2.5% | 2.96% VDD, 3.45% VSS | top run 10 sign-off; pending |
-| top workload power | no target | 388.0 mW; cells 5,826 um2 | top run 10 sign-off |
-| top idle power | at most 15% of workload | 69.4% (31.2 of 45.0 mW), whole block 16.8% with tile run H2, before the clock gates | `make idle-power`, top run 10; pending |
-| top flat timing, skew | met, skew at most 100 ps | setup -75.1 ps, hold -49.3 ps; skew 254.3 ps SS, 131.4 ps FF | `make flat-timing skew`, top run 10; pending |
-| channel nets | straight, on their track, no cell | 1,698 of 8,308 off track | `make layout-checks`, top run 10; pending |
+| SLVT share | at most 25% a level | tile 1.15% after the ECO stage; top 3.56% (run 10 after the ECO stage) | `make layout-checks` |
+| hold buffers | under 8% of cell area | tile 4.03%; top 7.75% (run 10) | `make layout-checks` |
+| top outline | about 6:1, aspect 5.5 to 6.5, die at most 92,500 um2 | 818.694 x 124.470 um, 6.58:1, 101,902 um2 (one-row center); two-row 742.176 x 124.470 um, 5.96:1 overflowed | `make layout-checks`, top runs 17 and 21; pending |
+| top starting utilization | 52% of the center span outside SRAMs and halos | 24.79% (one-row center) | `make layout-checks`, top run 21; pending |
+| top global route | no overflow | 0 (one-row, run 21); 18,974 congested gcells (two-row, run 17) | top runs 17 and 21 |
+| top setup after global route | within a few tens of ps | -6.2 ps after repair | top run 21 |
+| top sign-off | PASS | not run on run 21; run 10: FAIL, 24 passed, 5 failed | signoff/pending |
+| top static drop | at most 2.5% | not run on run 21; run 10: 2.96% VDD, 3.45% VSS; floorplan grid of the two-row center 0.93% / 1.12% | pending |
+| top idle power | at most 15% of workload | not measured on a routed top with the gated RTL; run 10: 69.4% | pending |
+| top flat timing, skew | met, skew at most 100 ps | not run on run 21; run 10: setup -75.1 ps, hold -49.3 ps, skew 254.3 ps SS, 131.4 ps FF | pending |
+| channel nets | straight, on their track, no cell | not measured on run 21 (6,088 tile-to-tile nets kept from repair); run 10: 1,698 of 8,308 off track | pending |
 
-Sign-off slack of each mode and corner (tile run H2; top run 10). Shift runs
-at the scan clock, hence its large setup slack. TNS and THS are the sums of
-the missing endpoints.
+Sign-off slack of the tile by mode and corner (the ECO variant of tile run
+H2). Shift runs at the scan clock, hence its large setup slack; the worst hold
+of all is +0.6 ps on an output.
 
-| level | mode | corner | setup WNS | setup TNS | hold WNS | hold THS |
-|---|---|---|---|---|---|---|
-| sdfec_tile | func | SS | +13.9 ps | 0 | +20.4 ps | 0 |
-| sdfec_tile | func | FF | +109.9 ps | 0 | +0.6 ps | 0 |
-| sdfec_tile | shift | SS | +9,181 ps | 0 | +20.4 ps | 0 |
-| sdfec_tile | shift | FF | +9,277 ps | 0 | +0.6 ps | 0 |
-| sdfec_top | func | SS | -75.1 ps | -2,003 ps | -3.7 ps | -3.7 ps |
-| sdfec_top | func | FF | +154.1 ps | 0 | -26.3 ps | -144.3 ps |
-| sdfec_top | shift | SS | +5,461 ps | 0 | -3.7 ps | -3.7 ps |
-| sdfec_top | shift | FF | +5,706 ps | 0 | -26.3 ps | -144.3 ps |
+| mode | corner | setup WNS | hold WNS |
+|---|---|---|---|
+| func | SS | +26.5 ps | +20.5 ps |
+| func | FF | +109.9 ps | +7.9 ps |
+| shift | SS | +9,194 ps | +20.5 ps |
+| shift | FF | +9,277 ps | +7.9 ps |
 
-Closed in this pass: the tile's revised outline to GDS and its sign-off, the
-idle-power RTL change with its bench, coverage and mutant runs, the
-estimate after global route fitted to the extraction (worst path -61.2 ps
-against -75.1 ps, was -28.9 ps), a timing ECO stage that keeps every wire,
-the static drop of the floorplan grid and the grid over the SRAM rows (review
-D2), the aspect and utilization checks, the hand-off views and pin map
-(`make handoff`), the integration notes and the lane monitors.
+The job's three conditions stand as follows. The top does not sign off with
+its tiles: the tile does (ECO variant of tile run H2, SIGNOFF PASS), the top
+has no sign-off on it yet. The channel nets have not been measured on the
+current top. The idle limit holds for the tile (4.3%) and has not been
+measured for the top with its gated RTL.
 
-Open: the two-row center (review D1), which has not reached global route;
-everything of the top's sign-off and own checks in signoff/pending; the
-channel-net stage, which works between tiles but not in the center channels;
-the clock tree across the hierarchy, whose rewritten scripts have been
-measured only on run 10's placement (skew 244.3 ps SS, 248.7 ps FF).
+Closed in this pass: the tile as signed off through the ECO stage (make
+signoff now runs tile-eco and top-eco, and every later step reads their
+databases), the two-row center judged at global route with its overflow map
+(review D1), the one-row center on the taller tiles placed and globally
+routed with no overflow, port buffers and legalization reach fixed at their
+cause (placement of the two-row center from -170.1 to -1.6 ps), SRAM clocks
+only on clk's tree, channel nets kept from repair, copies of spread clock
+gates, and the RTL change that took the gate enables off din (setup after the
+tree from -54.4 to +10.2 ps).
+
+Open: everything of the top's sign-off and own checks on top run 21, whose
+detailed route had not finished; the outline, aspect and utilization of the
+one-row center against the goals; hold of din_llr into the feeder, where the
+tree clocks the feeder 72 ps early at SS and 89 ps late at FF against the
+reference pin; the channel-net stage in the center channels; and release 1.0.
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs one `make signoff` from a clean
+clone, both levels to GDS through the ECO stage, `signoff` in full on both,
+the own checks and `make handoff`, about five hours on this machine (the
+tile's flow about 85 minutes, the top's about 3 hours with a detailed route
+of about 2 hours at 8 threads). The figures of this README are from the
+runs named in each row, not from such a run.
 
 ## Building
 
@@ -117,13 +129,14 @@ platform), Yosys with read_slang, Verilator and Python 3 with NumPy.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of both levels, the tile through global placement with its placed-design check, early sign-off of both levels, the floorplan check |
-| `make tile-final`, `make top-final` | each level to GDS (the top on views written one corner a session from the routed tile) |
-| `make signoff` | both levels to GDS, `signoff` in full on each, then the project's own scripts (`make own-checks`) |
+| `make tile-final`, `make top-final` | each level to GDS (the top on views written one corner a session from the tile as signed off) |
+| `make signoff` | both levels to GDS and through the ECO stage, `signoff` in full on each, then the project's own scripts (`make own-checks`) |
 | `make scan-shift`, `make xprop`, `make window-loop` | scan shift through every chain of the routed netlists, the four-state reset run in Icarus, the window loop from simulation |
 | `make layout-checks`, `make flat-timing`, `make skew`, `make idle-power` | starting utilization, SLVT share, hold buffers, channel nets, wires over tiles, clock-pin slew; flat timing and skew across the hierarchy; idle power of each level |
 | `make power-sources` | sign-off's feed points from the bump map, written from each level's grid |
 | `make top-floorplan-ir` | static drop of the top's floorplan grid with 3 mW a SRAM, before placement |
 | `make tile-eco`, `make top-eco` | the timing ECO on the routed database: Vt swaps only, every wire kept |
+| `make layout-pictures` | the committed layout pictures of the final databases in runs/pictures |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, mode SDCs and the tile pin map in build/handoff, read back and compared |
 | `make lane-monitors` | the bench with lane protocol monitors at every tile's ports |
 | `python3 model/make_cases.py` | regenerates tests/cases from the reference model |
