@@ -92,20 +92,59 @@ top 21      clock tree, repaired        +10.2         0
 top 21      global route, repaired      -6.2          -80         0
 ==========  ==========================  ============  ==========  ===========
 
-Detailed route
---------------
+Detailed route and ECO
+----------------------
 
-Run 21's detailed route (8 threads, from 23:44) went from 31,882 violations
-after the first iteration to 9,605, 8,045, 812, 77 and 23, and then held at
-23 (16 M3 spacing, 3 M4 end-of-line keep-out, 3 shorts and one V3 cut
-spacing) for the next iterations, which took 10 to 20 minutes each and grew
-to 32.8 GB. Top run 10 had gone the same way (851, 148, 23, 11, 9, 1, 0) and
-finished at its 17th iteration after 1 hour 56 minutes. The route was still
-running when this record was written, so the ECO stage, sign-off and the
-project's own checks of the one-row top on the taller tiles have not been
-run; the next pass starts from this database.
+Run 21's detailed route (8 threads) went from 31,882 violations after the
+first iteration to 9,605, 8,045, 812, 77 and 23, held at 23 for three
+iterations (16 M3 spacing, 3 M4 end-of-line keep-out, 3 shorts, one V3 cut
+spacing), then at 1, and ended with none after 10,702 s, at up to 32.8 GB.
+Top run 10 had taken 1 hour 56 minutes. The ECO stage (make top-eco, 4
+threads) then read the routed database with RCX parasitics and swapped Vt on
+setup paths only, with every wire kept:
 
-.. image:: pictures/sdfec_top_run21_grt.png
+=================  ==========  ==========  ==========  =====  ======
+database           setup SS    endpoints   hold FF     slew   SLVT
+=================  ==========  ==========  ==========  =====  ======
+routed             -30.1 ps    61          -28.3 ps    13     5.39%
+after the ECO      -3.4 ps     1           -28.3 ps    13     5.78%
+=================  ==========  ==========  ==========  =====  ======
 
-What was not run: detailed route to the end, the ECO stage, sign-off, flat
-timing, skew, idle power, channel nets and the hand-off views of top run 21.
+The hold misses (58 endpoints at FF) are din_llr into the feeder, which the
+stage does not touch. SLVT is by cell count; by area it is 4.24%.
+
+.. image:: pictures/sdfec_top_final.png
+
+Sign-off of top run 21, in part
+-------------------------------
+
+With the time left in the pass, sign-off ran only its layout and timing
+groups on the ECO database (``signoff run ... --only placement,size,
+parasitics,slack,corners,electrical,clocks,ir,routing,lvs,levels,goals``, 10
+cores, about 8 minutes), so its verdict is no sign-off. The function, DRC,
+equivalence and constraint groups were not run.
+
+===========  =======================================================================
+check        result
+===========  =======================================================================
+placement,   pass
+size,
+parasitics,
+corners,
+lvs,
+routing
+slack        setup func SS -8.3 ps (1 endpoint, din_row_start to bank_read_enable[11]);
+             hold func FF -29.8 ps (32 endpoints, din_llr into the feeder), TT -18.7 ps
+ir           5.95% VDD, 5.93% VSS against 2.5%, worst in u_tile_e3 at the east end
+clocks       port skew 56.4 ps against 41.65 ps at SS (9 of 742 port registers, bank
+             write enables late); clock slew 86.9 ps against 60 ps at TT (15 pins)
+electrical   13 pins over 0.32 ns slew at SS, worst 0.336 ns
+levels       the tile's report predates the top's RTL change (the tile's RTL is unchanged)
+goals        die 101,900 um2 against 92,500 um2
+===========  =======================================================================
+
+The project's own layout checks on the same database found 1,411 of 8,308
+channel nets off their track, 1,405 of them in the two channels beside the
+center, where the nets from the lane registers fan out. The static drop is
+twice run 10's and lies at the far east tile, so the bump feed points along
+the longer strip come first in the next pass.

@@ -8,7 +8,7 @@ and sends 64 hard decisions per cycle. The top holds the window of 16 two-port
 SRAMs, the feeder, the scheduler, the output stage and the APB registers, with
 four tiles to the east and four mirrored tiles to the west.
 
-![the one-row strip of top run 21 at global route: four mirrored tiles west, the center with its row of sixteen SRAMs, four tiles east](runs/pictures/sdfec_top_run21_grt.png)
+![the routed strip of top run 21 after the ECO stage: four mirrored tiles west, the one-row center, four tiles east](runs/pictures/sdfec_top_final.png)
 
 ![the routed tile: the ECO variant of tile run H2, 73.5 x 119.9 um](runs/pictures/sdfec_tile_final.png)
 
@@ -31,13 +31,13 @@ went back to the one-row center on the taller tiles, as the plan provides.
 That strip is 818.694 x 124.470 um (6.58:1, 101,902 um2), outside the aspect
 limit and the die goal by its floorplan, and its center span starts at
 24.79% utilization. Top run 21, on the tile as signed off, routed
-globally with no overflow and -6.2 ps of setup after repair, and was in
-detailed route when this pass ended (23 violations left after six
-iterations), so the ECO stage, sign-off and the own checks of the top have
-not run on it. The last signed-off top is still top run 10 (SIGNOFF FAIL,
-24 passed, 5 failed), the one-row center on tile run G. Every miss is in
-signoff/pending with its best figure and cause, and a clean `make signoff`
-runs the flow to the same detailed route.
+globally with no overflow (-6.2 ps after repair) and in detail with no
+violations; the ECO stage took its setup from -30.1 to -3.4 ps by the flow's
+extraction. Only sign-off's layout and timing groups ran on it, with the time
+left in the pass, and they fail: setup -8.3 ps (one endpoint), hold -29.8 ps
+at FF on din_llr into the feeder, drop 5.95% at the east tile, port skew 56.4
+ps, 13 slew pins, die 101,900 um2. Every miss is in signoff/pending with its
+figure and cause (runs/, top one-row record).
 
 Two RTL changes came in this pass, each with its report (the specification's
 freeze section): clock gates for idle power (top run 10's idle report), and
@@ -66,17 +66,19 @@ named.
 | tile idle power | at most 15% of workload | 1.01 mW, 4.3% | tile ECO idle run |
 | tile cells, area | plan 26,000 cells | 31,384 after synthesis; cells 5,102 um2 in a core of 8,519 um2 | tile run H2 |
 | tile starting utilization | 52% | 51.96% | `make layout-checks`, tile run H2 |
-| SLVT share | at most 25% a level | tile 1.15% after the ECO stage; top 3.56% (run 10 after the ECO stage) | `make layout-checks` |
+| SLVT share | at most 25% a level | tile 1.15%; top 5.78% of cells (4.24% of area), both after the ECO stage | `make layout-checks`, tile; ECO report, top run 21 |
 | hold buffers | under 8% of cell area | tile 4.03%; top 7.75% (run 10) | `make layout-checks` |
 | top outline | about 6:1, aspect 5.5 to 6.5, die at most 92,500 um2 | 818.694 x 124.470 um, 6.58:1, 101,902 um2 (one-row center); two-row 742.176 x 124.470 um, 5.96:1 overflowed | `make layout-checks`, top runs 17 and 21; pending |
 | top starting utilization | 52% of the center span outside SRAMs and halos | 24.79% (one-row center) | `make layout-checks`, top run 21; pending |
 | top global route | no overflow | 0 (one-row, run 21); 18,974 congested gcells (two-row, run 17) | top runs 17 and 21 |
+| top detailed route | no violations | 0 after 2 h 58 min | top run 21 |
+| top setup after the ECO stage | not negative | -30.1 to -3.4 ps by the flow's extraction, hold unchanged | `make top-eco`, top run 21 |
 | top setup after global route | within a few tens of ps | -6.2 ps after repair | top run 21 |
-| top sign-off | PASS | not run on run 21; run 10: FAIL, 24 passed, 5 failed | signoff/pending |
-| top static drop | at most 2.5% | not run on run 21; run 10: 2.96% VDD, 3.45% VSS; floorplan grid of the two-row center 0.93% / 1.12% | pending |
-| top idle power | at most 15% of workload | not measured on a routed top with the gated RTL; run 10: 69.4% | pending |
+| top sign-off | PASS | layout and timing groups only: setup -8.3 ps, hold -29.8 ps (FF), port skew 56.4 ps, 13 slew pins, levels stale; LVS, routing, corners pass | partial sign-off of top run 21; signoff/pending |
+| top static drop | at most 2.5% | 5.95% VDD, 5.93% VSS, worst in u_tile_e3 | partial sign-off of top run 21; pending |
+| top idle power | at most 15% of workload | not measured on run 21 (its power group has not run); run 10: 69.4% | pending |
 | top flat timing, skew | met, skew at most 100 ps | not run on run 21; run 10: setup -75.1 ps, hold -49.3 ps, skew 254.3 ps SS, 131.4 ps FF | pending |
-| channel nets | straight, on their track, no cell | not measured on run 21 (6,088 tile-to-tile nets kept from repair); run 10: 1,698 of 8,308 off track | pending |
+| channel nets | straight, on their track, no cell | 1,411 of 8,308 off track, 1,405 in the two center channels | `make layout-channels`, top run 21; pending |
 
 Sign-off slack of the tile by mode and corner (the ECO variant of tile run
 H2). Shift runs at the scan clock, hence its large setup slack; the worst hold
@@ -90,10 +92,10 @@ of all is +0.6 ps on an output.
 | shift | FF | +9,277 ps | +7.9 ps |
 
 The job's three conditions stand as follows. The top does not sign off with
-its tiles: the tile does (ECO variant of tile run H2, SIGNOFF PASS), the top
-has no sign-off on it yet. The channel nets have not been measured on the
-current top. The idle limit holds for the tile (4.3%) and has not been
-measured for the top with its gated RTL.
+its tiles: the tile does (ECO variant of tile run H2, SIGNOFF PASS), the top's
+partial sign-off fails. 1,411 channel nets leave their track (top run 21).
+The idle limit holds for the tile (4.3%) and has not been measured for the
+top with its gated RTL.
 
 Closed in this pass: the tile as signed off through the ECO stage (make
 signoff now runs tile-eco and top-eco, and every later step reads their
@@ -105,8 +107,8 @@ only on clk's tree, channel nets kept from repair, copies of spread clock
 gates, and the RTL change that took the gate enables off din (setup after the
 tree from -54.4 to +10.2 ps).
 
-Open: everything of the top's sign-off and own checks on top run 21, whose
-detailed route had not finished; the outline, aspect and utilization of the
+Open: the top's full sign-off and own checks on top run 21 (only the layout
+and timing groups and the channel check ran); the outline, aspect and utilization of the
 one-row center against the goals; hold of din_llr into the feeder, where the
 tree clocks the feeder 72 ps early at SS and 89 ps late at FF against the
 reference pin; the channel-net stage in the center channels; and release 1.0.
