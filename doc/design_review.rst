@@ -275,5 +275,6 @@ in the same way, against the requirements and the first pass's figures.
        placement (make top-floorplan-ir: 0.93% VDD and 1.12% VSS on top run
        14's floorplan, the SRAMs under 2 mV, after core M7 moved off the lane
        columns' M5 straps), then sign-off ir of the top. The same SRAM grid
-       serves the one-row center as built, whose sign-off drop has not been
-       run (top run 21 was in detailed route at the end of the pass)
+       serves the one-row center as built. Its partial sign-off (top run 21)
+       drops 5.95% VDD and 5.93% VSS, worst in u_tile_e3 at the east end of
+       the longer strip, not at the SRAMs, so the row stays open

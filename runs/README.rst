@@ -81,7 +81,8 @@ top 20      clock tree                 -51.0        -1,642        repaired  not 
 top 21      detailed placement         +3.3         0             not run   not run         --
 top 21      clock tree                 +10.2        0             repaired  not run         --
 top 21      global route               -6.2         -80           -37.3     0               --
-top 21      detailed route (running)   --           --            --        --              23
+top 21      detailed route             --           --            --        --              0
+top 21      ECO, partial sign-off      -8.3         -8.3          -29.8     --              --     6,029
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
