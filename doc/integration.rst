@@ -90,9 +90,9 @@ The outline that the block will be handed off with is the one-row center on
 the taller tiles: a tile of 73.548 x 119.880 um (8,817 um2, the tile as signed
 off) and a strip of 818.694 x 124.470 um (101,902 um2, 6.58:1, floorplan of
 top run 21). The two-row strip of 742.176 x 124.470 um overflowed at global
-route and was dropped. Top run 21 had not finished detailed route when these
-notes were last updated, so the views, pin places and figures below are still
-those of top run 10 and tile run G. In top run 21 the clock ports enter at the
+route and was dropped. Top run 21 is routed, but its hand-off views have not
+been written yet, so the views, pin places and figures below are still those
+of top run 10 and tile run G. In top run 21 the clock ports enter at the
 south end of the center's west lane column.
 
 Every signal pin of ``sdfec_top`` is on M5, inside the center span of the
