@@ -92,12 +92,35 @@ top-early: $(TOP_EARLY_INPUT)
 	$(SIGNOFF) run signoff/sdfec_top.toml -j $(NUM_CORES) --early $(TOP_EARLY_INPUT)
 
 # Power sources of each level from the plan's bump map, written from the grid once it is built
-.PHONY: power-sources
+# (write_power_sources,folder): signoff/ takes them, the check compares a fresh copy.
+define write_power_sources
+mkdir -p $(1) && \
+	  LEVEL_DB=$(TILE_RESULTS)/2_floorplan.odb SOURCES_OUT=$(1)/sdfec_tile.power.toml TILE_M7_PITCH=10.8 \
+	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl && \
+	  LEVEL_DB=$(TOP_RESULTS)/2_floorplan.odb SOURCES_OUT=$(1)/sdfec_top.power.toml \
+	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+endef
+
+.PHONY: power-sources power-sources-check
 power-sources: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
-	LEVEL_DB=$(TILE_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/sdfec_tile.power.toml TILE_M7_PITCH=10.8 \
-	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl
-	LEVEL_DB=$(TOP_RESULTS)/2_floorplan.odb SOURCES_OUT=signoff/sdfec_top.power.toml \
-	  $(OPENROAD) -exit -no_init scripts/power_sources.tcl
+	$(call write_power_sources,signoff)
+
+# The committed sources must be those of the floorplans as built: a floorplan that changes
+# the die leaves them stale (top run 21's east tile had no bump over it).
+POWER_SOURCES_CHECK = build/checks/power_sources
+power-sources-check: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	( $(call write_power_sources,$(POWER_SOURCES_CHECK)) ) > $(POWER_SOURCES_CHECK).log 2>&1 || \
+	  { echo "FAIL power-sources-check: writing the sources failed, log in $(POWER_SOURCES_CHECK).log"; exit 1; }
+	@failed=0; \
+	for level in sdfec_tile sdfec_top; do \
+	  if cmp -s $(POWER_SOURCES_CHECK)/$$level.power.toml signoff/$$level.power.toml; then \
+	    echo "pass power-sources-check $$level: signoff/$$level.power.toml matches its floorplan"; \
+	  else \
+	    echo "FAIL power-sources-check $$level: signoff/$$level.power.toml differs from its floorplan's (make power-sources)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
 # The project's own sign-off scripts, one file of targets each
 -include $(sort $(wildcard mk/*.mk))

@@ -2,7 +2,7 @@
 # full, then the project's own scripts. Every step runs, each logged in build/signoff/logs, and the target fails at the end
 # if any failed. A whole run takes hours, so it stays out of CI.
 SIGNOFF_LOGS = build/signoff/logs
-OWN_CHECKS = scan-shift xprop window-loop lane-monitors layout-checks flat-timing skew idle-power
+OWN_CHECKS = power-sources-check scan-shift xprop window-loop lane-monitors layout-checks flat-timing skew idle-power
 
 .PHONY: signoff signoff-tile signoff-top own-checks
 signoff-tile: tile-final tile-eco
