@@ -108,19 +108,33 @@ power-sources: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 # The committed sources must be those of the floorplans as built: a floorplan that changes
 # the die leaves them stale (top run 21's east tile had no bump over it).
 POWER_SOURCES_CHECK = build/checks/power_sources
+POWER_SOURCES_COMMITTED ?= signoff
 power-sources-check: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 	( $(call write_power_sources,$(POWER_SOURCES_CHECK)) ) > $(POWER_SOURCES_CHECK).log 2>&1 || \
 	  { echo "FAIL power-sources-check: writing the sources failed, log in $(POWER_SOURCES_CHECK).log"; exit 1; }
 	@failed=0; \
 	for level in sdfec_tile sdfec_top; do \
-	  if cmp -s $(POWER_SOURCES_CHECK)/$$level.power.toml signoff/$$level.power.toml; then \
-	    echo "pass power-sources-check $$level: signoff/$$level.power.toml matches its floorplan"; \
+	  if cmp -s $(POWER_SOURCES_CHECK)/$$level.power.toml $(POWER_SOURCES_COMMITTED)/$$level.power.toml; then \
+	    echo "pass power-sources-check $$level: $(POWER_SOURCES_COMMITTED)/$$level.power.toml matches its floorplan"; \
 	  else \
-	    echo "FAIL power-sources-check $$level: signoff/$$level.power.toml differs from its floorplan's (make power-sources)"; \
+	    echo "FAIL power-sources-check $$level: $(POWER_SOURCES_COMMITTED)/$$level.power.toml differs from its floorplan's (make power-sources)"; \
 	    failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Planted fault: the top's sources with their last feed point dropped must fail the check.
+POWER_SOURCES_FAULT = build/checks/power_sources_fault
+.PHONY: power-sources-check-fault
+power-sources-check-fault:
+	mkdir -p $(POWER_SOURCES_FAULT)
+	cp signoff/sdfec_tile.power.toml $(POWER_SOURCES_FAULT)/
+	awk '/^  \["M9"/ { last = NR } { lines[NR] = $$0 } END { for (n = 1; n <= NR; n++) if (n != last) print lines[n] }' \
+	  signoff/sdfec_top.power.toml > $(POWER_SOURCES_FAULT)/sdfec_top.power.toml
+	! $(MAKE) --no-print-directory power-sources-check POWER_SOURCES_COMMITTED=$(POWER_SOURCES_FAULT) \
+	  > $(POWER_SOURCES_FAULT).log 2>&1
+	grep -q '^FAIL power-sources-check sdfec_top' $(POWER_SOURCES_FAULT).log
+	@echo "pass power-sources-check-fault: the check failed on the top's sources with a feed point dropped"
 
 # The project's own sign-off scripts, one file of targets each
 -include $(sort $(wildcard mk/*.mk))

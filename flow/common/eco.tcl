@@ -222,3 +222,41 @@ proc eco_check_route {kept} {
     error "ECO: the routed wires changed"
   }
 }
+
+# Pins over the slew limit, as report_check_types lists them
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# The driver of each pin over the slew limit takes its SLVT twin, which has the same geometry.
+# Hold buffers keep their Vt. Returns the number of drivers swapped.
+proc eco_slew_swaps {} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach name [eco_slew_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      error "ECO: slew pin $name not found"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if {[string match HB* $master] || [eco_vt $master] eq "SL"} continue
+      set twin [$db findMaster "[eco_stem $master]_ASAP7_75t_SL"]
+      if {$twin eq "NULL"} continue
+      if {[$inst swapMaster $twin]} {
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}

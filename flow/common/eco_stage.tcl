@@ -28,6 +28,10 @@ if {$::env(ECO_STEP) eq "pick"} {
     -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
     -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 
+  # Pins over the slew limit after routing (top run 21: 13 at SS, worst 336 ps on a net of
+  # 46 loads): their drivers take their SLVT twin.
+  puts "ECO slew: [llength [eco_slew_pins]] pins over the limit, [eco_slew_swaps] drivers to SLVT, [llength [eco_slew_pins]] left"
+
   eco_write_swaps $swap_file [eco_check_swaps $before]
   exit
 }

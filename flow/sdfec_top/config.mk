@@ -105,6 +105,9 @@ export TOP_GATE_COPY_BIN = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/displacement.tcl
+# hold checks left by the repair after global route, fixed at their endpoints
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_fix.tcl
+export TOP_HOLD_FIX_CELL = HB2xp67_ASAP7_75t_R
 export TOP_SDC = $(SDC_FILE)
 # Top run 9 met setup by 0.3 ps at global route and missed it by 55 ps at sign-off, on long
 # lane-to-SRAM nets that the router took round the center; its slew missed by 40 ps on the

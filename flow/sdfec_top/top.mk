@@ -80,9 +80,13 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
+# Detailed route at 8 threads, as top run 21 was routed; global route stays at
+# TOP_CORES, so a clean build repeats them exactly.
+TOP_ROUTE_CORES ?= 8
+
 .PHONY: top-route top-final
-top-route: top-cts
-	$(TOP_ORFS) route
+top-route: top-grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final: top-route
 	$(TOP_ORFS) finish
