@@ -17,16 +17,16 @@ sdfec_tile,wire_length_um,214889
 sdfec_top,bench_decoded_bits_per_cycle,64
 sdfec_top,bench_idle_from_ns,932.644
 sdfec_top,bench_idle_to_ns,2098.84
-sdfec_top,cell_area_um2,5826.43
-sdfec_top,core_area_um2,98600.8
-sdfec_top,die_area_um2,99086.5
+sdfec_top,cell_area_um2,6028.54
+sdfec_top,core_area_um2,101461
+sdfec_top,die_area_um2,101903
 sdfec_top,excepted_endpoints,280
 sdfec_top,exceptions,14
-sdfec_top,hold_slack_ns,-0.026334
+sdfec_top,hold_slack_ns,-0.029829
 sdfec_top,max_delays_ns,29.666
 sdfec_top,period_ns,0.833
 sdfec_top,power_mw,387.985
-sdfec_top,setup_slack_ns,-0.075089
-sdfec_top,synth_cells,25773
+sdfec_top,setup_slack_ns,-0.00834
+sdfec_top,synth_cells,25815
 sdfec_top,timed_endpoints,41426
-sdfec_top,wire_length_um,702286
+sdfec_top,wire_length_um,727902
