@@ -275,6 +275,11 @@ in the same way, against the requirements and the first pass's figures.
        placement (make top-floorplan-ir: 0.93% VDD and 1.12% VSS on top run
        14's floorplan, the SRAMs under 2 mV, after core M7 moved off the lane
        columns' M5 straps), then sign-off ir of the top. The same SRAM grid
-       serves the one-row center as built. Its partial sign-off (top run 21)
-       drops 5.95% VDD and 5.93% VSS, worst in u_tile_e3 at the east end of
-       the longer strip, not at the SRAMs, so the row stays open
+       serves the one-row center as built. Top run 21's partial sign-off
+       dropped 5.95% at u_tile_e3, because the power sources had been
+       written for a shorter strip. With sources of the strip as built, the
+       full sign-off of top run 21e drops 3.06% VDD at u_window.gen_bank[7]
+       and 2.71% VSS at gen_bank[4] (limit 2.5%), worst in the 3 um gaps
+       between SRAM columns, which only the gap's M5 pair feeds, and at the
+       SRAMs' own pins. The floorplan check gives 1.94% at the same spot.
+       The row stays open

@@ -22,7 +22,10 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed databases
 into ``build/handoff``, then reads them back and compares them. Nothing there
-is committed. The current views are from tile run G and top run 10.
+is committed. The current views are from the tile as signed off (the ECO
+variant of tile run H2) and from top run 21e, which is top run 21's routed
+database taken through the ECO stage again. The read-back passed all 23 of
+its checks on them.
 
 ==================================  ============================================
 file                                content
@@ -47,9 +50,9 @@ file                                content
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
 0.70 V and 25 C, FF at 0.77 V and 0 C. The platform ships one set of
 extraction rules, so each level has one SPEF, and it serves both SS and FF.
-It matches the parasitics that sign-off extracted, value for value. The
-extraction script stops if the rules ever hold more than one process model,
-since one SPEF a corner is then needed.
+On both levels of top run 21e it matches the parasitics that sign-off
+extracted, value for value. The extraction script stops if the rules ever
+hold more than one process model, since one SPEF a corner is then needed.
 
 Each mode SDC is the level's own SDC read as sign-off reads it, with the mode
 set (``scan_en`` or ``inner_scan_en`` held at 0 in func and at 1 in shift,
@@ -57,11 +60,10 @@ and the scan clock period in shift), on the routed database with its
 parasitics, and then written out. Port delays are therefore written against
 one register's clock pin (``-reference_pin``), the one nearest the mean
 arrival at both corners, and the SDC reads only with the level's own
-netlist. Timed on the hand-off views alone in OpenSTA, with the tile's
-Liberty for the tiles, top run 10 gives setup -75.1 ps at SS and hold
--26.3 ps at FF in func mode, and the tile +3.1 ps and +1.8 ps, within 1 ps of
-sign-off. Sign-off picks the register at each corner on its own, hence the
-small difference.
+netlist. Timing on the hand-off views alone in OpenSTA, with the tile's
+Liberty for the tiles, was not measured on top run 21e. On the views of top
+run 10 and tile run G it came within 1 ps of sign-off, the difference being
+that sign-off picks the reference register at each corner on its own.
 
 The tile's Liberty files are written one corner a session by the same rule
 that writes the views the top is built on, from the tile's SDC without its
@@ -79,63 +81,58 @@ on each.
 Outline and pins
 ----------------
 
-===========  ====================  ===========  ===========
+===========  ====================  ===========  ==================================
 level        outline (um)          area (um2)   run
-===========  ====================  ===========  ===========
-sdfec_top    899.478 x 110.160     99,086.5     top run 10
-sdfec_tile   83.268 x 105.570      8,790.6      tile run G
-===========  ====================  ===========  ===========
+===========  ====================  ===========  ==================================
+sdfec_top    818.694 x 124.470     101,902.8    top run 21e
+sdfec_tile   73.548 x 119.880      8,816.9      tile as signed off (tile run H2,
+                                                ECO variant)
+===========  ====================  ===========  ==================================
 
-The outline that the block will be handed off with is the one-row center on
-the taller tiles: a tile of 73.548 x 119.880 um (8,817 um2, the tile as signed
-off) and a strip of 818.694 x 124.470 um (101,902 um2, 6.58:1, floorplan of
-top run 21). The two-row strip of 742.176 x 124.470 um overflowed at global
-route and was dropped. Top run 21 is routed, but its hand-off views have not
-been written yet, so the views, pin places and figures below are still those
-of top run 10 and tile run G. In top run 21 the clock ports enter at the
-south end of the center's west lane column.
+The strip is the one-row center on the taller tiles. A two-row center in a
+strip of 742.176 x 124.470 um overflowed at global route and was dropped.
 
 Every signal pin of ``sdfec_top`` is on M5, inside the center span of the
-strip. The demapper inputs are on the north edge and everything else is on
-the south edge.
+strip between ``u_tile_w0`` and ``u_tile_e0``. The demapper inputs are on the
+north edge and everything else is on the south edge.
 
-================================  =====  ====  ==================
-ports                             edge   pins  x (um), top run 10
-================================  =====  ====  ==================
-din_llr[255:0]                    north  256   428.700 to 503.004
-din_valid, din_row_start          north  2     413.340, 413.532
-dout_bits, dout_valid,            south  70    397.020 to 494.172
+================================  =====  ====  ===================
+ports                             edge   pins  x (um), top run 21e
+================================  =====  ====  ===================
+din_llr[255:0]                    north  256   344.412 to 451.932
+din_valid, din_row_start          north  2     339.612, 339.804
+dout_bits, dout_valid,            south  70    344.796 to 473.244
 dout_row_start, dout_corrections
-apb_*                             south  90    354.396 to 412.188
-clk                               south  1     360.156
-rst_n                             south  1     404.124
-scan_en, scan_in[20:0],           south  43    351.324 to 548.124
+apb_*                             south  90    315.804 to 345.180
+clk                               south  1     313.500
+rst_n                             south  1     335.196
+scan_en, scan_in[20:0],           south  43    312.540 to 506.076
 scan_out[20:0]
-================================  =====  ====  ==================
+================================  =====  ====  ===================
 
 The supply pins are the M9 straps of the block's mesh, 0.96 um wide, running
-north to south over the core (y 0.261 to 109.899 um) at a pitch of 10.8 um
-per rail, VSS 2 um west of each VDD strap (83 straps per rail, the first VSS
-centred at x 4.0 um). The M1 and M2 rails and the M8 mesh reach the east and
-west edges, so the abstract also shows their ends as VDD and VSS pin shapes
-there.
+north to south over the core (y 0.261 to 124.209 um) at a pitch of 10.8 um
+per rail, VSS 2 um west of each VDD strap (76 straps per rail, VSS centred at
+x 4.0 to 814.0 um and VDD at x 6.0 to 816.0 um). The M1 and M2 rails and the
+M8 mesh reach the east and west edges, so the abstract also shows their ends
+as VDD and VSS pin shapes there.
 
 Clocks
 ------
 
 ``clk`` (833 ps) and ``apb_pclk`` (10 ns) are asynchronous to each other. In
-shift mode both run at 10 ns. The block was closed with the clock ports as
-ideal sources and every port budget counted from the mean arrival of the
-clock at the block's own registers, which is what the chip's tree has to
-balance against.
+shift mode both run at 10 ns. Both clock ports enter at the south end of the
+center's west lane column. The block was closed with the clock ports as ideal
+sources and every port budget counted from the mean arrival of the clock at
+the block's own registers, which is what the chip's tree has to balance
+against. The table gives that mean arrival after the port at each corner.
 
-==========  ======  =============  =============  ===========
-clock       port    mean arrival,  mean arrival,  run
-                    SS             FF
-==========  ======  =============  =============  ===========
-clk         south   631.1 ps       408.0 ps       top run 10
-apb_pclk    south   146.4 ps       86.5 ps        top run 10
-==========  ======  =============  =============  ===========
+==========  ================  ========  ========  ========  ===========
+clock       port              SS (ps)   TT (ps)   FF (ps)   run
+==========  ================  ========  ========  ========  ===========
+clk         south, x 313.500  615.7     475.4     395.9     top run 21e
+apb_pclk    south, x 317.340  156.6     114.8     92.0      top run 21e
+==========  ================  ========  ========  ========  ===========
 
 The chip's tree should therefore treat each ``clk`` port as a sink whose
 registers lie that far behind it, and clock the registers that drive ``din``
@@ -146,10 +143,11 @@ against each other only matters to the chip's own logic.
 
 Inside the block the top's tree carries ``clk`` along a trunk in the clock
 band under the tiles to each tile's ``clk`` pin, which sits at the south end
-of the tile's inner edge on M4. In tile run G the tile's registers are
-284.3 ps (SS) and 175.8 ps (FF) after that pin, and the top delays its own
-register tree so that registers on both sides of every hop are clocked
-together.
+of the tile's inner edge on M4. In the tile as signed off the tile's
+registers are 279.1 ps (SS), 210.4 ps (TT) and 173.2 ps (FF) after that pin.
+The top delays its own register tree so that registers on both sides of
+every hop are clocked together, which top run 21e does not yet achieve (see
+the skew figures under Sign-off status).
 
 Port budgets
 ------------
@@ -212,7 +210,7 @@ The block has 21 chains, from ``scan_in[c]`` to ``scan_out[c]``, shifted with
 synchronizers is on a chain. The ASAP7 scan flops have only an inverted
 output, so a chain inverts when it holds an odd number of flops and no
 inverter on the way makes up for it. The lengths below are those counted and
-simulated on the routed netlists (top run 10 with tile run G).
+simulated on the routed netlists of top run 21e and the tile as signed off.
 
 ===========  ========  ===================================  ==============
 chains       clock     flops                                output
@@ -221,8 +219,8 @@ chains       clock     flops                                output
                        to u_tile_e3 and back
 8 to 15      clk       2,376 or 2,380, through u_tile_w0    as shifted in
                        to u_tile_w3 and back
-16, 18       clk       1,593                                inverted
-17, 19       clk       1,594                                as shifted in
+16 to 18     clk       1,600                                as shifted in
+19           clk       1,601                                inverted
 20           apb_pclk  40                                   as shifted in
 ===========  ========  ===================================  ==============
 
@@ -252,18 +250,24 @@ the M9 straps under it (16 um square over the tiles, 8 um over the center).
 A chip grid that feeds the block more sparsely than that moves the drop
 beyond these figures.
 
-==========  =========  =================  =====================  ===========
-level       share      VDD / VSS drop     workload power at TT   run
-==========  =========  =================  =====================  ===========
-sdfec_tile  0.5%       0.45% / 0.43%      23.6 mW                tile run G
-sdfec_top   2.5%       2.96% / 3.45%      388.0 mW, tiles and    top run 10
-                                          SRAMs included
-==========  =========  =================  =====================  ===========
+==========  =====  ===============  =====================  ==================
+level       share  VDD / VSS drop   workload power at TT   run
+==========  =====  ===============  =====================  ==================
+sdfec_tile  0.5%   0.43% / 0.44%    23.6 mW                tile as signed off
+sdfec_top   2.5%   3.06% / 2.71%    386.4 mW, tiles and    top run 21e
+                                    SRAMs included
+==========  =====  ===============  =====================  ==================
 
-Twelve instances take about 4.7 W at the workload of top run 10. The SRAMs'
-share is an estimate, since their model gives only what its Liberty states. Inside the
-block, the top's M7 straps meet each tile's M6 supply straps (20 a rail,
-0.288 um wide, every 5.4 um), which are the tile's supply pins.
+Sign-off of top run 21e fed the top at 1,076 VDD and 1,159 VSS points along
+its M9 straps under those pads, as they fall on the strip as built. The worst
+drop lies in the 3 um gaps between the center's SRAM columns, whose rails
+only the M5 pair in the gap feeds.
+
+Twelve instances take about 4.6 W at the workload of top run 21e. The SRAMs'
+share is an estimate, since their model gives only what its Liberty states.
+Inside the block, the top's M7 straps meet each tile's M6 supply straps (22
+VDD and 23 VSS, 0.288 um wide, every 5.4 um a rail), which are the tile's
+supply pins.
 
 Placing twelve instances
 ------------------------
@@ -277,11 +281,11 @@ the outline, which keeps chip cells out of it.
 
 Around each instance the chip needs:
 
-* Signal channels north and south of the center span (x 351 to 548 um in
-  top run 10) for the 258 ``din`` pins and the 205 other pins, which are
+* Signal channels north and south of the center span (x 312 to 507 um in
+  top run 21e) for the 258 ``din`` pins and the 205 other pins, which are
   reached on M5 from outside the outline.
 * The clock and reset sources of the Clocks and Resets sections, with
-  ``clk`` entering at x 360.156 um on the south edge in top run 10.
+  ``clk`` entering at x 313.500 um on the south edge in top run 21e.
 * Bumps over the instance at the pitch given under Power.
 * Clearance from the east and west edges for anything but VDD and VSS on the
   block's own M1, M2 and M8 pitch, since its rails and mesh end there.
@@ -300,31 +304,65 @@ The tile is signed off and the top is not. The table is taken from the
 README and the sign-off reports of the runs named, and is updated with each
 sign-off run.
 
-==========  ===========  ===========================  ==========================================
-level       run          sign-off                     misses
-==========  ===========  ===========================  ==========================================
-sdfec_tile  tile run G   PASS, 27 checks, setup       none
-                         +3.1 ps, hold +2.6 ps,
-                         drop 0.45% / 0.43%
-sdfec_top   top run 10   FAIL, 24 checks passed,      setup -75.1 ps (func SS, SRAM write data
-                         DRC 0, LVS pass, router 0    from the lanes), hold -26.3 ps (func FF,
-                                                      ``din_llr`` into the feeder), drop 2.96%
-                                                      VDD and 3.45% VSS, port skew 141 ps
-                                                      against 42 ps, slew on 53 pins, levels
-                                                      (passes when run again)
-==========  ===========  ===========================  ==========================================
+==========  =============  ===========================  ==========================================
+level       run            sign-off                     misses
+==========  =============  ===========================  ==========================================
+sdfec_tile  tile as        PASS, 29 checks, setup       none
+            signed off     +26.5 ps, hold +0.6 ps,
+            (tile run H2,  drop 0.43% / 0.44%
+            ECO variant)
+sdfec_top   top run 21e    FAIL, 23 checks passed,      setup -8.3 ps (func SS, 1 endpoint,
+                           DRC 0, LVS pass, router 0    ``din_row_start`` to a bank read enable of
+                                                        the window), hold -29.8 ps (func FF, 32
+                                                        endpoints) and -18.7 ps (TT, 8), both
+                                                        ``din_llr`` into the feeder, drop 3.06%
+                                                        VDD and 2.71% VSS, port skew 56.4 ps at
+                                                        SS, 49.4 ps at TT and 46.2 ps at FF
+                                                        against 41.65 ps, clock-pin slew 86.9 ps
+                                                        against 60 ps at TT (15 pins), slew over
+                                                        0.32 ns on 12 pins at SS (worst
+                                                        0.328 ns), die area 101,903 against
+                                                        92,500 um2
+==========  =============  ===========================  ==========================================
 
-The project's own checks on top run 10 also miss flat timing across the
-hierarchy (setup -75.1 ps, hold -49.3 ps), clock skew (254.3 ps against
-100 ps), channel nets that leave their track (1,698 of 8,308), the top's
-starting utilization (19.98% against 52%), its idle power (69.4% of workload
-against 15%) and its die area goal (99,086 against 92,500 um2).
+The levels and record checks of top run 21e failed as well, on a pending row
+left over from top run 21's partial sign-off and on figures recorded from top
+run 10. The row has since been removed and the figures recorded again.
 
-Two of the misses reach the chip directly. Until the hold at FF is closed,
-``din_llr`` must stay stable for 26.3 ps after the block's mean ``clk``
-arrival at FF, not 0. The port skew miss means that at SS 87 of the 742
-registers on port paths are clocked up to 141 ps away from the mean that the
-budgets count from.
+The project's own checks on top run 21e, with the tile as signed off, miss
+these further limits.
+
+=============================  ====================================  ==================
+check                          top run 21e                           limit
+=============================  ====================================  ==================
+flat timing, func SS setup     -49.9 ps (``din_row_start`` to a      0
+                               bank read enable)
+flat timing, func FF hold      -22.7 ps (THS -3,404 ps)              0
+flat timing, shift FF hold     -10.6 ps                              0
+clock skew across the          124.4 ps at SS, 112.4 ps at FF        100 ps
+hierarchy
+channel nets off their track   1,411 of 8,308                        0
+starting utilization of the    24.79%                                52%
+center span
+aspect ratio                   6.58:1                                5.5 to 6.5
+hold buffers                   9.55% of the top's cell area          under 8%
+idle power of the top's own    21.0% of workload (9.16 of            15%
+cells                          43.61 mW)
+=============================  ====================================  ==================
+
+In the skew figures the center's registers average 648.3 ps at SS and the
+tiles' 681.3 to 723.2 ps. The idle power of the whole block (7.4%) and the
+scan shift of all 37 chain paths pass.
+
+Three of the misses reach the chip directly. Until they are closed,
+``din_row_start`` must reach its pin within 321.7 ps of the block's mean
+``clk`` arrival at SS rather than 330 ps, and ``din_llr`` must stay stable
+for 29.8 ps after the mean arrival at FF (18.7 ps at TT), not 0. The port skew
+miss means that at SS 9 of the 742 registers on port paths (bank write
+enables of the window) are clocked up to 56.4 ps after the mean that the
+budgets count from. Top run 22 adds a hold fix after global route, which
+took the flow's hold figure from -37.3 to -16.4 ps, but it had not been
+routed when these views were written.
 
 The hand-off views themselves have not been through a chip-level flow.
 There is no Liberty model of ``sdfec_top``, so the chip times the block from
@@ -346,10 +384,10 @@ pin it faces on the neighbouring tile.
 Mirroring keeps every y, so facing pins meet on one track on both sides of
 the strip. A tile's outer pins face the next tile's inner pins, and its inner
 pins face the outer pins of the tile nearer the center, or the center's lane
-registers at position 0. In tile run G, for example, ``inner_rd_data[128]``
-(lane 1, bit 0) is on M4 track 16 at y 0.780 um and faces
-``outer_rd_data[128]`` of the tile nearer the center, and ``clk`` is on M4
-track 4 at y 0.204 um, at x 0.100 um in an east tile and x 83.168 um in a
+registers at position 0. In the tile as signed off, for example,
+``inner_rd_data[128]`` (lane 1, bit 0) is on M4 track 16 at y 0.780 um and
+faces ``outer_rd_data[128]`` of the tile nearer the center, and ``clk`` is on
+M4 track 4 at y 0.204 um, at x 0.100 um in an east tile and x 73.448 um in a
 west one. Inner write-back lane 3 and the clock face no tile pin, since the
 tile's outer edge has only three write-back lanes and the clock comes up from
 the band.

@@ -83,6 +83,11 @@ top 21      clock tree                 +10.2        0             repaired  not 
 top 21      global route               -6.2         -80           -37.3     0               --
 top 21      detailed route             --           --            --        --              0
 top 21      ECO, partial sign-off      -8.3         -8.3          -29.8     --              --     6,029
+top 21e     ECO, sign-off              -8.3         -8.3          -29.8     --              0      6,029
+top 22a     clock tree (stopped)       --           --            --        not run         --
+top 22b     clock tree (stopped)       --           --            -63       not run         --
+top 22c     clock tree (stopped)       --           --            -39.7     not run         --
+top 22      global route               --           --            -16.4     0               --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
@@ -100,7 +105,15 @@ global routes, whose overflow sent the top back to the one-row center; tops
 gates and the channel nets kept from repair, 21 on the RTL whose gate enables
 no longer depend on din. Their global-route rows give the slack after repair
 and, in the hold column, where hold repair stopped as its report gives it.
-The tile H2 ECO row is the tile as signed off, after the Vt-swap ECO stage. Tile F is the first pass to GDS and tile G the second, with M5 straps at
+The tile H2 ECO row is the tile as signed off, after the Vt-swap ECO stage.
+Top 21e is top 21's routed database through the ECO stage again, with the slew
+swaps added to it, and is the top's best routed database; its row gives the
+full sign-off. Tops 22a to 22c are clock-tree variants from top 21's placement
+(hung higher, delay buffers taken out by the mean, leaves split), each stopped
+in its hold repair, whose worst slack the hold column gives; top 22 is top
+21's tree with the hold fix after global route, whose row gives the hold
+slack that the fix left by the flow's estimate (one-row record, clock tree
+after routing). Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the

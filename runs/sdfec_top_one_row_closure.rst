@@ -148,3 +148,135 @@ channel nets off their track, 1,405 of them in the two channels beside the
 center, where the nets from the lane registers fan out. The static drop is
 twice run 10's and lies at the far east tile, so the bump feed points along
 the longer strip come first in the next pass.
+
+Power sources of the strip as built
+-----------------------------------
+
+The drop of 5.95% at u_tile_e3 had a plain cause: signoff/sdfec_top.power.toml
+had been written from top run 11's floorplan, a strip 746 um long, so its
+last bump sites stopped at x = 740.4 um and the east tile of the 818.7 um
+strip had none over it. ``make power-sources`` wrote them again from top run
+21's floorplan (1,076 VDD and 1,159 VSS points, from 968 and 1,044), and
+``make power-sources-check``, now one of the own checks, writes a fresh copy
+from each level's floorplan and fails when the committed file differs (seen
+to fail on the old file, pass on the new).
+
+Sign-off of top run 21 after the ECO stage (top run 21e)
+--------------------------------------------------------
+
+The ECO stage now also gives the driver of every pin over the slew limit its
+SLVT twin, which has the same geometry. Top run 21's routed database went
+through the stage again (make top-eco on a copy, 4 threads): 144 Vt swaps,
+one of them for slew; setup -30.1 to -3.4 ps and hold -28.3 ps by the stage's
+own extraction, as before. The tile's sign-off ran again first (SIGNOFF PASS,
+29 checks), so the top's levels check no longer fails. Sign-off of the top
+ran in full (``signoff run signoff/sdfec_top.toml -j 8``, about 30 minutes):
+
+===========  =======================================================================
+check        result
+===========  =======================================================================
+23 checks    pass: lock, placement, size, structure, design, equiv, crossings,
+             grid, parasitics, corners, rtl, bench, power, macros, exceptions,
+             constrained, sdc, lvs, routing, coverage, gatesim, mutants, drc
+slack        setup func SS -8.3 ps (1 endpoint, din_row_start to
+             bank_read_enable[11]); hold func FF -29.8 ps (32 endpoints) and TT
+             -18.7 ps (8), din_llr into the feeder
+ir           3.06% VDD at u_window.gen_bank[7], 2.71% VSS at gen_bank[4]
+clocks       port skew 56.4 ps at SS, 49.4 at TT, 46.2 at FF against 41.65 ps
+             (bank write enables late); clock-pin slew 86.9 ps at TT against 60
+             ps (15 lane capture pins)
+electrical   12 pins over 0.32 ns at SS, worst 0.328 ns (0.336 ns before the slew
+             swap), all loads of one buffer with 46 loads and 34.6 fF of wire
+goals        die 101,903 um2 against 92,500 um2
+levels       failed only on its stale pending row, since removed
+record       re-recorded (runs/signoff.csv, ``--record`` with --only)
+===========  =======================================================================
+
+With the sources of the strip as built, the drop fell from 5.95% to 3.06%
+and moved to the center: the worst cells sit in the 3 um gaps between SRAM
+columns (x 431.6 to 432.6 um, y 60 um), whose rails only the gap's M5 pair
+feeds, and the SRAMs' own pins come next. The floorplan's drop check (make
+top-floorplan-ir on top run 21's floorplan) gives 1.94% VDD at the same spot,
+so its even stand-in load understates the center.
+
+The own checks on the same databases:
+
+==================  =====================================================================
+check               result
+==================  =====================================================================
+flat-timing         func SS setup -49.9 ps (din_row_start to bank_read_enable[11]:
+                    counted from a tile register, the mean arrival of the whole
+                    block); func FF hold -22.7 ps, THS -3,404 ps; shift FF hold
+                    -10.6 ps
+skew                124.4 ps at SS, 112.4 ps at FF against 100 ps; center mean 648
+                    ps at SS, tiles 681 to 723 ps (run 10: 254.3 and 131.4 ps)
+idle-power          top's own cells 9.16 of 43.61 mW (21.0%, limit 15%); whole block
+                    17.24 of 232.59 mW (7.4%), passes
+scan-shift          37 of 37 paths shift their counted length and polarity
+layout checks       4 fail: center utilization 24.79%, aspect 6.58:1, channel nets
+                    1,411 of 8,308 off track, hold buffers 9.55% of the top's cell
+                    area (5,652, under 8% asked); SLVT 5.78%, wires over tiles and
+                    clock-pin slew pass
+power-sources-check pass on both levels
+==================  =====================================================================
+
+The hold buffers were counted for the first time on this database: 4,904 of
+the 5,652 came from hold repair right after the tree, which found 4,437
+endpoints under the 10 ps margin at FF.
+
+Clock tree after routing
+------------------------
+
+The flow balances the top's branches on its estimate right after the tree.
+In top run 21 that put the branch means between 505.9 and 564.6 ps at SS,
+median 499.4 ps (the branch report in 4_1_cts.log). On the routed database
+with sign-off's SS parasitics, read in an STA session of our own outside the
+flow, the same 214 branches lie mostly between 630 and 660 ps, with the SRAMs'
+clock buffers at 660 to 723 ps, the ungated branch of 145 registers (the bank
+write enables among them) at 674 ps and the window's write gate (160
+registers) at 681 ps. So routing adds more than 100 ps to every branch, and
+tens of ps more to some than to others; port skew and the hierarchy skew
+come from that spread, not from the balance that the flow reports.
+
+Three changes to the tree were tried on top run 21's placement (tree stage
+only, 6 threads), each judged by the branch report and the hold repair that
+follows the tree:
+
+=========  ==========================================  =====================================
+run        change                                      result
+=========  ==========================================  =====================================
+top 22a    a branch still 25 ps late is hung from a    38 branches moved; means 503.3 to
+           new buffer fed from the nearest net up its  566.1 ps (run 21: 505.9 to 564.6): the
+           chain early enough                          new wires loaded the nets above, and
+                                                       their other branches went late
+top 22b    a delay buffer is taken out when the pins   12 buffers out (run 21: 2), one branch
+           below it stay after the median on the mean  late, but pads left 497.1 to 613.4 ps
+           (not every branch below)                    and hold repair stood at -63 ps on
+                                                       SRAM read addresses; stopped
+top 22c    clock leaves over 45 ps of slew split in    30 splits in three rounds; halving a
+           two, the far half on a copy of the buffer   leaf left its worst slew as it was
+                                                       (66.9, 66.4, 66.8 ps), so the slew is
+                                                       not the leaf's load; SRAM branches 533
+                                                       to 588 ps, hold repair at -39.7 ps
+                                                       (TNS -21,700 ps); stopped
+=========  ==========================================  =====================================
+
+None is kept. What the tree needs is a balance against arrivals that agree
+with the routed ones, either an estimate fitted to the extraction for clock
+nets or a second balance after global route; neither was built in this pass.
+
+Hold fix after global route (top run 22)
+----------------------------------------
+
+The resizer's hold repair backs out any hold buffer that raises the slew at
+its driver, and a feeder flop's D pin is its input buffer's only load, which
+is why the repair after global route kept 4 buffers and stopped at -37.3 ps
+on din_llr into the feeder. flow/sdfec_top/hold_fix.tcl, run after global
+route, gives each endpoint still under the hold margin whose setup slack
+covers it an HB2xp67 next to its pin, driving that pin alone, takes the
+buffer out again if setup then falls under its margin, and routes the new
+nets incrementally. On top run 21's tree (top run 22, from its clock-tree
+database): 167 buffers kept in four rounds, and the flow's hold figure went
+from -37.3 to -16.4 ps with 3 endpoints left, whose setup cannot pay for a
+buffer (10 buffers were taken out again each round). Top run 22's detailed
+route was started at 8 threads at the end of the pass.

@@ -20,7 +20,7 @@ records of each run that decided something.
 ## Status
 
 The tile is signed off: `signoff run signoff/sdfec_tile.toml` gave SIGNOFF
-PASS with 28 checks on the ECO variant of tile run H2, 73.548 x 119.880 um
+PASS with 29 checks on the ECO variant of tile run H2, 73.548 x 119.880 um
 (8,817 um2), and its figures are recorded in runs/signoff.csv.
 
 The top is not signed off. The two-row center of the revised plan overflowed
@@ -32,12 +32,14 @@ That strip is 818.694 x 124.470 um (6.58:1, 101,902 um2), outside the aspect
 limit and the die goal by its floorplan, and its center span starts at
 24.79% utilization. Top run 21, on the tile as signed off, routed
 globally with no overflow (-6.2 ps after repair) and in detail with no
-violations; the ECO stage took its setup from -30.1 to -3.4 ps by the flow's
-extraction. Only sign-off's layout and timing groups ran on it, with the time
-left in the pass, and they fail: setup -8.3 ps (one endpoint), hold -29.8 ps
-at FF on din_llr into the feeder, drop 5.95% at the east tile, port skew 56.4
-ps, 13 slew pins, die 101,900 um2. Every miss is in signoff/pending with its
-figure and cause (runs/, top one-row record).
+violations. Its routed database through the ECO stage (top run 21e, with the
+slew swaps) is the top's best: sign-off ran on it in full and gives SIGNOFF
+FAIL, with 23 checks passing (DRC, LVS, routing, equivalence, bench on both
+netlists, coverage, mutants and power among them) and these open: setup -8.3
+ps (one endpoint), hold -29.8 ps at FF on din_llr into the feeder, drop 3.06%
+in the center, port skew 56.4 ps, clock-pin slew 86.9 ps, 12 slew pins, die
+101,903 um2. Every miss is in signoff/pending with its figure and cause
+(runs/, top one-row record).
 
 Two RTL changes came in this pass, each with its report (the specification's
 freeze section): clock gates for idle power (top run 10's idle report), and
@@ -67,18 +69,19 @@ named.
 | tile cells, area | plan 26,000 cells | 31,384 after synthesis; cells 5,102 um2 in a core of 8,519 um2 | tile run H2 |
 | tile starting utilization | 52% | 51.96% | `make layout-checks`, tile run H2 |
 | SLVT share | at most 25% a level | tile 1.15%; top 5.78% of cells (4.24% of area), both after the ECO stage | `make layout-checks`, tile; ECO report, top run 21 |
-| hold buffers | under 8% of cell area | tile 4.03%; top 7.75% (run 10) | `make layout-checks` |
+| hold buffers | under 8% of cell area | tile 4.03%; top 9.55% (5,652 buffers) | `make layout-checks`, tile run H2 and top run 21e; pending |
 | top outline | about 6:1, aspect 5.5 to 6.5, die at most 92,500 um2 | 818.694 x 124.470 um, 6.58:1, 101,902 um2 (one-row center); two-row 742.176 x 124.470 um, 5.96:1 overflowed | `make layout-checks`, top runs 17 and 21; pending |
 | top starting utilization | 52% of the center span outside SRAMs and halos | 24.79% (one-row center) | `make layout-checks`, top run 21; pending |
 | top global route | no overflow | 0 (one-row, run 21); 18,974 congested gcells (two-row, run 17) | top runs 17 and 21 |
 | top detailed route | no violations | 0 after 2 h 58 min | top run 21 |
-| top setup after the ECO stage | not negative | -30.1 to -3.4 ps by the flow's extraction, hold unchanged | `make top-eco`, top run 21 |
+| top setup after the ECO stage | not negative | -30.1 to -3.4 ps by the flow's extraction, hold unchanged, slew pins 13 to 12 | `make top-eco`, top run 21e |
 | top setup after global route | within a few tens of ps | -6.2 ps after repair | top run 21 |
-| top sign-off | PASS | layout and timing groups only: setup -8.3 ps, hold -29.8 ps (FF), port skew 56.4 ps, 13 slew pins, levels stale; LVS, routing, corners pass | partial sign-off of top run 21; signoff/pending |
-| top static drop | at most 2.5% | 5.95% VDD, 5.93% VSS, worst in u_tile_e3 | partial sign-off of top run 21; pending |
-| top idle power | at most 15% of workload | not measured on run 21 (its power group has not run); run 10: 69.4% | pending |
-| top flat timing, skew | met, skew at most 100 ps | not run on run 21; run 10: setup -75.1 ps, hold -49.3 ps, skew 254.3 ps SS, 131.4 ps FF | pending |
-| channel nets | straight, on their track, no cell | 1,411 of 8,308 off track, 1,405 in the two center channels | `make layout-channels`, top run 21; pending |
+| top sign-off | PASS | FAIL, 23 checks pass (DRC, LVS, routing, equivalence, bench, coverage, mutants, power); open: setup -8.3 ps (func SS), hold -29.8 ps (func FF, din_llr), port skew 56.4 ps, clock-pin slew 86.9 ps (TT), 12 slew pins (worst 0.328 ns), die | sign-off of top run 21e; signoff/pending |
+| top static drop | at most 2.5% | 3.06% VDD, 2.71% VSS, worst at the SRAMs in the center (run 21 with the sources of a shorter strip: 5.95%) | sign-off of top run 21e; pending |
+| top idle power | at most 15% of workload | top's own cells 9.16 of 43.61 mW, 21.0%; whole block 7.4% | `make idle-power`, top run 21e; pending |
+| top flat timing | met in every mode at SS and FF | func SS setup -49.9 ps, func FF hold -22.7 ps, shift FF hold -10.6 ps | `make flat-timing`, top run 21e; pending |
+| skew across the hierarchy | at most 100 ps | 124.4 ps SS, 112.4 ps FF (run 10: 254.3, 131.4 ps) | `make skew`, top run 21e; pending |
+| channel nets | straight, on their track, no cell | 1,411 of 8,308 off track, 1,405 in the two center channels | `make layout-channels`, top run 21e; pending |
 
 Sign-off slack of the tile by mode and corner (the ECO variant of tile run
 H2). Shift runs at the scan clock, hence its large setup slack; the worst hold
@@ -92,35 +95,40 @@ of all is +0.6 ps on an output.
 | shift | FF | +9,277 ps | +7.9 ps |
 
 The job's three conditions stand as follows. The top does not sign off with
-its tiles: the tile does (ECO variant of tile run H2, SIGNOFF PASS), the top's
-partial sign-off fails. 1,411 channel nets leave their track (top run 21).
-The idle limit holds for the tile (4.3%) and has not been measured for the
-top with its gated RTL.
+its tiles: the tile does (ECO variant of tile run H2, SIGNOFF PASS), and the
+top's levels check passes on it, but the top's sign-off fails (top run 21e).
+1,411 channel nets leave their track (top run 21e). The idle limit holds for
+the whole block with its tiles (7.4%) and for the tile (4.3%), not for the
+top's own cells (21.0%, top run 21e).
 
-Closed in this pass: the tile as signed off through the ECO stage (make
-signoff now runs tile-eco and top-eco, and every later step reads their
-databases), the two-row center judged at global route with its overflow map
-(review D1), the one-row center on the taller tiles placed and globally
-routed with no overflow, port buffers and legalization reach fixed at their
-cause (placement of the two-row center from -170.1 to -1.6 ps), SRAM clocks
-only on clk's tree, channel nets kept from repair, copies of spread clock
-gates, and the RTL change that took the gate enables off din (setup after the
-tree from -54.4 to +10.2 ps).
+Closed so far: the tile as signed off through the ECO stage (make signoff
+runs tile-eco and top-eco, and every later step reads their databases), the
+two-row center judged at global route with its overflow map (review D1), the
+one-row center on the taller tiles routed with no violations, port buffers
+and legalization reach fixed at their cause, SRAM clocks only on clk's tree,
+channel nets kept from repair, copies of spread clock gates, the RTL change
+that took the gate enables off din, power sources written from the strip as
+built (the east tile's drop from 5.95% to under the center's 3.06%, with a
+check that keeps them current), the ECO stage's slew swaps, and the hold fix
+after global route (din_llr from -37.3 to -16.4 ps by the flow's estimate,
+top run 22, not yet routed).
 
-Open: the top's full sign-off and own checks on top run 21 (only the layout
-and timing groups and the channel check ran); the outline, aspect and utilization of the
-one-row center against the goals; hold of din_llr into the feeder, where the
-tree clocks the feeder 72 ps early at SS and 89 ps late at FF against the
-reference pin; the channel-net stage in the center channels; and release 1.0.
+Open: the top's sign-off (setup by one endpoint, din hold at FF, drop in the
+center, port skew, clock-pin slew, slew on one net, die); the outline,
+aspect and utilization of the one-row center against the goals; the tree's
+balance, which the flow makes on an estimate that routing moves by more than
+100 ps and spreads by tens of ps (port skew, skew across the hierarchy,
+flat timing and the hold buffers follow from it); the top's own idle power;
+the channel-net stage in the center channels; and release 1.0.
 
 ## Release 1.0
 
 Release 1.0 has not been made. It needs one `make signoff` from a clean
 clone, both levels to GDS through the ECO stage, `signoff` in full on both,
 the own checks and `make handoff`, about five hours on this machine (the
-tile's flow about 85 minutes, the top's about 3 hours with a detailed route
-of about 2 hours at 8 threads). The figures of this README are from the
-runs named in each row, not from such a run.
+tile's flow about 85 minutes, the top's about 4 hours with a detailed route
+of 3 hours at 8 threads in top run 21). The figures of this README are from
+the runs named in each row, not from such a run.
 
 ## Building
 
@@ -135,7 +143,7 @@ platform), Yosys with read_slang, Verilator and Python 3 with NumPy.
 | `make signoff` | both levels to GDS and through the ECO stage, `signoff` in full on each, then the project's own scripts (`make own-checks`) |
 | `make scan-shift`, `make xprop`, `make window-loop` | scan shift through every chain of the routed netlists, the four-state reset run in Icarus, the window loop from simulation |
 | `make layout-checks`, `make flat-timing`, `make skew`, `make idle-power` | starting utilization, SLVT share, hold buffers, channel nets, wires over tiles, clock-pin slew; flat timing and skew across the hierarchy; idle power of each level |
-| `make power-sources` | sign-off's feed points from the bump map, written from each level's grid |
+| `make power-sources`, `make power-sources-check` | sign-off's feed points from the bump map, written from each level's grid; the check compares the committed ones with a fresh copy |
 | `make top-floorplan-ir` | static drop of the top's floorplan grid with 3 mW a SRAM, before placement |
 | `make tile-eco`, `make top-eco` | the timing ECO on the routed database: Vt swaps only, every wire kept |
 | `make layout-pictures` | the committed layout pictures of the final databases in runs/pictures |
@@ -147,7 +155,7 @@ platform), Yosys with read_slang, Verilator and Python 3 with NumPy.
 Each own check has a `-fault` target (`layout-faults`, `scan-shift-fault`,
 `xprop-fault`, `window-loop-fault`, `flat-timing-fault`, `skew-fault`,
 `idle-power-fault`, `lane-monitors-fault`, `handoff-fault`,
-`top-floorplan-ir-fault`, `tile-eco-fault`) that plants a fault and expects the
+`top-floorplan-ir-fault`, `tile-eco-fault`, `power-sources-check-fault`) that plants a fault and expects the
 check to fail.
 The own checks need Icarus Verilog besides the tools above.
 
