@@ -106,6 +106,13 @@ follow the scan enable. The tile alone runs in about 20 seconds
 (``SCAN_LEVELS=tile``). The whole check takes 6 to 7 minutes and up to 4.5 GB,
 most of it in clocking the 44,000 flops of the strip for 2,480 cycles.
 
+The routed netlists came later. On the tile as signed off (the ECO variant of
+tile run H2) and top run 21e, both after the ECO stage, the check again
+passes: 37 of 37 paths shift exactly, tile chains of 594 and 595 flops, top
+chains of 40 to 2,380 flops, and 4,801 and 6,647 scan enable pins. The top's
+chains 16 to 18 now hold 1,600 flops each and chain 19 holds 1,601 and is the
+inverted one, against 1,593 and 1,594 in the earlier netlists above.
+
 Three planted faults are made by ``tests/faults/scan_broken_chain.py`` on a
 copy of the tile netlist (``make scan-shift-fault``), one for each part of the
 check:
