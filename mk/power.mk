@@ -1,5 +1,6 @@
 # Idle power of each level: the power group again, with the idle run's activity, against the
-# full run's workload power (build/signoff/LEVEL from make signoff)
+# full run's workload power (build/signoff/LEVEL from make signoff), then the top's own cells
+# by group
 IDLE_LEVELS = sdfec_tile sdfec_top
 BLOCK_TILES = 8
 IDLE_BLOCK = build/signoff/sdfec_top/report.json build/signoff/sdfec_top.idle/report.json \
@@ -14,6 +15,8 @@ idle-power:
 	  python3 scripts/idle_power.py build/signoff/$$level/report.json build/signoff/$$level.idle/report.json || status=1; \
 	done; \
 	python3 scripts/idle_power.py $(IDLE_BLOCK) || status=1; \
+	python3 scripts/idle_groups.py build/signoff/sdfec_top/power/instances.tsv \
+	  build/signoff/sdfec_top.idle/power/instances.tsv || status=1; \
 	exit $$status
 
 # The check must fail on a level whose idle power is 20% of its full load, and on a block

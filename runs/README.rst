@@ -88,6 +88,8 @@ top 22a     clock tree (stopped)       --           --            --        not 
 top 22b     clock tree (stopped)       --           --            -63       not run         --
 top 22c     clock tree (stopped)       --           --            -39.7     not run         --
 top 22      global route               --           --            -16.4     0               --
+top 23      clock tree                 +4.0         0             repaired  not run         --
+top 23      global route               -5.9         -93           -10.1     0               --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
@@ -113,7 +115,8 @@ full sign-off. Tops 22a to 22c are clock-tree variants from top 21's placement
 in its hold repair, whose worst slack the hold column gives; top 22 is top
 21's tree with the hold fix after global route, whose row gives the hold
 slack that the fix left by the flow's estimate (one-row record, clock tree
-after routing). Tile F is the first pass to GDS and tile G the second, with M5 straps at
+after routing). Top 23 is top 21's placement with the pads of gated branches
+behind their gates and the hold fix (one-row record, idle power by group). Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the

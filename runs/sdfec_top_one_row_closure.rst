@@ -280,3 +280,39 @@ database): 167 buffers kept in four rounds, and the flow's hold figure went
 from -37.3 to -16.4 ps with 3 endpoints left, whose setup cannot pay for a
 buffer (10 buffers were taken out again each round). Top run 22's detailed
 route was started at 8 threads at the end of the pass.
+
+Idle power by group (top run 21e) and pads behind the gates (top run 23)
+------------------------------------------------------------------------
+
+scripts/idle_groups.py sorts the top's own cells by group from the instance
+tables of sign-off's two power runs (``make idle-power`` now prints it):
+
+==========================================  =====  ========  ========
+group (top run 21e)                         cells  idle, mW  full, mW
+==========================================  =====  ========  ========
+clock tree to ungated registers and gates   149    3.08      3.10
+pads of the branches                        203    3.08      3.08
+clock root delays and tile spokes           43     0.99      0.99
+other logic                                 23,104 0.85      16.76
+SRAM clock taps                             16     0.71      0.71
+registers                                   6,445  0.33      8.73
+clock gates                                 198    0.08      0.20
+clock tree behind the gates                 1,125  0.03      8.78
+hold buffers                                5,652  0.00      1.25
+total                                              9.16      43.61
+==========================================  =====  ========  ========
+
+The clock gates of the RTL change hold the data still (other logic 0.85 mW
+against 18.8 mW in top run 10), and what is left is the clock network ahead
+of the gates. Every one of the 203 pads that balance the branches stood on a
+gate's clock pin, so it ran at idle. A gated branch now gets its pads behind
+its gate, between the gate's output and its tree, where they stop with it.
+On top run 21's placement (top run 23, tree and global route, 6 threads) the
+balance is the same: 204 pads, branch means 505.2 to 564.6 ps (run 21: 203
+pads, 505.9 to 564.6 ps), setup +4.0 ps after the tree and -5.9 ps after
+global route (run 21: +10.2 and -6.2 ps), no overflow. Its hold repair after
+global route stopped at -26.9 ps, and the hold fix then left -10.1 ps at 4
+endpoints with 39 buffers. The pads' 3.08 mW would leave the top at about
+6.1 of 43.6 mW idle (14%, limit 15%), an estimate from run 21e's table that
+only a routed run with its power runs can confirm; top run 23 was not routed
+in this pass.

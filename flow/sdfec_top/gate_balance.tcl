@@ -354,7 +354,9 @@ foreach entry $left_late {
 }
 
 # Pads in rounds, measured each time; a pad on a root also delays the groups nested below it.
-# A group within 20 ps of the target is left as it is.
+# A group within 20 ps of the target is left as it is. A gated group gets its pads behind
+# its gate, where they stop with it: in top run 21 all 203 pads stood before gates and drew
+# 3.08 of the top's 9.16 mW at idle.
 set window 20.0
 set pad_delay 20.0
 set pad_count 0
@@ -383,14 +385,23 @@ for {set round 0} {$round < 6} {incr round} {
     if {$need <= $window} continue
     set count [expr {int(ceil(($need - $window) / $pad_delay))}]
     set root [lindex [dict get $groups $key] 0]
-    lassign [center_of [$root getInst]] x y
+    set inst [$root getInst]
+    lassign [center_of $inst] x y
     for {set index 0} {$index < $count} {incr index} {
-      set old [$root getNet]
       set net [odb::dbNet_create $block clknet_branch_pad_$pad_count]
       $net setSigType CLOCK
-      $root disconnect
-      add_buffer $block $pad_master clock_branch_pad_$pad_count $old $net $x $y
-      $root connect $net
+      if {[is_gate $inst]} {
+        set output [$inst findITerm GCLK]
+        set old [$output getNet]
+        $output disconnect
+        $output connect $net
+        add_buffer $block $pad_master clock_branch_pad_$pad_count $net $old $x $y
+      } else {
+        set old [$root getNet]
+        $root disconnect
+        add_buffer $block $pad_master clock_branch_pad_$pad_count $old $net $x $y
+        $root connect $net
+      }
       incr pad_count
     }
     dict set added $key $count
