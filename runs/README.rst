@@ -90,6 +90,8 @@ top 22c     clock tree (stopped)       --           --            -39.7     not 
 top 22      global route               --           --            -16.4     0               --
 top 23      clock tree                 +4.0         0             repaired  not run         --
 top 23      global route               -5.9         -93           -10.1     0               --
+top 24      clock tree                 +8.4         0             repaired  not run         --
+top 24      global route               +8.7         0             met       0               --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
@@ -116,7 +118,10 @@ in its hold repair, whose worst slack the hold column gives; top 22 is top
 21's tree with the hold fix after global route, whose row gives the hold
 slack that the fix left by the flow's estimate (one-row record, clock tree
 after routing). Top 23 is top 21's placement with the pads of gated branches
-behind their gates and the hold fix (one-row record, idle power by group). Tile F is the first pass to GDS and tile G the second, with M5 straps at
+behind their gates and the hold fix (one-row record, idle power by group),
+and top 24 is top 23 with the clock leaves moved beside their sinks (one-row
+record, clock leaves); its hold column says that the hold fix left no
+endpoint under 0 ps by the flow's estimate. Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the

@@ -316,3 +316,36 @@ endpoints with 39 buffers. The pads' 3.08 mW would leave the top at about
 6.1 of 43.6 mW idle (14%, limit 15%), an estimate from run 21e's table that
 only a routed run with its power runs can confirm; top run 23 was not routed
 in this pass.
+
+Clock leaves beside their sinks (top run 24)
+--------------------------------------------
+
+The 15 lane capture pins over the clock-slew limit in top run 21e hang on one
+leaf buffer that the tree builder had put 50 um east of its 9 flops (the
+buffer at x 369.6 um, the flops at x 314 to 323 um, with 18.4 fF of routed
+wire). The lane column there is only 13 to 23% full, so the place was the
+builder's choice, not a lack of room, and splitting the leaf (top run 22c)
+could not help. After the tree, flow/sdfec_top/leaf_place.tcl now moves every
+leaf buffer whose sinks' middle lies more than 15 um away to that middle,
+before the branches are balanced. On top run 21's placement with the pads
+behind the gates (top run 24, 6 threads): 58 leaves moved; register clock
+pins over 60 ps at SS by a placement estimate (an STA session of our own
+outside the flow) 15 before and 8 after, the 8 left being the tiles' clk
+pins at the ends of their spokes, and the flop above from 58.3 to 19.5 ps.
+The branches came closer as well:
+
+==================================  ===============  ===============  ===============
+figure                              top run 21       top run 23       top run 24
+==================================  ===============  ===============  ===============
+branch means after the tree         505.9 to 564.6   505.2 to 564.6   505.2 to 551.1
+setup after the tree                +10.2 ps         +4.0 ps          +8.4 ps
+hold repair after the tree          -28.2 ps         -28.8 ps         -18.9 ps
+setup after global route            -6.2 ps          -5.9 ps          +8.7 ps
+hold repair after global route      -37.3 ps         -26.9 ps         -14.2 ps
+hold after the hold fix             --               -10.1 ps         met (30 buffers)
+overflow                            0                0                0
+==================================  ===============  ===============  ===============
+
+Top run 24 is the flow as committed at the end of this pass. It was judged at
+global route only; the detailed route of this pass ran on top run 22, started
+before the leaf and pad changes.

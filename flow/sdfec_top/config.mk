@@ -104,6 +104,8 @@ export TOP_GATE_COPIES = u_window.u_icg_read_address.u_cell u_scheduler.u_icg_hi
 export TOP_GATE_COPY_BIN = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# leaf buffers farther than this (um) from their sinks' middle move there after the tree
+export TOP_CLOCK_LEAF_REACH = 15
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/displacement.tcl
 # hold checks left by the repair after global route, fixed at their endpoints
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_fix.tcl

@@ -123,6 +123,7 @@ dict for {inst_name pins} $srams {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW_DIR)/leaf_place.tcl
 source $::env(TOP_FLOW_DIR)/gate_balance.tcl
 source $::env(TOP_FLOW_DIR)/clock_trunk.tcl
 

@@ -78,7 +78,7 @@ named.
 | top setup after global route | within a few tens of ps | -6.2 ps after repair | top run 21 |
 | top sign-off | PASS | FAIL, 23 checks pass (DRC, LVS, routing, equivalence, bench, coverage, mutants, power); open: setup -8.3 ps (func SS), hold -29.8 ps (func FF, din_llr), port skew 56.4 ps, clock-pin slew 86.9 ps (TT), 12 slew pins (worst 0.328 ns), die | sign-off of top run 21e; signoff/pending |
 | top static drop | at most 2.5% | 3.06% VDD, 2.71% VSS, worst at the SRAMs in the center (run 21 with the sources of a shorter strip: 5.95%) | sign-off of top run 21e; pending |
-| top idle power | at most 15% of workload | top's own cells 9.16 of 43.61 mW, 21.0%; whole block 7.4% | `make idle-power`, top run 21e; pending |
+| top idle power | at most 15% of workload | top's own cells 9.16 of 43.61 mW, 21.0%, of which 3.08 mW in clock pads now moved behind the gates (top run 23, not routed); whole block 7.4% | `make idle-power`, top run 21e; pending |
 | top flat timing | met in every mode at SS and FF | func SS setup -49.9 ps, func FF hold -22.7 ps, shift FF hold -10.6 ps | `make flat-timing`, top run 21e; pending |
 | skew across the hierarchy | at most 100 ps | 124.4 ps SS, 112.4 ps FF (run 10: 254.3, 131.4 ps) | `make skew`, top run 21e; pending |
 | channel nets | straight, on their track, no cell | 1,411 of 8,308 off track, 1,405 in the two center channels | `make layout-channels`, top run 21e; pending |
@@ -111,7 +111,10 @@ that took the gate enables off din, power sources written from the strip as
 built (the east tile's drop from 5.95% to under the center's 3.06%, with a
 check that keeps them current), the ECO stage's slew swaps, and the hold fix
 after global route (din_llr from -37.3 to -16.4 ps by the flow's estimate,
-top run 22, not yet routed).
+top run 22), and the pads of gated clock branches moved behind their gates,
+where they stop at idle (3.08 of the top's 9.16 mW idle in top run 21e; top
+run 23 keeps the same balance and leaves hold at -10.1 ps after the hold fix
+by the flow's estimate). Top runs 22 and 23 are judged at global route only.
 
 Open: the top's sign-off (setup by one endpoint, din hold at FF, drop in the
 center, port skew, clock-pin slew, slew on one net, die); the outline,
