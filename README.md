@@ -114,7 +114,10 @@ after global route (din_llr from -37.3 to -16.4 ps by the flow's estimate,
 top run 22), and the pads of gated clock branches moved behind their gates,
 where they stop at idle (3.08 of the top's 9.16 mW idle in top run 21e; top
 run 23 keeps the same balance and leaves hold at -10.1 ps after the hold fix
-by the flow's estimate). Top runs 22 and 23 are judged at global route only.
+by the flow's estimate), and the clock leaves moved beside their sinks (top
+run 24: the lane leaf of the clock-slew misses from 58.3 to 19.5 ps by the
+placement estimate, setup +8.7 ps and hold met at global route). Top runs 22
+to 24 are judged at global route only; top run 24 is the flow as committed.
 
 Open: the top's sign-off (setup by one endpoint, din hold at FF, drop in the
 center, port skew, clock-pin slew, slew on one net, die); the outline,
