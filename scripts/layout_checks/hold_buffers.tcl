@@ -9,12 +9,12 @@ set cells 0.0
 set hold 0.0
 set count 0
 # repair_timing -hold names every buffer it inserts hold<n> under the hierarchy of its net
-# (u_lanes/hold5235), and no other step uses that name.
+# (u_lanes/hold5235), and the top's hold fix after global route names its own hold_fix_<n>.
 foreach inst [$block getInsts] {
   if {![logic_cell $inst]} continue
   set area [area_um2 [$inst getMaster]]
   set cells [expr {$cells + $area}]
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {(^|/)hold(_fix_)?[0-9]+$} [$inst getName]]} {
     incr count
     set hold [expr {$hold + $area}]
   }
@@ -36,7 +36,8 @@ if {[info exists ::env(LOGS)]} {
     if {![file exists $log] || ![regexp {^([0-9])_} [file tail $log] -> log_stage] || $log_stage > $stage} continue
     set file [open $log]
     foreach line [split [read $file] \n] {
-      if {[regexp {Inserted ([0-9]+) hold buffers} $line -> inserted]} {
+      if {[regexp {Inserted ([0-9]+) hold buffers} $line -> inserted] ||
+          [regexp {^hold fix: ([0-9]+) buffers kept} $line -> inserted]} {
         incr logged $inserted
         lappend logs [file tail $log]
       }
@@ -46,7 +47,7 @@ if {[info exists ::env(LOGS)]} {
 }
 if {$logged > 0 && $count == 0} {
   give_up $check "the logs report $logged hold buffers inserted ([join [lsort -unique $logs] {, }]),\
-but no instance in $::env(DB) is named hold<n>"
+but no instance in $::env(DB) is named hold<n> or hold_fix_<n>"
 }
 
 set share [expr {100.0 * $hold / $cells}]
