@@ -349,3 +349,31 @@ overflow                            0                0                0
 Top run 24 is the flow as committed at the end of this pass. It was judged at
 global route only; the detailed route of this pass ran on top run 22, started
 before the leaf and pad changes.
+
+Where the hold buffers go (top run 24)
+--------------------------------------
+
+The top's hold buffers (9.23% of its cell area at top run 24's global route,
+against under 8%) were traced on top run 24's tree database in an STA session
+of our own: each buffer's worst hold path, its launch and capture registers,
+and the branch (gate or buffer) that clocks each. Of 4,513 buffers traced:
+
+================================================  =======
+launch branch to capture branch                   buffers
+================================================  =======
+feeder stage to feeder stage (commit to start,    1,177
+start to beat 2, beat 2 to beat 4, hold to
+commit), each stage behind a gate of its own
+lane launch registers to the tiles' inputs        1,127
+din ports to the feeder's hold and commit stages  544
+window and lane registers to SRAM inputs          about 500
+output counters to the APB snapshot               85
+================================================  =======
+
+The feeder's stages pass data flop to flop with little logic between them,
+and every stage hangs on a gate of its own, so the skew between those gates
+plus the derates on their own branches must be made up by delay on every bit.
+A balance that puts the feeder's gates under one parent (so that the common
+path takes the derate off) or that holds them within a few ps of each other
+would remove most of the first row; the lane-to-tile row follows from the
+tiles' insertion against the lane gates. Neither is built yet.
