@@ -41,8 +41,8 @@ in the center, port skew 56.4 ps, clock-pin slew 86.9 ps, 12 slew pins, die
 101,903 um2. Every miss is in signoff/pending with its figure and cause
 (runs/, top one-row record).
 
-Two RTL changes came in this pass, each with its report (the specification's
-freeze section): clock gates for idle power (top run 10's idle report), and
+Two RTL changes came after the freeze, each with its report (the
+specification's freeze section): clock gates for idle power (top run 10's idle report), and
 the enables of the history and read-address gates taken off din (the clock
 tree of top runs 18a and 19). On the latter the top met setup after the
 clock tree (+10.2 ps, top run 21) where run 19 had missed by 54.4 ps.
@@ -54,9 +54,9 @@ named.
 | target | required | measured | run |
 |---|---|---|---|
 | decoded bits per cycle | at least 63.9 | 64.0 | bench, workload run (tile ECO sign-off) |
-| bench runs on RTL and on both netlists | all pass | tile 16 of 16 items with gatesim; top 16 of 16 on the changed RTL | tile ECO sign-off; top function run |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile ECO sign-off; top function run on the changed RTL |
-| mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30, 14 of 20; top 30 of 30, 18 of 20 | tile ECO sign-off; top function run on the changed RTL |
+| bench runs on RTL and on both netlists | all pass | tile 16 of 16 items with gatesim; top 16 of 16 and gatesim 24 of 24 | tile ECO sign-off; sign-off of top run 21e |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile ECO sign-off; sign-off of top run 21e |
+| mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30, 14 of 20; top 30 of 30, 18 of 20 | tile ECO sign-off; sign-off of top run 21e |
 | lane monitors (own check) | every tile's lanes keep the protocol | 12 of 12 tests, 8 tiles | `make lane-monitors` on the changed RTL |
 | window loop | at most 38 cycles | 37 | `make window-loop` on the changed RTL |
 | four-state reset | no control output unknown | 0 unknown at both levels | `make xprop` on the changed RTL |
