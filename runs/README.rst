@@ -88,6 +88,8 @@ top 22a     clock tree (stopped)       --           --            --        not 
 top 22b     clock tree (stopped)       --           --            -63       not run         --
 top 22c     clock tree (stopped)       --           --            -39.7     not run         --
 top 22      global route               --           --            -16.4     0               --
+top 22      detailed route             --           --            --        --              0
+top 22      ECO, sign-off in part      -5.4         -5.4          -13.2     --              --     6,041
 top 23      clock tree                 +4.0         0             repaired  not run         --
 top 23      global route               -5.9         -93           -10.1     0               --
 top 24      clock tree                 +8.4         0             repaired  not run         --

@@ -377,3 +377,44 @@ A balance that puts the feeder's gates under one parent (so that the common
 path takes the derate off) or that holds them within a few ps of each other
 would remove most of the first row; the lane-to-tile row follows from the
 tiles' insertion against the lane gates. Neither is built yet.
+
+Top run 22 routed
+-----------------
+
+Top run 22 (top run 21's tree with the hold fix after global route) was
+routed in detail at 8 threads: 32,355 violations after the first iteration,
+9,564, 8,416, then 36, 24 and 17, and none after 8,751 s, at up to 24.5 GB.
+The ECO stage (4 threads) made 128 Vt swaps and gave 2 slew drivers their
+SLVT twin; by its own extraction setup went from -31.5 to +1.8 ps and hold
+at FF stood at -16.2 ps (run 21: -28.3 ps). Sign-off ran on it without the
+RTL-level checks, whose inputs are those of top run 21e (``--only`` with every
+group but bench, coverage, mutants and rtl, 12 cores, about 20 minutes):
+
+=============  ============================================  ============================================
+check          top run 21e                                   top run 22
+=============  ============================================  ============================================
+passing        23 checks, all groups run                     20 checks of the groups run, DRC, LVS,
+                                                             equivalence, gatesim, power and levels among
+                                                             them
+setup func SS  -8.3 ps, din_row_start to bank_read_enable    -5.4 ps, the same endpoint
+hold func FF   -29.8 ps, 32 endpoints, din_llr into the      -13.2 ps, 20 endpoints, lane registers into
+               feeder                                        u_tile_w0's inputs; din_llr met
+hold func TT   -18.7 ps                                      met
+port skew      56.4 ps at SS                                 55.5 ps at SS, 48.5 at TT, 45.4 at FF
+clock slew TT  86.9 ps, 15 pins                              88.4 ps, 9 pins
+slew           12 pins, worst 0.328 ns                       19 pins, worst 0.353 ns
+drop           3.06% VDD, 2.71% VSS                          the same
+hold buffers   9.55% of the top's cell area                  9.73% (5,819)
+channel nets   1,411 of 8,308 off track                      1,415
+=============  ============================================  ============================================
+
+The hold fix did what it was written for: din_llr into the feeder no longer
+misses at FF or TT. The misses left at FF are lane registers into the tiles'
+inputs, the second-largest group of hold buffers above. Top run 22 has
+neither the pads behind the gates nor the leaves beside their sinks, so its
+idle power and clock slew are those of the old tree.
+
+.. image:: pictures/sdfec_top_run22_final.png
+
+The picture was written by flow/common/layout_image.tcl, as ``make
+layout-pictures`` runs it, from top run 22's database after the ECO stage.

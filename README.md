@@ -38,8 +38,12 @@ FAIL, with 23 checks passing (DRC, LVS, routing, equivalence, bench on both
 netlists, coverage, mutants and power among them) and these open: setup -8.3
 ps (one endpoint), hold -29.8 ps at FF on din_llr into the feeder, drop 3.06%
 in the center, port skew 56.4 ps, clock-pin slew 86.9 ps, 12 slew pins, die
-101,903 um2. Every miss is in signoff/pending with its figure and cause
-(runs/, top one-row record).
+101,903 um2. Top run 22, the same tree with the hold fix after global route,
+was then routed with no violations (2 h 26 min) and signed off in all but the
+RTL-level groups: 20 checks pass (DRC, LVS, levels among them), din_llr meets
+hold, and it leaves setup -5.4 ps, hold -13.2 ps at FF on lane registers into
+a tile, the same drop, port skew 55.5 ps and 19 slew pins. Every miss is in
+signoff/pending with its figure and cause (runs/, top one-row record).
 
 Two RTL changes came after the freeze, each with its report (the
 specification's freeze section): clock gates for idle power (top run 10's idle report), and
@@ -69,18 +73,19 @@ named.
 | tile cells, area | plan 26,000 cells | 31,384 after synthesis; cells 5,102 um2 in a core of 8,519 um2 | tile run H2 |
 | tile starting utilization | 52% | 51.96% | `make layout-checks`, tile run H2 |
 | SLVT share | at most 25% a level | tile 1.15%; top 5.78% of cells (4.24% of area), both after the ECO stage | `make layout-checks`, tile; ECO report, top run 21 |
-| hold buffers | under 8% of cell area | tile 4.03%; top 9.55% (5,652 buffers) | `make layout-checks`, tile run H2 and top run 21e; pending |
+| hold buffers | under 8% of cell area | tile 4.03%; top 9.55% (5,652 buffers; run 22: 9.73%) | `make layout-checks`, tile run H2 and top runs 21e and 22; pending |
 | top outline | about 6:1, aspect 5.5 to 6.5, die at most 92,500 um2 | 818.694 x 124.470 um, 6.58:1, 101,902 um2 (one-row center); two-row 742.176 x 124.470 um, 5.96:1 overflowed | `make layout-checks`, top runs 17 and 21; pending |
 | top starting utilization | 52% of the center span outside SRAMs and halos | 24.79% (one-row center) | `make layout-checks`, top run 21; pending |
 | top global route | no overflow | 0 (one-row, run 21); 18,974 congested gcells (two-row, run 17) | top runs 17 and 21 |
-| top detailed route | no violations | 0 after 2 h 58 min | top run 21 |
+| top detailed route | no violations | 0 after 2 h 58 min (run 21), 2 h 26 min (run 22) | top runs 21 and 22 |
 | top setup after the ECO stage | not negative | -30.1 to -3.4 ps by the flow's extraction, hold unchanged, slew pins 13 to 12 | `make top-eco`, top run 21e |
 | top setup after global route | within a few tens of ps | -6.2 ps after repair | top run 21 |
 | top sign-off | PASS | FAIL, 23 checks pass (DRC, LVS, routing, equivalence, bench, coverage, mutants, power); open: setup -8.3 ps (func SS), hold -29.8 ps (func FF, din_llr), port skew 56.4 ps, clock-pin slew 86.9 ps (TT), 12 slew pins (worst 0.328 ns), die | sign-off of top run 21e; signoff/pending |
+| top sign-off, latest route | PASS | FAIL, 20 of the groups run pass (DRC, LVS, levels, gatesim, equivalence, power); open: setup -5.4 ps, hold -13.2 ps (FF, lane registers into u_tile_w0), port skew 55.5 ps, clock-pin slew 88.4 ps (9 pins), 19 slew pins (0.353 ns), drop 3.06% | sign-off of top run 22 without the RTL-level groups |
 | top static drop | at most 2.5% | 3.06% VDD, 2.71% VSS, worst at the SRAMs in the center (run 21 with the sources of a shorter strip: 5.95%) | sign-off of top run 21e; pending |
 | top idle power | at most 15% of workload | top's own cells 9.16 of 43.61 mW, 21.0%, of which 3.08 mW in clock pads now moved behind the gates (top run 23, not routed); whole block 7.4% | `make idle-power`, top run 21e; pending |
-| top flat timing | met in every mode at SS and FF | func SS setup -49.9 ps, func FF hold -22.7 ps, shift FF hold -10.6 ps | `make flat-timing`, top run 21e; pending |
-| skew across the hierarchy | at most 100 ps | 124.4 ps SS, 112.4 ps FF (run 10: 254.3, 131.4 ps) | `make skew`, top run 21e; pending |
+| top flat timing | met in every mode at SS and FF | func SS setup -49.9 ps, func FF hold -22.7 ps, shift FF hold -10.6 ps (run 22: -45.7, -23.9, -11.6 ps) | `make flat-timing`, top runs 21e and 22; pending |
+| skew across the hierarchy | at most 100 ps | 124.4 ps SS, 112.4 ps FF (run 22: 123.5, 111.4 ps; run 10: 254.3, 131.4 ps) | `make skew`, top runs 21e and 22; pending |
 | channel nets | straight, on their track, no cell | 1,411 of 8,308 off track, 1,405 in the two center channels | `make layout-channels`, top run 21e; pending |
 
 Sign-off slack of the tile by mode and corner (the ECO variant of tile run
