@@ -5,8 +5,13 @@ The plan was reviewed before any design work, by reading the requirements and
 the plan and working concrete cases through it. A second review of the plan
 found three more cases, and the project adds the faults it finds itself. Each
 row gives the failing case, its severity, the fix now in the plan or the reason
-for none, and the test or run that covers it. Test names are the testbench's
-runs (``+test=NAME``); runs of the flow are recorded in runs/.
+for none, and the test or run that covers it, ending with its latest result
+and the run that gave it. Test names are the testbench's runs
+(``+test=NAME``), and runs of the flow are recorded in runs/. The tile is
+tested where it stands, in all eight places of the top, and a test passes at
+both levels when it has passed with the RTL and with the synthesized and
+final netlists in both sign-offs. Hollyhock-SDFEC verification gives the
+figures of these runs and of the project's own checks.
 
 First review
 ------------
@@ -28,8 +33,10 @@ First review
      - The outer edge carries read lane 3 too, driven low inside the tile,
        with its valid low, so that lane's bank never clocks.
      - sign-off structure check at both levels (no undriven net), the tile's
-       [[allow]] entry for the constant outputs with its reason, and the
-       bench on netlists (gate simulation, first full pass)
+       [[allow]] entry for the constant outputs with its reason, and the bench
+       on netlists (gate simulation). Structure and gate simulation pass at
+       both levels, in the sign-offs of the ECO variant of tile run H2 and of
+       top run 21e.
    * - R2
      - serious
      - With a second-decode scale of 2 eighths an extrinsic of -1 rounds to 0,
@@ -38,7 +45,9 @@ First review
      - The write-back lane carries the real tile's decisions, and the final
        words are written as hard decisions (+7 or -7), which the output
        reads.
-     - run ``scales`` at (2, 0), (0, 2) and (15, 15), compared with the model
+     - run ``scales`` at (2, 0), (0, 2) and (15, 15), compared with the model.
+       Passes at both levels, in the sign-offs of the ECO variant of tile run
+       H2 and of top run 21e.
    * - R3
      - serious
      - A scale written during a core reset is never acknowledged and the
@@ -50,21 +59,25 @@ First review
        update only the APB copy. After either reset the whole configuration
        is sent again.
      - runs ``core_reset_apb``, ``reset_core``, ``reset_apb``,
-       ``reset_both`` and ``handshake``
+       ``reset_both`` and ``handshake``. All five pass at both levels,
+       in the sign-offs of the ECO variant of tile run H2 and of top run 21e.
    * - R4
      - moderate
      - When input stops, the last 127 rows never get their second decode and
        never leave.
      - A flush runs phantom rows until every row has left, then leaves the
        window empty.
-     - runs ``flush`` and ``gapped``, and every case that ends with a flush
+     - runs ``flush`` and ``gapped``, and every case that ends with a flush.
+       All pass at both levels, in the sign-offs of the ECO variant of tile run
+       H2 and of top run 21e.
    * - R5
      - moderate
      - A core reset in mid-traffic makes the first rows read 128 positions as
        certain zeros, so almost every real half is miscorrected.
      - Control bit stream_start. When it is clear, a decode that reads a row
        from before the stream is bypassed.
-     - run ``start_clear``, compared with the model
+     - run ``start_clear``, compared with the model. Passes at both levels, in
+       the sign-offs of the ECO variant of tile run H2 and of top run 21e.
    * - R6
      - serious
      - The SRAM abstract blocks M1 to M4, so over the two SRAM rows only M6
@@ -73,29 +86,39 @@ First review
      - Bank pair columns in bit-reversed order, maps as three-stage rotators
        that follow it, so every cut carries at most 1,280 bits; no M6 straps
        in the center.
-     - the top's first global route overflowed (so P5); the third routes
-       with no overflow (runs)
+     - the top's first global route overflowed (so P5), and the later
+       routes of the one-row center are covered with P5. Passes, as P5.
    * - R7
      - serious
      - 48 mW of SRAM in about 0.012 mm2 gives 3.5 to 7% drop with 50 um
        bumps, over the top's share.
      - Bumps at 25 um per rail over the center; shares of 0.5% in the tile
        and 2.5% at the top.
-     - sign-off ir at both levels (first full pass)
+     - sign-off ir at both levels. Passes for the tile in the sign-off of
+       the ECO variant of tile run H2 (P8). Open at the top in the full
+       sign-off of top run 21e (D2), in signoff/pending.
    * - R8
      - moderate
      - A 100 um center cannot hold 16 SRAMs with halos, the lane columns and
        the top's cells at 52%.
      - Top estimate of about 16,000 cells; center width from the first
        synthesis.
-     - first synthesis cell count and the floorplan check
+     - first synthesis cell count and the floorplan check, now the
+       sign-off size check and the top's starting-utilization check. The
+       size check passes in the full sign-off of top run 21e. The SRAM row
+       sets the center's width, so the center span starts far under 52%.
+       Open: the utilization check fails on top run 21's floorplan (D1), in
+       signoff/pending.
    * - R9
      - moderate
      - Lane pins on consecutive tracks fill a narrow band of the edge, and the
        feedthroughs then collide with the M6 straps.
      - Pins spread over the whole edge, lanes interleaved bit by bit (M4 track
        16i + 4m), M6 pins between the straps.
-     - the tile's first global route: no overflow, M4 at 48% (runs)
+     - the tile's first global route: no overflow, M4 at 48% (runs). The
+       taller tile of the revised outline also routed globally with no
+       overflow (tile run H). Passes: the routing check finds no violation
+       in the sign-off of the ECO variant of tile run H2.
 
 Second review
 -------------
@@ -120,9 +143,12 @@ Second review
        leaves free at beat b. The flush runs on until those rows have left,
        and a second decode writes its real tile as hard decisions where no
        later decode will.
-     - every bench run compares dout with the model, which takes each bit
-       after its last decode; the model's own check counts the bits that a
-       second(q + d) changed after second(q)
+     - every bench run compares dout with the model, which takes each bit after
+       its last decode; the model's own check counts the bits that a
+       second(q + d) changed after second(q). Every run passes at both levels,
+       in the sign-offs of the ECO variant of tile run H2 and of top run 21e,
+       and the model's self-check (``model/check_model.py``) passes on the
+       committed cases.
    * - C2
      - serious
      - After a core-only reset, rows arrive before the configuration returns
@@ -132,7 +158,8 @@ Second review
        last tile is out of reset.
      - run ``disabled`` (enable cleared, core reset, rows sent: none may be
        decoded) and ``core_reset_apb`` (rows after the reset use the new
-       scales)
+       scales). Both pass at both levels, in the sign-offs of the ECO variant
+       of tile run H2 and of top run 21e.
    * - C3
      - serious
      - With stream_start clear, a tile cannot be told to pass a row through,
@@ -141,7 +168,8 @@ Second review
        hard-decision rule), sampled with start, through the feedthroughs.
        A bypassed tile returns its input, the signs as decisions and no
        corrections.
-     - run ``start_clear``, compared with the model
+     - run ``start_clear``, compared with the model. Passes at both levels, in
+       the sign-offs of the ECO variant of tile run H2 and of top run 21e.
 
 Found in the project
 --------------------
@@ -163,7 +191,8 @@ Found in the project
      - In those two cases the center writes the second decode's real tile as
        hard decisions from the lane's decision bits.
      - runs ``flush``, ``scales`` (scale 0 in the second decode) and
-       ``start_clear``
+       ``start_clear``. All three pass at both levels, in the sign-offs of the
+       ECO variant of tile run H2 and of top run 21e.
    * - P2
      - minor
      - The write-back lane had no way to report a decode that found no
@@ -171,7 +200,9 @@ Found in the project
        corrections.
      - A failed decode reports the count 15, which no decode can reach
        (at most 8).
-     - counter checks in ``workload``, ``gapped`` and ``scales``
+     - counter checks in ``workload``, ``gapped`` and ``scales``. All three
+       pass at both levels, in the sign-offs of the ECO variant of tile run H2
+       and of top run 21e.
    * - P3
      - moderate
      - The minimum core reset was given as 48 clk cycles, which is 39.98 ns,
@@ -179,7 +210,8 @@ Found in the project
        core-in-reset flag.
      - The minimum is 49 clk cycles.
      - runs ``reset_core``, ``reset_both`` and ``handshake`` (resets of 49
-       cycles)
+       cycles). All three pass at both levels, in the sign-offs of the ECO
+       variant of tile run H2 and of top run 21e.
    * - P4
      - moderate
      - A read lane's valid bit enables the clock gate of the tile's receive
@@ -190,7 +222,10 @@ Found in the project
        ps outside and 358 inside, and the sending side leaves them 368 ps
        outside, so the hop still closes. The write-back lane's valid bit
        had the same miss (64 ps in tile run F's first clock tree).
-     - sign-off timing of the tile (tile runs F and G)
+     - sign-off timing of the tile (tile runs F and G). Passes in the
+       sign-off of the ECO variant of tile run H2, where a read lane's valid
+       bit into its clock gate (``inner_rd_valid[3]``) is the worst setup
+       path at SS and still meets.
    * - P5
      - serious
      - The center of the first top floorplan (two rows of eight SRAMs, 67 of
@@ -199,7 +234,11 @@ Found in the project
      - The SRAMs stand in one row of sixteen in the plan's pair order, which
        leaves every horizontal layer over about 70% of the height. Turned
        SRAMs in four rows were tried first and have no legal pin access.
-     - the top's third global route: no overflow (runs)
+     - the top's third global route: no overflow (runs). The one-row
+       center on the taller tiles keeps the same SRAM row. Passes: top run
+       21 routed globally with no overflow and in detail with no
+       violations, and the routing check passes in the full sign-off of top
+       run 21e.
    * - P6
      - serious
      - At the top the tree builder counts the clock gates as macros with the
@@ -211,7 +250,11 @@ Found in the project
        Gate branches are padded to one arrival, the SRAMs hang on the
        register tree, and the tiles get a trunk of their own in the clock
        band, with a delay at the port that meets their insertion.
-     - top runs 7 to 9 (runs, top clock tree record), flat skew check
+     - top runs 7 to 9 (runs, top clock tree record), and the skew check
+       across the hierarchy. The registers are now clocked about 616 ps
+       after the port at SS. Open: the skew check fails on top run 21e, and
+       sign-off's port skew is 56.4 ps against 41.65 ps in the full sign-off
+       of top run 21e (bank write enables late), both in signoff/pending.
    * - P7
      - moderate
      - With BUFx2 as the only hold buffer and the center placed at a density
@@ -220,14 +263,18 @@ Found in the project
      - The hold buffers HB1xp67 to HB4xp67 are allowed and the top is placed
        at a density of 0.55, since the SRAM row leaves the center's logic
        under a third of its span.
-     - top run 9: global route converges (runs)
+     - top run 9: global route converges (runs). Top run 21 also routed
+       globally with no overflow. Open: the hold buffers of top
+       run 21e take more than the 8% of the top's cell area that the plan
+       allows (layout checks), in signoff/pending.
    * - P8
      - moderate
      - With M5 straps every 5.4 um the tile's static drop was 1.0% on VDD
        and 1.2% on VSS against its 0.5% share, most of it in the rails
        between straps.
      - M5 straps every 2.7 um.
-     - sign-off ir of the tile (tile run G)
+     - sign-off ir of the tile (tile run G). Passes in the sign-off of the
+       ECO variant of tile run H2, with 0.43% on VDD and 0.44% on VSS.
 
 Review of the revised outline
 -----------------------------
@@ -261,7 +308,9 @@ in the same way, against the requirements and the first pass's figures.
        along the band's middle and over the SRAM columns. The band cannot
        grow within the die goal, so the top went back to the one-row center
        on the taller tiles (top run 21: no overflow), and the outline, aspect
-       and utilization stand in signoff/pending.
+       and utilization stand in signoff/pending. Open: on top run 21 the
+       aspect and utilization checks fail, and the die misses its goal in
+       the full sign-off of top run 21e.
    * - D2
      - serious
      - The center keeps only M5 and M7 straps, both vertical, so an M5 strap
@@ -282,4 +331,4 @@ in the same way, against the requirements and the first pass's figures.
        and 2.71% VSS at gen_bank[4] (limit 2.5%), worst in the 3 um gaps
        between SRAM columns, which only the gap's M5 pair feeds, and at the
        SRAMs' own pins. The floorplan check gives 1.94% at the same spot.
-       The row stays open
+       Open in the full sign-off of top run 21e, in signoff/pending.

@@ -1,28 +1,205 @@
-Hollyhock-SDFEC simulation checks
-=================================
+Hollyhock-SDFEC verification
+============================
 
-Hollyhock-SDFEC has scan chains in the netlists of both levels, two
-asynchronous resets, and a window loop of at most 38 cycles from a decode's
-first SRAM read to its last write-back, on which the schedule depends. The
-``signoff`` run simulates the block through its own testbench, on the RTL and
-on the netlists, in func mode only and without looking inside. We check these
-three things with simulations of our own. Each check is a make target in
-``mk/simulation.mk`` that prints one summary line with its figure and exits
-non-zero on a miss, or when it cannot run (a missing netlist, a tool that
-fails, a log without a verdict). Results go to ``build/checks/simulation``.
+Hollyhock-SDFEC is verified with one testbench at both levels. The
+``signoff`` run simulates ``sdfec_top`` through ``tb/sdfec_tb.sv`` on the RTL
+and on the netlists, in func mode only and without looking inside, and the
+tile is tested where it stands, in all eight places of the top. What that
+bench cannot see we check with scripts of our own: the scan chains of the
+netlists, the four-state behaviour after reset, the window loop of at most 38
+cycles on which the schedule depends, the lane protocol at the tiles' ports,
+and the layout, timing and power targets that sign-off does not judge.
 
-=======================  =====================================================
-target                   what it runs
-=======================  =====================================================
-``scan-shift``           scan shift of the tile netlist, and of the top
-                         netlist with the tile netlist in all eight places
-``xprop``                four-state reset of the RTL of ``sdfec_top`` (with
-                         its tiles) and of ``sdfec_tile`` alone, in Icarus
-``window-loop``          the window loop of ``sdfec_top`` at full rate, in
-                         Verilator
-``simulation-faults``    the planted faults of the three checks, each of
-                         which must make its check fail
-=======================  =====================================================
+The results below come from the newest full sign-off of each level, the ECO
+variant of tile run H2 (SIGNOFF PASS) and top run 21e (SIGNOFF FAIL), and from
+the own checks on the same databases, unless a row names another run. Top run
+22 was signed off without the RTL-level groups, and its figures stand in the
+one-row record (runs/).
+
+Testbench
+---------
+
+Each test is a ``+test=NAME`` run of the bench. It sends rows from the case
+files in ``tests/cases``, which ``model/make_cases.py`` writes from the
+reference model, compares every row on dout with the model, and ends with
+BENCH PASS or BENCH FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - test
+     - what it does
+   * - ``workload``
+     - 1,100 rows at full rate. Measures the decoded bits per cycle over a
+       window of 1,500 cycles and reads the three counters.
+   * - ``idle``
+     - 300 rows, 100 cycles for the tiles to drain, then an idle window of
+       1,400 cycles, which the idle power run reads
+   * - ``gapped``
+     - 400 rows with gaps in the input, then a flush
+   * - ``scales``
+     - Writes without their byte strobes change nothing. Then 300 rows at each
+       of the scales (2, 0), (0, 2) and (15, 15).
+   * - ``flush``
+     - A flush after a half row, a second flush written during the first, the
+       rows of ``flush_b`` that fail every pattern, and four flushes written
+       against full-rate input at different clock phases
+   * - ``reset_core``
+     - a core reset in mid-traffic, then 300 rows
+   * - ``reset_apb``
+     - an APB reset in mid-traffic, after which the registers read their
+       reset values
+   * - ``reset_both``
+     - both resets in mid-traffic, then 300 rows
+   * - ``handshake``
+     - Core and APB resets at every offset of the configuration handshake, a
+       core reset into a counter read, and a write that lands in another's
+       handshake
+   * - ``core_reset_apb``
+     - APB accesses during a core reset, which end with pslverr and no wait
+       state, and a SCALE written in the reset that the rows after it use
+   * - ``start_clear``
+     - stream_start cleared after a core reset in mid-traffic
+   * - ``disabled``
+     - Enable cleared and the core reset, 2,000 rows sent and none decoded,
+       then enable set again
+
+Every test passes at both levels on the RTL, and on the synthesized and the
+final netlist from three random starts and from all ones. The tile's figures
+are those of its own sign-off, in which the top's bench runs with the tile's
+RTL or netlists in all eight places.
+
+=========================  ===========  ==========================  ======================
+figure                     sign-off     ECO variant of tile run H2  top run 21e
+                           bar
+=========================  ===========  ==========================  ======================
+tests on the RTL           all          12 of 12                    12 of 12
+tests on the netlists      all          24 of 24                    24 of 24
+lines covered              90%          404 of 404                  888 of 888
+branches covered           90%          101 of 101                  257 of 257
+mutants caught             26 of 30     29 of 30, 1 more proved     30 of 30
+                                        equivalent
+control mutants caught     14 of 20     14 of 20                    18 of 20, 1 set aside
+decoded bits per cycle     63.9         64.0                        64.0
+=========================  ===========  ==========================  ======================
+
+Every function group passes in both sign-offs. Top run 21e fails on its drop,
+slack, clocks, slew and die area, which stand in signoff/pending, and on its
+levels and record checks, which failed on a stale pending row and on figures
+recorded from an earlier run. Both have since been put right.
+
+The model's self-check (``python3 model/check_model.py``) passes on the
+committed cases with no failure. Among other things it confirms that dout
+carries the decisions of each bit's last decode.
+
+Own checks
+----------
+
+Each own check is a make target that prints a line starting with ``pass`` or
+``FAIL`` with its figure, and exits non-zero on a miss or when it cannot run
+(a missing database or netlist, a tool that fails, a log without a verdict).
+``make own-checks`` runs the first nine below, and ``make handoff`` the last.
+Every check has a fault target that plants a fault and passes only when the
+check fails on it, and ``make simulation-faults`` runs the four faults of the
+simulation checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 28 30
+
+   * - target
+     - what it checks
+     - planted fault
+     - latest result
+   * - ``power-sources-check``
+     - The feed points that sign-off's drop analysis reads are written again
+       from each level's floorplan and must equal the committed files.
+     - ``power-sources-check-fault`` drops the top's last M9 feed point. The
+       check fails on the top, as it should.
+     - Passes on both levels, on the floorplans of tile run H2 and top run
+       21. It had failed on the top's earlier sources, written from top run
+       11's shorter strip.
+   * - ``scan-shift``
+     - Every scan chain of the routed netlists is traced and shifted in
+       Icarus (Scan shift below).
+     - ``scan-shift-fault`` plants three faults on a copy of the tile
+       netlist. Each was caught on the placed tile's netlist.
+     - Passes on the ECO variant of tile run H2 and top run 21e, with 37 of
+       37 paths shifting exactly.
+   * - ``xprop``
+     - Four-state reset of the RTL at both levels (Four-state reset below)
+     - ``xprop-fault`` removes the reset of dout_valid. Caught on the RTL of
+       the first pass, with 50 unknown samples.
+     - Passes on the RTL of top run 21e, with no unknown control output at
+       either level.
+   * - ``window-loop``
+     - The loop from a decode's first SRAM read to its last write-back at
+       every tile position, at most 38 cycles (Window loop below)
+     - ``window-loop-fault`` takes every write 2 cycles late, and adds a
+       register on the write-back hop. Both were caught on the RTL of the
+       first pass.
+     - Passes on the RTL of top run 21e, 37 cycles at most over 2,073
+       decodes. It has not been run on a netlist.
+   * - ``lane-monitors``
+     - The lane protocol at the ports of all eight tiles during the bench's
+       twelve tests (Lane monitors below)
+     - ``lane-monitors-fault`` holds the tile's ``read_valid[1]`` at 1
+       (mutant 26). All 12 tests fail with it, on the tile RTL as signed off.
+     - Passes on the RTL of top run 21e, 12 of 12 tests. Of the netlists,
+       only tile run H's final netlist has been run (48 of 48 runs pass).
+   * - ``layout-checks``
+     - Starting utilization (52%), SLVT share (at most 25%), hold buffers
+       (under 8% of the cell area), the top's aspect (5.5 to 6.5), channel
+       nets, wires over the tiles and clock-pin slew against Liberty, as
+       Hollyhock-SDFEC layout checks describes
+     - ``layout-faults`` plants a fault for each check. All were caught, the
+       hold-buffer fault again after the hold fix's buffers were counted too.
+     - The tile passes all four of its checks (utilization 51.96%, SLVT
+       1.15%, hold buffers 4.03%). The top fails four, all in
+       signoff/pending: utilization 24.79% of the center span on top run 21's
+       floorplan, aspect 6.58:1, hold buffers 9.55% of its cell area (5,652)
+       and 1,411 of 8,308 channel nets off their track on top run 21e. Its
+       SLVT share (5.78%), wires over the tiles and clock-pin slew pass.
+   * - ``flat-timing``
+     - Setup and hold of the whole strip, the top's netlist with each tile
+       linked to the tile's netlist and parasitics, in func and shift at SS
+       and FF (Hollyhock-SDFEC flat timing and clock skew)
+     - ``flat-timing-fault`` removes ``u_tile_e2`` from the top netlist, and
+       sets clk to 600 ps. Both were caught on inputs from before the final
+       databases.
+     - Fails on top run 21e with the ECO variant of tile run H2, in
+       signoff/pending: func SS setup -49.9 ps, func FF hold -22.7 ps, shift
+       FF hold -10.6 ps.
+   * - ``skew``
+     - The spread of clk's arrival over every register clock pin of the
+       strip, at most 100 ps at SS and at FF
+     - ``skew-fault`` puts eight delay cells before ``u_tile_e1/clk``.
+       Caught on inputs from before the final databases.
+     - Fails on top run 21e, in signoff/pending: 124.4 ps at SS and 112.4 ps
+       at FF.
+   * - ``idle-power``
+     - Power over the idle test's window, from a second sign-off power run,
+       at most 15% of the workload power, for each level and for the whole
+       block
+     - ``idle-power-fault`` gives a level that idles at 20%, and a block
+       whose top passes at 10% while its tiles idle at 30%. Both fail, as
+       they should.
+     - The tile passes at 4.3% (1.01 of 23.62 mW) and the whole block at
+       7.4%. The top's own cells fail at 21.0% (9.16 of 43.61 mW) on top run
+       21e, in signoff/pending.
+   * - ``handoff``
+     - GDS, LEF, Liberty, netlists, SPEF, mode SDCs and the tile pin map of
+       both levels, written to ``build/handoff`` and read back
+       (Hollyhock-SDFEC integration notes)
+     - ``handoff-fault`` drops a pin from the pin map, gives the SS Liberty
+       as the FF one, and the top's GDS as the tile's. All three were caught
+       on the views of tile run G and top run 10.
+     - Passes on the ECO variant of tile run H2 and top run 21e, 23 checks.
+
+The faults of the scan, layout, flat-timing, skew and handoff checks were
+last run on the netlists and databases of their time, before the final ones,
+and those of xprop and window-loop on the RTL of the first pass.
 
 Scan shift
 ----------
@@ -62,60 +239,38 @@ inverted when the count of inversions is odd. The scan inputs toggle at
 random during the first 100 cycles, which the comparison covers, and then
 hold. This keeps the logic behind the flops quiet, which sets the run time.
 
-The flow's final netlists (``6_final.v``) are the default, and
-``TILE_NETLIST`` and ``TOP_NETLIST`` name others. Neither level had been
-routed yet, so the check ran on netlists written from earlier databases by
-``make scan-placed-netlists``, which copies them first. We ran it three times:
+The default netlists are the final ones after the ECO stage
+(``eco/6_final.v`` of each level), and ``TILE_NETLIST`` and ``TOP_NETLIST``
+name others. The chains of the routed netlists of the ECO variant of tile run
+H2 and top run 21e are below. Before either level was routed, the check ran
+three times on netlists written from earlier databases by ``make
+scan-placed-netlists`` (the tile and the top after their clock trees or
+placed), and every path shifted exactly in those runs too.
 
-=================================  =================================  =========
-tile netlist                       top netlist                        paths
-=================================  =================================  =========
-the tile after its clock tree      the top after its clock tree       37 of 37
-(``4_cts.odb``)                    (``4_cts.odb``), on views of that  shift
-                                   tile                               exactly
-the tile after its clock tree      the top's placed database          37 of 37
-(``4_cts.odb``)                    (``3_place.odb``)                  shift
-                                                                      exactly
-the tile's placed database         the top placed in the check's own  37 of 37
-(``3_place.odb``)                  build folder, on views of that     shift
-                                   tile, before the flow's top run    exactly
-                                   had placed it
-=================================  =================================  =========
+=============  ==============================  ==================  =======================
+chains         flops, routed netlists          earlier netlists    output, routed netlists
+=============  ==============================  ==================  =======================
+tile 0 to 7    594 (chains 0, 2, 5) or 595     the same            inverted on the
+                                                                   595-flop chains
+tile returns   0                               0                   true
+top 0 to 15    2,376 or 2,380                  the same            true
+top 16 to 19   1,600 (16 to 18), 1,601 (19)    1,593 (16 to 18),   inverted on chain 19
+                                               1,594 (19)          (earlier 16 to 18)
+top 20         40                              40                  true
+=============  ==============================  ==================  =======================
 
-The placements stitch the chains after global placement and repair the design
-afterwards, and the clock tree adds its buffers (162 at the top), so the
-netlists hold whatever buffers the repair and the tree put in. All three runs
-gave the same chains:
-
-=============  =================================  ==========================
-chains         flops                              output
-=============  =================================  ==========================
-tile 0 to 7    594 (chains 0, 2, 5) or 595        inverted on the 595-flop
-                                                  chains
-tile returns   0                                  true
-top 0 to 15    2,376 or 2,380                     true
-top 16 to 19   1,593 (16 to 18) and 1,594 (19)    inverted on chains 16 to 18
-top 20         40                                 true
-=============  =================================  ==========================
-
-The eight tile chains hold all 4,756 scan flops of the tile and chains 16 to
-20 all 6,413 of the top. Chains 0 to 15 are exactly four tile chains each, so
-the top adds no flop to them. The SE pins of 4,801 cells in the tile (flops
-and clock gates) and 6,595 at the top (with the eight tiles' inner_scan_en)
-follow the scan enable. The tile alone runs in about 20 seconds
-(``SCAN_LEVELS=tile``). The whole check takes 6 to 7 minutes and up to 4.5 GB,
-most of it in clocking the 44,000 flops of the strip for 2,480 cycles.
-
-The routed netlists came later. On the tile as signed off (the ECO variant of
-tile run H2) and top run 21e, both after the ECO stage, the check again
-passes: 37 of 37 paths shift exactly, tile chains of 594 and 595 flops, top
-chains of 40 to 2,380 flops, and 4,801 and 6,647 scan enable pins. The top's
-chains 16 to 18 now hold 1,600 flops each and chain 19 holds 1,601 and is the
-inverted one, against 1,593 and 1,594 in the earlier netlists above.
+The eight tile chains hold all 4,757 scan flops of the tile, and chains 16 to
+20 all 6,441 of the top (6,413 in the earlier netlists). Chains 0 to 15 are
+exactly four tile chains each, so the top adds no flop to them. The SE pins of
+4,801 cells in the tile (flops and clock gates) and 6,647 at the top (with the
+eight tiles' inner_scan_en) follow the scan enable. On the clock-tree
+netlists the tile alone ran in about 20 seconds (``SCAN_LEVELS=tile``), and
+the whole check took 6 to 7 minutes and up to 4.5 GB, most of it in clocking
+the 44,000 flops of the strip for 2,480 cycles.
 
 Three planted faults are made by ``tests/faults/scan_broken_chain.py`` on a
 copy of the tile netlist (``make scan-shift-fault``), one for each part of the
-check:
+check. They were run on the placed tile's netlist:
 
 ==========================================  ====================================
 fault                                       what fails
@@ -189,6 +344,8 @@ Every value keeps its four states. The one difference is that an ``if`` or a
 where the RTL would take the ``else`` arm, so the check errs on the
 pessimistic side.
 
+On the RTL of top run 21e:
+
 ==========  =====================================================  =========
 level       samples after reset                                    unknown
 ==========  =====================================================  =========
@@ -199,7 +356,7 @@ sdfec_tile  139 clk, with 42 lane samples under a qualifier        0
 The planted fault ``tests/faults/xprop_dout_valid_reset.sed`` removes the
 reset of dout_valid from a copy of the output stage (``make xprop-fault``).
 dout_valid then stays unknown through the whole core reset, and the check
-fails with 50 unknown samples.
+fails.
 
 Window loop
 -----------
@@ -230,6 +387,8 @@ scheduler's write line and not from the returning valid bits. A register too
 many on a hop would not lengthen the loop seen on the strobes. It would write
 the wrong beat on schedule.
 
+On the RTL of top run 21e:
+
 ===========  ========  =======  =============
 tile         position  decodes  loop, cycles
 ===========  ========  =======  =============
@@ -243,11 +402,10 @@ u_tile_w2    2         275      35
 u_tile_w3    3         243      37
 ===========  ========  =======  =============
 
-All 2,073 decodes of the run were measured (1,100 first and 973 second
-decodes), with every read on the expected bank, address and edge and every
-write carrying the tile's result. The loop is the same for every decode of a
-position and matches the plan, 1 cycle under the limit at position 3. This
-run used the RTL. It has not been run on a netlist.
+Every decode of the run was measured (1,100 first and 973 second decodes),
+with every read on the expected bank, address and edge and every write
+carrying the tile's result. The loop is the same for every decode of a
+position and matches the plan, 1 cycle under the limit at position 3.
 
 ``make window-loop-fault`` runs two planted faults. With
 ``tests/faults/window_loop_late_writes.args`` the monitor takes every write 2
@@ -262,8 +420,9 @@ Mutants
 
 The ``signoff`` mutants check runs the testbench of ``sdfec_top`` against one
 mutant at a time. At the tile level it uses the same bench, so a tile mutant
-sits in all eight tiles and has to show on dout or on the APB port. The tables
-below list the survivors of the sign-off runs and what we did about each.
+sits in all eight tiles and has to show on dout or on the APB port. The
+survivors and what we did about each are below. The numbers are those of the
+draws in the sign-offs of the ECO variant of tile run H2 and of top run 21e.
 
 Most tile survivors are in the valid and start bits, and the top cannot see
 them. The top uses the valid bits that return from the tiles only as clock
@@ -326,15 +485,16 @@ that bench may not refer into the design at all. The tile's mutant draw in
 the same run caught 30 of 30 and 17 of 20, but those figures do not count.
 We build the monitors with the signoff bench's files and run its twelve tests
 ourselves, with the tile RTL, with the mutated tile netlist of the sign-off
-mutants run (``+signoff_mutant=N``), and with the tile's final netlist.
+mutants run (``+signoff_mutant=N``), and with a final tile netlist.
 
 =================================  ==========================================
 run                                result
 =================================  ==========================================
-tile RTL, 12 tests                 all pass
+RTL of top run 21e, 12 tests       all pass
 no mutant, mutated netlist         all pass
-tile final netlist, 12 tests from  all 48 pass
-all ones and three random starts
+tile run H's final netlist, 12     all 48 pass
+tests from all ones and three
+random starts
 survivors 26, 95, 103, 108         every test fails
 survivors 92, 97, 105              every test passes
 =================================  ==========================================
@@ -381,73 +541,72 @@ survivor   change                                       verdict
                                                         by the lane monitors at ``outer_rst``.
 =========  ===========================================  ==================================================
 
-At the top, survivor 102 (106 in the later draw) holds ``stage_valid[19]`` of ``u_tile_e3`` at 1,
-which keeps that tile's result valid high. Its extrinsic beat counter and
-error slide then advance in every cycle, but the row strobe reloads the slide
-one cycle before beat 0 and start restarts the counter, so the result is the
-same on every beat. The extra valids reach the center through the lanes of
-tiles e2 to e0 and only clock capture registers, so we take this mutant as not
-observable at the top as well. The lane monitors would catch it at
-``inner_wb_valid[0]`` of ``u_tile_e3``, but the top's mutant runs flatten
-``sdfec_top``, so there is no tile port to watch.
+Survivors at the top
+~~~~~~~~~~~~~~~~~~~~
 
-Survivor 3 of the top holds bit 2 of ``first_q`` at 1 in the test of S1 = 0,
-in the decoder of pattern 7 in ``u_tile_w1``. Pattern 7 flips all three least
-reliable positions, and the fault only matters when S1 of that pattern is 0.
-A decode with S1 = 0 and S3 nonzero fails in that pattern, but the mutant
-solves it as a double error with both error values 0 and offers a candidate.
-``u_tile_w1`` runs second decodes only, so the count on dout shows it when
-every other pattern fails too. The last 19 rows of a flushed stream reach
-their second decode with the real half as received, because no later first
-decode rewrites it. ``model/make_cases.py`` therefore ends ``flush_b`` with 8
-rows that fail every pattern in both decodes and whose all-flip pattern has S1
-= 0 and S3 nonzero, drawn against the buffer halves that the model reads. Their
-second decodes run on four consecutive odd slots twice over, so two of them
-land on ``u_tile_w1`` whatever the slot phase. The generator redraws a row until
-a run of the model keeps all 8 that way, and stops with an error if it cannot.
-With the mutant, rows 94 and 98 of ``flush_b`` leave with counts 6 and 5
-instead of 15, and the flush test fails.
+Survivor 105 of the top (102 and 106 in earlier draws) holds
+``stage_valid[19]`` of ``u_tile_e3`` at 1, which keeps that tile's result
+valid high. Its extrinsic beat counter and error slide then advance in every
+cycle, but the row strobe reloads the slide one cycle before beat 0 and start
+restarts the counter, so the result is the same on every beat. The extra
+valids reach the center through the lanes of tiles e2 to e0 and only clock
+capture registers, so we take this mutant as not observable at the top as
+well. The lane monitors would catch it at ``inner_wb_valid[0]`` of
+``u_tile_e3``, but the top's mutant runs flatten ``sdfec_top``, so there is no
+tile port to watch.
 
-=====================  ===============  ===============
-run                    all              control
-=====================  ===============  ===============
-tile, before           29 of 30         14 of 20
-tile, after            29 of 30         14 of 20
-tile, with monitors    30 of 30         17 of 20
-top, before            29 of 30         19 of 20
-top, after             30 of 30         18 of 20
-top, gate enables      30 of 30         18 of 20
-=====================  ===============  ===============
+Survivor 93, ``amount[0]`` stuck at 1 where the decision rotator of the write
+map (``u_window.u_write_final``) loads its shift, changes no SRAM write. The
+rotator loads its shift either at slot 0 or on its first edge after busy was
+low. At slot 0 the amount is WRITE_DELAY - 1 = 23, which is 7 modulo 8, so
+bit 0 is already 1 and only the load after a stop can differ, for at most the
+7 cycles until the next slot 0. The decisions it rotates reach a bank only in
+a hard write, and a write needs a decode on the scheduler's write line. That
+decode has been in the history line since it read beat 0, at least
+WRITE_DELAY cycles earlier, and busy stays high while a decode is in either
+line, so the rotator has passed slot 0 before any write that uses it. The
+mutant therefore alters only the write data of banks whose write enable is
+low. The sign-off sets such a mutant aside only for a kit RAM's pins, and the
+banks here sit behind ``sdfec_sram``, so it stays a survivor. No port of the
+top shows it, and the SRAM pins are inside the flattened top that the mutant
+runs simulate. The draw of top run 21e also sets mutant 97, the enable of the
+scheduler's write-line clock gate stuck at 1, aside by the sign-off's rule.
 
-The row with monitors is the tile's draw with the lane monitors compiled into
-the signoff bench, a run whose design check failed as described above, so the
-tile stands at 29 of 30 and 14 of 20. The top's draw, run again on the same
-RTL and bench, still gives 30 of 30 and 18 of 20 with survivors 93 and 106.
+Survivor 3 of the first pass's draw held bit 2 of ``first_q`` at 1 in the test
+of S1 = 0, in the decoder of pattern 7 in ``u_tile_w1``. Pattern 7 flips all
+three least reliable positions, and the fault only matters when S1 of that
+pattern is 0. A decode with S1 = 0 and S3 nonzero fails in that pattern, but
+the mutant solves it as a double error with both error values 0 and offers a
+candidate. ``u_tile_w1`` runs second decodes only, so the count on dout shows
+it when every other pattern fails too. The last 19 rows of a flushed stream
+reach their second decode with the real half as received, because no later
+first decode rewrites it. ``model/make_cases.py`` therefore ends ``flush_b``
+with 8 rows that fail every pattern in both decodes and whose all-flip pattern
+has S1 = 0 and S3 nonzero, drawn against the buffer halves that the model
+reads. Their second decodes run on four consecutive odd slots twice over, so
+two of them land on ``u_tile_w1`` whatever the slot phase. The generator
+redraws a row until a run of the model keeps all 8 that way, and stops with an
+error if it cannot. With the mutant, rows 94 and 98 of ``flush_b`` leave with
+counts 6 and 5 instead of 15, and the flush test fails.
 
-The gate-enables row is the top's function run (lock, design, bench,
-coverage, mutants) on the RTL whose history line and beat-0 read addresses
-load on the free-running clock (the specification's freeze section): bench 16
-of 16, coverage 100% of lines and branches, survivors 93 and 105, the same two
-mutants as before under the new draw's numbering (105 holds
-``stage_valid[19]`` of ``u_tile_e3`` at 1, which the paragraph above takes as
-not observable at the top).
+Draws so far
+~~~~~~~~~~~~
 
-The top's after run is on the RTL with the clock gates for idle power, whose
-own run gave 29 of 30 and 18 of 20 before the new ``flush_b``. Its draw sets
-one control mutant aside (a clock gate of the scheduler's write line) and
-leaves survivor 93, ``amount[0]`` stuck at 1 where the decision rotator of the
-write map (``u_window.u_write_final``) loads its shift.
+=============================================================  ========  ========
+run                                                            all       control
+=============================================================  ========  ========
+tile, first-pass RTL                                           29 of 30  14 of 20
+tile, with the lane monitors compiled into the bench (void)    30 of 30  17 of 20
+tile, sign-off of the ECO variant of tile run H2               29 of 30  14 of 20
+top, first-pass RTL                                            29 of 30  19 of 20
+top, clock gates for idle power, before the new ``flush_b``    29 of 30  18 of 20
+top, clock gates for idle power, with the new ``flush_b``      30 of 30  18 of 20
+top, full sign-off of top run 21e                              30 of 30  18 of 20
+=============================================================  ========  ========
 
-Survivor 93 changes no SRAM write. The rotator loads its shift either at slot
-0 or on its first edge after busy was low. At slot 0 the amount is
-WRITE_DELAY - 1 = 23, which is 7 modulo 8, so bit 0 is already 1 and only the
-load after a stop can differ, for at most the 7 cycles until the next slot 0.
-The decisions it rotates reach a bank only in a hard write, and a write needs
-a decode on the scheduler's write line. That decode has been in the history
-line since it read beat 0, at least WRITE_DELAY cycles earlier, and busy stays
-high while a decode is in either line, so the rotator has passed slot 0 before
-any write that uses it. The mutant therefore alters only the write data of
-banks whose write enable is low. The sign-off sets such a mutant aside only for
-a kit RAM's pins, and the banks here sit behind ``sdfec_sram``, so it stays a
-survivor. No port of the top shows it, and the SRAM pins are inside the
-flattened top that the mutant runs simulate.
+The tile's RTL has not changed since the RTL freeze, so its draw stands. The
+draw with the lane monitors compiled in came from a run whose design check
+failed, as described above, and does not count. Top run 21e carries both RTL
+changes after the freeze (Hollyhock-SDFEC design specification, RTL freeze). The top's
+function run on that RTL before layout gave the same figures and the same two
+survivors.

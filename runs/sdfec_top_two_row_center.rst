@@ -172,7 +172,10 @@ the SRAMs' own pins meet the east-west buses. The band is 52 um tall between
 the halos; its horizontal tracks on M2, M4 and M6 are about 3,200 before the
 grid's share, and the buses that must cross it take more. Widening it costs
 die area that the goal does not have (92,379 of 92,500 um2), so the floorplan
-cannot remove this cause.
+cannot remove this cause. The two-row center met its starting utilization: the
+project's check gives 51.99% of the center span outside SRAMs and halos on the
+floorplans of both runs (``make layout-utilization-top`` with
+LAYOUT_TOP_FLOORPLAN set to each run's 2_1_floorplan.odb).
 
 Summary
 -------
