@@ -514,9 +514,14 @@ alone. Left to itself, the builder had balanced the tiles against their
 insertion by padding every other sink, clock gates included, and clocked the
 top's registers about 900 ps after the port.
 
-Every register and SRAM clock pin of the block has one arrival target: the
-tiles' clk pins plus the tile's mean insertion at the corner, so that the
-registers on both sides of every hop are clocked together. After the builder,
+Every register and SRAM clock pin of the block has one arrival target, so
+that the registers on both sides of every hop are clocked together. The tiles'
+registers are counted through their clk pin and the tile's own insertion,
+which is read from a table of the routed tile's register arrivals against the
+slew at its clk pin (the view's clock-tree arcs are timed at an ideal slew and
+lay 44 ps under the registers' mean in top run 22). The middle of the tiles'
+spread of arrivals meets the middle of the top's, since the skew limit bounds
+the earliest and the latest register of the whole block. After the builder,
 every register and SRAM pin is grouped by the pin where its branch can be
 delayed alone (a clock gate's clock pin, an SRAM's own clock buffer, or the
 highest buffer above an ungated group that feeds no gate). Late branches are
@@ -526,8 +531,9 @@ their sinks and sized up. Only early groups are padded, with BUFx24, the
 buffer of the tiles' own trees, so that both sides scale alike between SS
 and FF. Each tile gets a spoke of its own from the clock port, with the same
 number of buffers and the same wire as the spoke to the farthest tile, and a
-delay between the port and the register tree brings the top's sinks to the
-target. The clock ports enter at the south end of the center's west lane
+riser buffer right under its clk pin, sized so that the tiles' registers
+meet. A delay between the port and the register tree brings the top's sinks
+to the target. The clock ports enter at the south end of the center's west lane
 column, since the south SRAM row fills the rest of the edge. Skew across the
 hierarchy is measured with the project's skew script after the tree, at SS
 and FF, against 100 ps; port registers must lie within 41.65 ps of their

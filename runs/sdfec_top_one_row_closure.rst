@@ -406,6 +406,9 @@ slew           12 pins, worst 0.328 ns                       19 pins, worst 0.35
 drop           3.06% VDD, 2.71% VSS                          the same
 hold buffers   9.55% of the top's cell area                  9.73% (5,819)
 channel nets   1,411 of 8,308 off track                      1,415
+flat timing    -49.9 ps setup SS, -22.7 ps hold FF, shift    -45.7 ps, -23.9 ps, -11.6 ps
+               hold FF -10.6 ps
+skew           124.4 ps SS, 112.4 ps FF                      123.5 ps SS, 111.4 ps FF
 =============  ============================================  ============================================
 
 The hold fix did what it was written for: din_llr into the feeder no longer
@@ -418,3 +421,86 @@ idle power and clock slew are those of the old tree.
 
 The picture was written by flow/common/layout_image.tcl, as ``make
 layout-pictures`` runs it, from top run 22's database after the ECO stage.
+
+Tile insertion and risers (top run 25)
+--------------------------------------
+
+The "more than 100 ps" that routing seemed to add to every branch (Clock tree
+after routing, above) was a misreading. The branch means in the tree log are
+printed before clock_trunk.tcl puts three root delays of about 133 ps ahead
+of the tree, and the trunk's own line gives top run 22's sinks at 657.8 ps
+where the routed ones average 647.2 ps. In an STA session of our own on top
+run 22's routed placement, the flow's clock estimate (wires as M5) lies 13.1
+ps after sign-off's SS extraction on the mean of the 214 branches, with 5.7
+ps of spread (standard deviation). A clock RC fitted to the extraction
+(r 1.87e-2, c 1.78e-1) moves the mean to -2.8 ps and leaves the spread at 5.6
+ps; no pair of a sweep of 12 did better. So the wire model does not cause the
+skew, and a fitted estimate was not kept.
+
+The tiles trail the center for two other reasons. The trunk took the tile's
+insertion as the midpoint of its view's clock-tree arcs (238.2 ps), which are
+timed at an ideal slew with no derate; the tile's registers sit 276 to 286 ps
+after its clk pin. And the riser, a stage away from the pin, drove 40 to 85 um
+of wire that global route treats as a leaf net and keeps off the clock layers,
+so it went on M2 and gave the tile pins 69 to 127 ps of slew. Pin arrival plus
+the tile's register arrival at that slew reproduces each tile's mean in top
+run 22's flat skew run within 2 ps:
+
+=========  ========  ========  ============  ==========
+tile       pin, ps   slew, ps  pin + table   flat, ps
+=========  ========  ========  ============  ==========
+u_tile_e0  402.9     86.9      681.3         681.3
+u_tile_e1  425.8     127.3     709.9         710.3
+u_tile_w0  425.3     111.2     707.2         707.4
+u_tile_w3  437.5     125.0     721.4         723.2
+=========  ========  ========  ============  ==========
+
+flow/sdfec_top/tile_clock.tcl now times the routed tile alone at seven clk
+slews and writes the earliest, mean and latest register arrival beside the
+views. clock_trunk.tcl reads it at each tile pin's slew, puts the riser
+right under the pin, sizes each riser so that the tiles' registers meet, and
+aligns the middle of the tiles' spread with the middle of the top's, since
+the skew check bounds the earliest and latest register of the whole block.
+Five variants ran on top run 24's placement (tree step and global route, 2
+threads). Skew is predicted by ``make skew`` on each tree's netlist with its
+clock wires at the fitted RC and the tiles' sign-off parasitics; the same
+prediction gives top run 22 101.1 ps where routing measured 123.5 ps, most of
+the difference on its long risers, which the new trunk no longer has.
+
+=========  ===================================  ==========  ==========  =============
+run        change                               skew SS/FF  hold bufs   setup at GRT
+=========  ===================================  ==========  ==========  =============
+top 24     committed tree                       102.9/90.3  5,457       +8.7 ps
+                                                            (9.23%)
+top 25a    table, riser under the pin, sizes    112.9/69.3  --          --
+           judged without a new estimate
+top 25b    25a with the sizes re-estimated,     107.1/70.8  3,757 after --
+           means aligned                                    the tree
+top 25c    25b with the SRAM taps a level up    107.4/73.7  3,218 after --
+                                                            the tree
+top 25     25b with the middles aligned (kept)  88.8/70.0   4,610       -6.7 ps
+                                                            (7.90%)
+top 25cd   25 with the SRAM taps a level up     89.0/70.0   3,986       +13.5 ps
+                                                            (6.89%)
+=========  ===================================  ==========  ==========  =============
+
+Top run 25 puts the tile pins within 5.7 ps of each other after the tree
+(run 24: 20.7 ps), finds 602 hold endpoints after global route (run 24:
+1,087) and passes the hold-buffer check at global route. Its setup after the
+repair is -6.7 ps, on lane 1 data into a tile; an STA session on the
+global-route estimate traced its worst din path to a 238 ps AND5x1 behind a
+wire that the repair left unbuffered where run 24's repair had put two
+buffers, which we take as the repair's variation, since 25cd, with the same
+trunk, ends at +13.5 ps. The hold fix left 9 din endpoints into the feeder at
+-10.1 ps (run 24: met). The SRAM taps a level up (25cd) make the ungated group
+that holds the bank write enables 9.4 ps later, which the port skew does not
+allow, so they were not kept. Seven of the eight risers end as BUFx4f, with
+57 ps of slew at the tile pins at SS, because the pad that measures a pad's
+delay makes the earliest tile the latest.
+
+Not checked: detailed route, port skew, clock-pin slew at TT, flat timing and
+idle power of the new trunk, and repeats of either global route. The middle
+alignment leaves the tiles' mean 28 ps after the center's, which costs
+din-to-center paths that much in the flat timing, whose port budgets count
+from the mean of all registers (top run 22 measured 45 ps there already).
+Release 1.0 was built from the flow before this change.

@@ -10,25 +10,47 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 
-# Tile insertion, the mean of the shortest and longest clock paths at the slow corner
+# Tile insertion by the slew at the tile's clk pin
+# tile_clock.tcl writes the table beside the views, with the earliest, mean and latest late
+# arrival at the tile's registers at the slow corner. The midpoint of the view's clock-tree arcs,
+# taken at an ideal slew, lay 44 ps below the mean that flat timing found in top run 22, where
+# the tiles' registers came 33 to 75 ps after the center's.
 # A view of the placed tile has no tree, and its clock paths say nothing of the insertion, so
 # TILE_CLOCK_VIEWS can name views of the tile's clock tree when the top is placed against
 # those of its placement.
 set view_dir [expr {[info exists ::env(TILE_CLOCK_VIEWS)] ? $::env(TILE_CLOCK_VIEWS) : $::env(TILE_VIEWS)}]
-set view [open $view_dir/sdfec_tile_slow.lib]
-set text [read $view]
-close $view
-set paths {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  if {![regexp "timing_type : $kind;.*?cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-    utl::error FLW 830 "the tile's slow view in $view_dir has no $kind"
+set table_file $view_dir/sdfec_tile_clock.txt
+if {![file readable $table_file]} {
+  utl::error FLW 830 "no $table_file: the tile's register clock arrivals come from tile_clock.tcl on the routed tile"
+}
+set table [open $table_file]
+set ::tile_clock {}
+foreach line [split [read $table] \n] {
+  if {[string match "#*" $line] || [llength $line] < 3} continue
+  lappend ::tile_clock [lrange $line 0 3]
+}
+close $table
+if {[llength $::tile_clock] < 2 || [lindex $::tile_clock 0 1] <= 0.0} {
+  utl::error FLW 832 "$table_file holds no clock tree of the tile; set TILE_CLOCK_VIEWS to views of the routed tile"
+}
+
+# One column of the table (1 earliest, 2 mean, 3 latest) at a slew, interpolated
+proc tile_insertion {slew {column 2}} {
+  set rows $::tile_clock
+  if {$slew <= [lindex $rows 0 0]} {
+    return [lindex $rows 0 $column]
   }
-  lappend paths $value
+  foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+    set low_slew [lindex $low 0]
+    set high_slew [lindex $high 0]
+    if {$slew <= $high_slew} {
+      set low_value [lindex $low $column]
+      set high_value [lindex $high $column]
+      return [expr {$low_value + ($high_value - $low_value) * ($slew - $low_slew) / double($high_slew - $low_slew)}]
+    }
+  }
+  return [lindex $rows end $column]
 }
-if {[lindex $paths 0] <= 0.0} {
-  utl::error FLW 832 "the tile's slow view in $view_dir has no clock tree (shortest clock path 0 ps); set TILE_CLOCK_VIEWS to views of the tile's tree"
-}
-set tile_insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
 
 # Band height for the spokes, two rows above the core's lower edge
 set core [$block getCoreArea]
@@ -84,14 +106,19 @@ foreach pin $pins {
   for {set index 0} {$index < $stages} {incr index} {
     set offset [expr {$index <= $turn ? $index * $out : $turn * $out - ($index - $turn) * $back}]
     set spoke_x [expr {int($port_x + $sign * $offset)}]
-    set name [expr {$index == $stages - 1 ? "riser_$inst_name" : "spoke_${inst_name}_$index"}]
-    set net [odb::dbNet_create $block clknet_$name]
+    set net [odb::dbNet_create $block clknet_spoke_${inst_name}_$index]
     $net setSigType CLOCK
-    add_buffer $block $trunk_master clock_$name $previous $net [band_x $spoke_x] $band_y
+    add_buffer $block $trunk_master clock_spoke_${inst_name}_$index $previous $net [band_x $spoke_x] $band_y
     set previous $net
   }
-  $iterm connect $previous
-  dict set risers $inst_name [list $port_net $previous $spoke_x 0]
+  # The riser stands right under the tile's pin. A stage away from the pin, its wire was a leaf
+  # net, which global route keeps off the clock layers, so top run 22 routed 40 to 85 um of M2
+  # to each pin. That gave the pins 69 to 127 ps of slew and the tiles' registers 10 ps more spread.
+  set net [odb::dbNet_create $block clknet_riser_$inst_name]
+  $net setSigType CLOCK
+  add_buffer $block $trunk_master clock_riser_$inst_name $previous $net [band_x $x] $band_y
+  $iterm connect $net
+  dict set risers $inst_name [list $port_net $net $x 0]
 }
 
 proc legal_timing {} {
@@ -105,6 +132,17 @@ proc pin_arrival {pin} {
     utl::error FLW 831 "no clock arrival at $pin"
   }
   return $arrival
+}
+
+# Late arrival at a tile's registers, their mean by default: its pin's arrival and the
+# insertion at its pin's slew
+proc tile_registers {inst_name {column 2}} {
+  set pin [get_pins $inst_name/clk]
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq ""} {
+    utl::error FLW 833 "no clock slew at $inst_name/clk"
+  }
+  return [expr {[pin_arrival $inst_name/clk] + [tile_insertion $slew $column]}]
 }
 
 proc pad_riser {block master band_y inst_name} {
@@ -124,19 +162,19 @@ proc pad_delay {inst_name} {
   return [expr {[pin_arrival $inst_name/Y] - [pin_arrival $inst_name/A]}]
 }
 
-# Pads on the early risers, up to the latest pin before any pad
+# Pads on the early risers, up to the latest tile's registers before any pad
 # The first pad goes on the earliest riser alone, to measure a pad's delay.
 set_propagated_clock [all_clocks]
 legal_timing
 set latest 0
 dict for {inst_name riser} $risers {
-  set latest [expr {max($latest, [pin_arrival $inst_name/clk])}]
+  set latest [expr {max($latest, [tile_registers $inst_name])}]
 }
 set step_delay 0
 for {set round 0} {$round < 6} {incr round} {
   set earliest ""
   dict for {inst_name riser} $risers {
-    set arrival [pin_arrival $inst_name/clk]
+    set arrival [tile_registers $inst_name]
     dict set arrivals $inst_name $arrival
     if {$earliest eq "" || $arrival < [dict get $arrivals $earliest]} {
       set earliest $inst_name
@@ -164,32 +202,90 @@ if {!$step_delay} {
   set step_delay [pad_delay clock_riser_[lindex $pins 0 0]]
 }
 
+# Riser sizes for what pads leave
+# A pad is about 25 ps, so the tiles' clk pins stayed up to 21 ps apart in top run 24. Each
+# riser then takes the size that brings its tile nearest the latest. Every size is timed on all
+# risers at once with the wires estimated again: timed after a bare swapMaster, a first trim
+# put two tiles 15 ps past the latest.
+set riser_masters {}
+foreach name {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL"} {
+    lappend riser_masters $master
+  }
+}
+set latest 0
+dict for {inst_name riser} $risers {
+  set latest [expr {max($latest, [tile_registers $inst_name])}]
+}
+set trials [dict create]
+foreach master $riser_masters {
+  dict for {inst_name riser} $risers {
+    [$block findInst clock_riser_$inst_name] swapMaster $master
+  }
+  estimate_parasitics -placement
+  dict for {inst_name riser} $risers {
+    dict set trials $inst_name [$master getName] [tile_registers $inst_name]
+  }
+}
+set resized 0
+dict for {inst_name riser} $risers {
+  set best [$trunk_master getName]
+  set best_gap [expr {abs($latest - [dict get $trials $inst_name $best])}]
+  dict for {name arrival} [dict get $trials $inst_name] {
+    if {abs($latest - $arrival) < $best_gap - 0.5} {
+      set best $name
+      set best_gap [expr {abs($latest - $arrival)}]
+    }
+  }
+  [$block findInst clock_riser_$inst_name] swapMaster [[ord::get_db] findMaster $best]
+  if {$best ne [$trunk_master getName]} {
+    incr resized
+  }
+}
+legal_timing
+
 # One target for the top's sinks and the tiles' registers
+# The middles of the two spreads meet, since the flat skew check bounds the earliest and latest
+# register of the whole block. The top's spread runs late (the groups that the balance leaves
+# late), the tiles' runs early. With the means met instead, a prediction of the routed tree put
+# the tiles' earliest registers 18 ps under the top's and the skew at 107 ps, against 89 ps.
 # The later side sets it: delays go between the clock port and the tree the builder made, each
 # next to the port ahead of the earlier ones, or pads on every riser. The delays sit a spoke's
 # stage apart, to and fro, so that they too are a buffer and 80 um of wire each.
-proc tile_arrival {risers} {
+proc tile_range {risers} {
+  set earliest ""
+  set latest ""
   set values {}
   dict for {inst_name riser} $risers {
-    lappend values [pin_arrival $inst_name/clk]
+    set low [tile_registers $inst_name 1]
+    set high [tile_registers $inst_name 3]
+    set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
+    set latest [expr {$latest eq "" ? $high : max($latest, $high)}]
+    lappend values [tile_registers $inst_name]
   }
-  return [mean_of $values]
+  return [list $earliest [mean_of $values] $latest]
 }
-proc sink_mean {} {
+proc sink_range {} {
   set values {}
   dict for {name pin} [clock_sinks] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sdfec_tile"} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne ""} {
       lappend values $arrival
     }
   }
-  return [mean_of $values]
+  return [list [tcl::mathfunc::min {*}$values] [mean_of $values] [tcl::mathfunc::max {*}$values]]
+}
+proc middle {range} {
+  return [expr {([lindex $range 0] + [lindex $range 2]) / 2.0}]
 }
 set delays 0
 set riser_pads 0
 for {set round 0} {$round < 6} {incr round} {
-  set target [expr {[tile_arrival $risers] + $tile_insertion}]
-  set mean [sink_mean]
+  set target [middle [tile_range $risers]]
+  set mean [middle [sink_range]]
   set count [expr {int(floor(abs($target - $mean) / $step_delay + 0.5))}]
   if {!$count} break
   for {set index 0} {$index < $count} {incr index} {
@@ -214,8 +310,11 @@ for {set round 0} {$round < 6} {incr round} {
   }
   legal_timing
 }
-puts [format "clock trunk: tiles at %.1f ps, tile insertion %.1f ps, top sinks at %.1f ps (target %.1f), %d root delays, %d pads on every riser" \
-  [tile_arrival $risers] $tile_insertion [sink_mean] [expr {[tile_arrival $risers] + $tile_insertion}] $delays $riser_pads]
+puts [format "clock trunk: tiles' registers %.1f %.1f %.1f ps, top sinks %.1f %.1f %.1f ps (earliest, mean, latest), %d root delays, %d pads on every riser, %d risers resized" \
+  {*}[tile_range $risers] {*}[sink_range] $delays $riser_pads $resized]
 dict for {inst_name riser} $risers {
-  puts [format "  %s/clk %.1f ps, %d pads" $inst_name [pin_arrival $inst_name/clk] [lindex $riser 3]]
+  set pin [get_pins $inst_name/clk]
+  puts [format "  %s/clk %.1f ps, slew %.1f ps, registers %.1f ps, %d pads, riser %s" $inst_name \
+    [pin_arrival $inst_name/clk] [get_property $pin slew_max_rise] [tile_registers $inst_name] [lindex $riser 3] \
+    [[[$block findInst clock_riser_$inst_name] getMaster] getName]]
 }

@@ -56,9 +56,14 @@ $(TOP_VIEWS)/sdfec_tile_%.lib: $(TILE_DB) $(TILE_SDC) $(TILE_VIEW_SCRIPT)
 	TILE_DB=$(TILE_DB) TILE_SDC=$(TILE_SDC) VIEW_CORNER=$* VIEW_OUT=$@ \
 	  openroad -no_init -exit -threads $(TOP_CORES) $(TILE_VIEW_SCRIPT) > $(TOP_VIEWS)/sdfec_tile_$*.log 2>&1
 
+# The tile's register clock arrivals against the slew at its clk pin, for the top's trunk
+$(TOP_VIEWS)/sdfec_tile_clock.txt: $(TILE_DB) $(TOP_VIEWS)/sdfec_tile_slow.lib flow/sdfec_top/tile_clock.tcl
+	TILE_DB=$(TILE_DB) TILE_SDC=$(TOP_VIEWS)/sdfec_tile_slow.lib.sdc VIEW_OUT=$@ \
+	  openroad -no_init -exit -threads $(TOP_CORES) flow/sdfec_top/tile_clock.tcl > $(TOP_VIEWS)/sdfec_tile_clock.log 2>&1
+
 # The typical view serves sign-off's typical corner (power, drop) only.
 TOP_TILE_VIEWS = $(TOP_VIEWS)/sdfec_tile.lef $(TOP_VIEWS)/sdfec_tile_slow.lib $(TOP_VIEWS)/sdfec_tile_fast.lib \
-	$(TOP_VIEWS)/sdfec_tile_typical.lib
+	$(TOP_VIEWS)/sdfec_tile_typical.lib $(TOP_VIEWS)/sdfec_tile_clock.txt
 
 .PHONY: top-views
 top-views: $(TOP_TILE_VIEWS)
