@@ -504,3 +504,112 @@ alignment leaves the tiles' mean 28 ps after the center's, which costs
 din-to-center paths that much in the flat timing, whose port budgets count
 from the mean of all registers (top run 22 measured 45 ps there already).
 Release 1.0 was built from the flow before this change.
+
+Feeder gates under one parent (top runs 24f1 to 24f3)
+-----------------------------------------------------
+
+With top run 24's 4,513 hold buffers taken back out of its tree database, an
+STA session at FF found 1,385 feeder endpoints under the 10 ps margin. Every
+pair of feeder stages shares the tree only down to delaybuf_39_clk, and below
+it each stage's gate hangs on a buffer of its own with a three-level subtree.
+For commit into start about 23 ps of skew remains after 36.7 ps of common-path
+credit, about 9 ps of it real skew and 14 ps the early and late derates on
+some 130 ps of unshared path, against a data path of QN, one inverter and D
+(about 38 ps). So the buffers come from separate gated branches, as the hold
+buffer trace suggested. The lanes-to-tiles group has another cause: the tile
+spokes leave at the clock port, so those checks share no clock path, and at
+FF the tile's insertion, which lies inside its Liberty hold time, shrinks less
+than the top's tree. A common parent cannot help there.
+
+Three variants ran on top run 24's placement with the trunk of run 24 (tree
+step and global route, 3 threads). gate_parents.tcl hangs the six feeder gates
+on one new buffer at their middle, fed from the lowest net they shared, and
+gate_balance.tcl pads the set at that buffer's input:
+
+================================  ===========  ==========  ==========  ==========
+figure                            top run 24   24f1        24f2        24f3
+================================  ===========  ==========  ==========  ==========
+change                            --           one parent  gate copies parent fed
+                                                           per 20 um   through a
+                                                           square      buffer
+hold buffers at global route      9.23%        8.53%       8.23%       9.07%
+feeder stage to stage             1,420        946         376         775
+lanes to tiles                    1,391        1,476       1,107       1,709
+setup after global route          +8.7 ps      +9.6 ps     -27.6 ps    +12.9 ps
+after the hold fix                met          -14.3 ps    -22.9 ps    -31.4 ps
+================================  ===========  ==========  ==========  ==========
+
+(The group counts here follow each buffer's connections, not its worst path,
+so run 24 reads 1,420 and 1,391 where the trace above gave 1,177 and 1,127.)
+The parent raised the feeder's common-path credit from 36.7 to 46.8 ps, but
+its feed is one long wire, 78.5 ps at FF by the global-route estimate against
+52 ps by the placement estimate, so the feeder ran later than the balance had
+assumed and din_llr into the feeder missed hold after the fix. Copies per
+square deepened the whole tree by about 57 ps; a buffer on the feed made the
+set 16.7 ps late, and the balance can only pad. None is kept: top run 25's
+trunk alone passes the hold-buffer check at global route (7.90%), and no
+variant passed it here.
+
+Channel stage with fan-out strips (top run 24 copies)
+-----------------------------------------------------
+
+The channel stage (two-row record, Channel nets) was left out of the flow
+because a cut-down detailed route of the center channels did not converge.
+On top run 24's clock-tree database the 2,238 nets from the center to tiles
+e0 and w0 end on cells spread across the center, a median 14.6 um from its
+edge and 1.12 um off the pin's track. In top run 22's route, 447 of the 552
+nets whose center cell sat within 3 um of the edge jogged inside the channel
+(81%, against 55 to 59% further in), so the jogs belong at the center's edge.
+fanout_strip.tcl keeps a strip of 3.024 um free of cells inside the center's
+east and west edges, above the clock band (727 um2, 3.1% of the center), and
+the stage now stops (FLW-0817) if a cell other than a tap lies in a strip.
+
+Global route on copies of top run 24's clock-tree database (3 threads), with
+the cells moved out of the strips by legalization (1,245 cells, at most 7.5
+um):
+
+==========================================  ===========  ===========  ===========
+center nets, guides in the channel          run 24 flow  stage alone  stage and
+                                                                      strips
+==========================================  ===========  ===========  ===========
+on another layer inside the channel         899          131          88
+overflow                                    0            0            0
+==========================================  ===========  ===========  ===========
+
+85 of the 88 are write-back nets on M6 whose guide drops to M4 through the
+closed M5. The cut-down detailed route of the earlier experiment did not fit
+in 8 GB on run 24's database at the flow's 0.57 um gcells, so the west side
+alone (tile w0 and the cells on its nets) was routed with the gcells doubled.
+With strips and with the stage alone it converged to 0 violations in 5
+iterations (2,432, 938, 100, 1, 1, 0 with strips) with all 1,119 nets
+straight by the channel rule, and so did run 10's crop that had failed
+before (1,672, 81, 51, 0). So the earlier failure looks tied to the finer
+gcells or the full-die crop, not to the center's cells; at 0.57 um the first
+iteration gave 3,310 violations with strips and 3,222 without, and both were
+stopped in iteration 1 by the memory limit of the trial.
+
+Top run 26 then ran the flow from the floorplan to global route with the
+strips before placement, top run 25's trunk and the stage before global
+route (4 threads). The strips first stopped detailed placement (DPL-0033,
+890 cells not in rows): they covered the rows' end caps on the center's
+edges, so they now begin beside them. Global route converged after 10 extra
+iterations with no overflow, and the channel check counts every tile-to-tile
+net straight and 146 center nets with a guide on another layer in the
+channel. But the closed channels cost timing and hold buffers:
+
+===========================================  ===========  ===========
+figure at global route                       top run 25   top run 26
+===========================================  ===========  ===========
+setup after repair                           -6.7 ps      -17.6 ps
+hold endpoints found after the tree          4,189        3,968
+hold endpoints found after global route      602          1,656
+after the hold fix                           -10.1 ps     -3.7 ps (1)
+hold buffers (layout check)                  7.90%        10.36% (6,164)
+===========================================  ===========  ===========
+
+The worst setup endpoints are the center's write-back lane registers
+(gen_side[1] lane 3 data_q), the nets that now cross the channels on M4
+and M6 alone. The stage and the strips stay in the flow behind a setting
+(TOP_CHANNEL_STAGE, off), and the flow as committed is top run 25's. Not
+traced: where the extra 1,550 hold buffers sit, and whether the setup loss
+is the closed channels' detours or the strips' displacement.

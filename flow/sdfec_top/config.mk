@@ -106,7 +106,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # leaf buffers farther than this (um) from their sinks' middle move there after the tree
 export TOP_CLOCK_LEAF_REACH = 15
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/displacement.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+# Channel nets as fixed straight wires between tiles, the center channels closed but for M4 and
+# M6, and strips free of cells inside the center's edges where those nets change layer. Off by
+# default: top run 26 routed globally with it, but with 10.36% hold buffers and -17.6 ps setup.
+export TOP_CHANNEL_STAGE ?= 0
+export TOP_FANOUT_STRIP = 3.0
 # hold checks left by the repair after global route, fixed at their endpoints
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/hold_fix.tcl
 export TOP_HOLD_FIX_CELL = HB2xp67_ASAP7_75t_R

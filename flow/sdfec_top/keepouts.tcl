@@ -108,3 +108,8 @@ if {$::sdfec_sram_rows == 2 && $::env(TOP_SRAM_GAPS) eq "closed"} {
     }
   }
 }
+
+# fan-out strips along the center edges for the channel nets
+if {$::env(TOP_CHANNEL_STAGE)} {
+  source $::env(TOP_FLOW_DIR)/fanout_strip.tcl
+}
