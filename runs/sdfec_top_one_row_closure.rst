@@ -605,8 +605,12 @@ hold endpoints found after the tree          4,189        3,968
 hold endpoints found after global route      602          1,656
 after the hold fix                           -10.1 ps     -3.7 ps (1)
 hold buffers (layout check)                  7.90%        10.36% (6,164)
+skew predicted, SS / FF                      88.8 / 70.0  109.1 / 98.0
+center's latest register, SS                 709.1 ps     741.7 ps
 ===========================================  ===========  ===========
 
+The tiles' registers stay within 4 ps of each other in run 26; the skew
+comes from a late group in the center, whose placement the strips changed.
 The worst setup endpoints are the center's write-back lane registers
 (gen_side[1] lane 3 data_q), the nets that now cross the channels on M4
 and M6 alone. The stage and the strips stay in the flow behind a setting
