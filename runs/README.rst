@@ -94,6 +94,18 @@ top 23      clock tree                 +4.0         0             repaired  not 
 top 23      global route               -5.9         -93           -10.1     0               --
 top 24      clock tree                 +8.4         0             repaired  not run         --
 top 24      global route               +8.7         0             met       0               --
+top 24f1    global route               +9.6         --            -14.3     0               --
+top 24f2    global route               -27.6        --            -22.9     0               --
+top 24f3    global route               +12.9        --            -31.4     0               --
+top 25a     clock tree                 +8.4         0             -18.9     not run         --
+top 25b     clock tree                 +8.4         0             -22.3     not run         --
+top 25c     clock tree                 +19.3        0             -22.3     not run         --
+top 25      clock tree                 +8.4         0             -18.9     not run         --
+top 25      global route               -6.7         --            -10.1     0               --
+top 25cd    clock tree                 +19.6        0             -20.8     not run         --
+top 25cd    global route               +13.5        --            -12.5     0               --
+top 26      clock tree                 +19.0        0             repaired  not run         --
+top 26      global route               -17.6        --            -3.7      0 (10 it.)      --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
@@ -123,7 +135,14 @@ after routing). Top 23 is top 21's placement with the pads of gated branches
 behind their gates and the hold fix (one-row record, idle power by group),
 and top 24 is top 23 with the clock leaves moved beside their sinks (one-row
 record, clock leaves); its hold column says that the hold fix left no
-endpoint under 0 ps by the flow's estimate. Tile F is the first pass to GDS and tile G the second, with M5 straps at
+endpoint under 0 ps by the flow's estimate. Tops 24f1 to 24f3 are top 24's
+placement with the feeder's clock gates under one parent (one-row record,
+feeder gates), tops 25a to 25cd the trunk that counts the tiles' registers
+through a table of the routed tile (one-row record, tile insertion and
+risers; top 25 is the flow as committed after release 1.0), and top 26 adds
+the channel stage with its fan-out strips from the floorplan on, at 4
+threads; their hold column gives what the hold repair after the tree, or
+the hold fix after global route, left. Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the
