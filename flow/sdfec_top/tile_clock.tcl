@@ -4,29 +4,12 @@
 # The top's balance and the flat skew check both count the late arrival of every register,
 # whose mean lay 44 ps above the arcs' midpoint in top run 22.
 set out $::env(VIEW_OUT)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib*] {
-      read_liberty $lib
-    }
-  }
-}
+source [file dirname [info script]]/tile_timing.tcl
+tile_read_liberty SS
 read_db $::env(TILE_DB)
 read_sdc $::env(TILE_SDC)
 
-# parasitics as for the views
-set spef [file rootname $::env(TILE_DB)].spef
-if {[file exists $spef]} {
-  read_spef $spef
-} else {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  estimate_parasitics -placement
-}
-if {[regexp {^[4-6]_} [file tail $::env(TILE_DB)]]} {
-  set_propagated_clock [all_clocks]
-}
-set_clock_latency -source 0 [all_clocks]
+tile_parasitics $::env(TILE_DB)
 
 set pins [all_registers -clock clk -clock_pins]
 if {![llength $pins]} {

@@ -34,6 +34,7 @@ TILE_DB_RESULTS ?= $(if $(filter 6_final,$(TILE_STAGE)),$(TILE_FINAL),$(TILE_RES
 TILE_DB ?= $(TILE_DB_RESULTS)/$(TILE_STAGE).odb
 TILE_SDC ?= $(TILE_DB_RESULTS)/$(TILE_STAGE).sdc
 TILE_VIEW_SCRIPT = flow/sdfec_top/tile_views.tcl
+TILE_TIMING_SCRIPT = flow/sdfec_top/tile_timing.tcl
 
 # the tile's own flow builds its database when it is missing
 # Each stage target writes the stage's SDC beside its database.
@@ -51,13 +52,13 @@ $(TOP_VIEWS)/sdfec_tile.lef: $(TILE_DB) $(TILE_VIEW_SCRIPT)
 
 # Each corner is written in a session of its own: with both loaded, the fast
 # view takes the slow clock-to-output and hides hold at the top.
-$(TOP_VIEWS)/sdfec_tile_%.lib: $(TILE_DB) $(TILE_SDC) $(TILE_VIEW_SCRIPT)
+$(TOP_VIEWS)/sdfec_tile_%.lib: $(TILE_DB) $(TILE_SDC) $(TILE_VIEW_SCRIPT) $(TILE_TIMING_SCRIPT)
 	mkdir -p $(TOP_VIEWS)
 	TILE_DB=$(TILE_DB) TILE_SDC=$(TILE_SDC) VIEW_CORNER=$* VIEW_OUT=$@ \
 	  openroad -no_init -exit -threads $(TOP_CORES) $(TILE_VIEW_SCRIPT) > $(TOP_VIEWS)/sdfec_tile_$*.log 2>&1
 
 # The tile's register clock arrivals against the slew at its clk pin, for the top's trunk
-$(TOP_VIEWS)/sdfec_tile_clock.txt: $(TILE_DB) $(TOP_VIEWS)/sdfec_tile_slow.lib flow/sdfec_top/tile_clock.tcl
+$(TOP_VIEWS)/sdfec_tile_clock.txt: $(TILE_DB) $(TOP_VIEWS)/sdfec_tile_slow.lib flow/sdfec_top/tile_clock.tcl $(TILE_TIMING_SCRIPT)
 	TILE_DB=$(TILE_DB) TILE_SDC=$(TOP_VIEWS)/sdfec_tile_slow.lib.sdc VIEW_OUT=$@ \
 	  openroad -no_init -exit -threads $(TOP_CORES) flow/sdfec_top/tile_clock.tcl > $(TOP_VIEWS)/sdfec_tile_clock.log 2>&1
 

@@ -1,0 +1,27 @@
+# Timing session of the tile alone, shared by its views and its clock table
+
+proc tile_read_liberty {corner_tag} {
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {L R SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_${date}.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+}
+
+# Routed tiles are timed on their extracted parasitics, earlier stages on placement estimates.
+proc tile_parasitics {tile_db} {
+  set spef [file rootname $tile_db].spef
+  if {[file exists $spef]} {
+    read_spef $spef
+  } else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+  }
+  if {[regexp {^[4-6]_} [file tail $tile_db]]} {
+    set_propagated_clock [all_clocks]
+  }
+  set_clock_latency -source 0 [all_clocks]
+}
