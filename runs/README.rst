@@ -105,6 +105,7 @@ top 25      global route               -6.7         --            -10.1     0   
 top 25cd    clock tree                 +19.6        0             -20.8     not run         --
 top 25cd    global route               +13.5        --            -12.5     0               --
 top 26      clock tree                 +19.0        0             repaired  not run         --
+top 27      global route               -6.7         --            -10.1     0               --
 top 26      global route               -17.6        --            -3.7      0 (10 it.)      --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
@@ -141,7 +142,8 @@ feeder gates), tops 25a to 25cd the trunk that counts the tiles' registers
 through a table of the routed tile (one-row record, tile insertion and
 risers; top 25 is the flow as committed after release 1.0), and top 26 adds
 the channel stage with its fan-out strips from the floorplan on, at 4
-threads; their hold column gives what the hold repair after the tree, or
+threads; top 27 is the committed flow from the floorplan at 6 threads, which
+repeats top 25; their hold column gives what the hold repair after the tree, or
 the hold fix after global route, left. Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup

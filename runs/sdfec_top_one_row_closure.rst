@@ -498,6 +498,12 @@ allow, so they were not kept. Seven of the eight risers end as BUFx4f, with
 57 ps of slew at the tile pins at SS, because the pad that measures a pad's
 delay makes the earliest tile the latest.
 
+Top run 27 ran the committed flow with this trunk from the floorplan to
+global route at the flow's 6 threads, on top run 24's netlist and the tile
+as signed off. It repeats top run 25 line for line: the same trunk line
+after the tree, -6.703 ps after the repair at global route, and the hold fix
+with 60 buffers and 9 endpoints left, worst -10.1 ps at u_feeder.hold[188].
+
 Not checked: detailed route, port skew, clock-pin slew at TT, flat timing and
 idle power of the new trunk, and repeats of either global route. The middle
 alignment leaves the tiles' mean 28 ps after the center's, which costs
