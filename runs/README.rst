@@ -105,8 +105,8 @@ top 25      global route               -6.7         --            -10.1     0   
 top 25cd    clock tree                 +19.6        0             -20.8     not run         --
 top 25cd    global route               +13.5        --            -12.5     0               --
 top 26      clock tree                 +19.0        0             repaired  not run         --
-top 27      global route               -6.7         --            -10.1     0               --
 top 26      global route               -17.6        --            -3.7      0 (10 it.)      --
+top 27      global route               -6.7         --            -10.1     0               --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
