@@ -8,7 +8,10 @@ OWN_CHECKS = power-sources-check scan-shift xprop window-loop lane-monitors layo
 signoff-tile: tile-final tile-eco
 	$(SIGNOFF) run signoff/sdfec_tile.toml -j $(NUM_CORES)
 
-signoff-top: top-final top-eco signoff-tile
+# The top's levels check reads the tile's sign-off report, which make signoff has just written;
+# the tile is signed off again only when its report is missing (release 1.0 ran it twice).
+signoff-top: top-final top-eco
+	test -f build/signoff/sdfec_tile/report.json || $(MAKE) --no-print-directory signoff-tile
 	$(SIGNOFF) run signoff/sdfec_top.toml -j $(NUM_CORES)
 
 own-checks:
