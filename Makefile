@@ -110,6 +110,7 @@ power-sources: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
 POWER_SOURCES_CHECK = build/checks/power_sources
 POWER_SOURCES_COMMITTED ?= signoff
 power-sources-check: $(TILE_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.odb
+	@mkdir -p $(dir $(POWER_SOURCES_CHECK))
 	( $(call write_power_sources,$(POWER_SOURCES_CHECK)) ) > $(POWER_SOURCES_CHECK).log 2>&1 || \
 	  { echo "FAIL power-sources-check: writing the sources failed, log in $(POWER_SOURCES_CHECK).log"; exit 1; }
 	@failed=0; \

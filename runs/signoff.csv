@@ -22,11 +22,11 @@ sdfec_top,core_area_um2,101461
 sdfec_top,die_area_um2,101903
 sdfec_top,excepted_endpoints,280
 sdfec_top,exceptions,14
-sdfec_top,hold_slack_ns,-0.029829
+sdfec_top,hold_slack_ns,-0.012996
 sdfec_top,max_delays_ns,29.666
 sdfec_top,period_ns,0.833
 sdfec_top,power_mw,387.985
-sdfec_top,setup_slack_ns,-0.00834
+sdfec_top,setup_slack_ns,0.009642
 sdfec_top,synth_cells,25815
-sdfec_top,timed_endpoints,41426
+sdfec_top,timed_endpoints,41582
 sdfec_top,wire_length_um,727902
