@@ -201,9 +201,9 @@ so its even stand-in load understates the center.
 
 The own checks on the same databases:
 
-==================  =====================================================================
+=================== =====================================================================
 check               result
-==================  =====================================================================
+=================== =====================================================================
 flat-timing         func SS setup -49.9 ps (din_row_start to bank_read_enable[11]:
                     counted from a tile register, the mean arrival of the whole
                     block); func FF hold -22.7 ps, THS -3,404 ps; shift FF hold
@@ -218,7 +218,7 @@ layout checks       4 fail: center utilization 24.79%, aspect 6.58:1, channel ne
                     area (5,652, under 8% asked); SLVT 5.78%, wires over tiles and
                     clock-pin slew pass
 power-sources-check pass on both levels
-==================  =====================================================================
+=================== =====================================================================
 
 The hold buffers were counted for the first time on this database: 4,904 of
 the 5,652 came from hold repair right after the tree, which found 4,437
@@ -287,9 +287,9 @@ Idle power by group (top run 21e) and pads behind the gates (top run 23)
 scripts/idle_groups.py sorts the top's own cells by group from the instance
 tables of sign-off's two power runs (``make idle-power`` now prints it):
 
-==========================================  =====  ========  ========
+==========================================  ====== ========  ========
 group (top run 21e)                         cells  idle, mW  full, mW
-==========================================  =====  ========  ========
+==========================================  ====== ========  ========
 clock tree to ungated registers and gates   149    3.08      3.10
 pads of the branches                        203    3.08      3.08
 clock root delays and tile spokes           43     0.99      0.99
@@ -300,7 +300,7 @@ clock gates                                 198    0.08      0.20
 clock tree behind the gates                 1,125  0.03      8.78
 hold buffers                                5,652  0.00      1.25
 total                                              9.16      43.61
-==========================================  =====  ========  ========
+==========================================  ====== ========  ========
 
 The clock gates of the RTL change hold the data still (other logic 0.85 mW
 against 18.8 mW in top run 10), and what is left is the clock network ahead
@@ -467,22 +467,18 @@ clock wires at the fitted RC and the tiles' sign-off parasitics; the same
 prediction gives top run 22 101.1 ps where routing measured 123.5 ps, most of
 the difference on its long risers, which the new trunk no longer has.
 
-=========  ===================================  ==========  ==========  =============
-run        change                               skew SS/FF  hold bufs   setup at GRT
-=========  ===================================  ==========  ==========  =============
-top 24     committed tree                       102.9/90.3  5,457       +8.7 ps
-                                                            (9.23%)
-top 25a    table, riser under the pin, sizes    112.9/69.3  --          --
+=========  ===================================  ==========  ==============  =============
+run        change                               skew SS/FF  hold buffers    setup at GRT
+=========  ===================================  ==========  ==============  =============
+top 24     committed tree                       102.9/90.3  5,457 (9.23%)   +8.7 ps
+top 25a    table, riser under the pin, sizes    112.9/69.3  --              --
            judged without a new estimate
-top 25b    25a with the sizes re-estimated,     107.1/70.8  3,757 after --
-           means aligned                                    the tree
-top 25c    25b with the SRAM taps a level up    107.4/73.7  3,218 after --
-                                                            the tree
-top 25     25b with the middles aligned (kept)  88.8/70.0   4,610       -6.7 ps
-                                                            (7.90%)
-top 25cd   25 with the SRAM taps a level up     89.0/70.0   3,986       +13.5 ps
-                                                            (6.89%)
-=========  ===================================  ==========  ==========  =============
+top 25b    25a with the sizes re-estimated,     107.1/70.8  3,757 (tree)    --
+           means aligned
+top 25c    25b with the SRAM taps a level up    107.4/73.7  3,218 (tree)    --
+top 25     25b with the middles aligned (kept)  88.8/70.0   4,610 (7.90%)   -6.7 ps
+top 25cd   25 with the SRAM taps a level up     89.0/70.0   3,986 (6.89%)   +13.5 ps
+=========  ===================================  ==========  ==============  =============
 
 Top run 25 puts the tile pins within 5.7 ps of each other after the tree
 (run 24: 20.7 ps), finds 602 hold endpoints after global route (run 24:
@@ -532,18 +528,18 @@ step and global route, 3 threads). gate_parents.tcl hangs the six feeder gates
 on one new buffer at their middle, fed from the lowest net they shared, and
 gate_balance.tcl pads the set at that buffer's input:
 
-================================  ===========  ==========  ==========  ==========
-figure                            top run 24   24f1        24f2        24f3
-================================  ===========  ==========  ==========  ==========
-change                            --           one parent  gate copies parent fed
-                                                           per 20 um   through a
-                                                           square      buffer
-hold buffers at global route      9.23%        8.53%       8.23%       9.07%
-feeder stage to stage             1,420        946         376         775
-lanes to tiles                    1,391        1,476       1,107       1,709
-setup after global route          +8.7 ps      +9.6 ps     -27.6 ps    +12.9 ps
-after the hold fix                met          -14.3 ps    -22.9 ps    -31.4 ps
-================================  ===========  ==========  ==========  ==========
+================================  ===========  ===========  ===========  ===========
+figure                            top run 24   24f1         24f2         24f3
+================================  ===========  ===========  ===========  ===========
+change                            --           one parent   gate copies  parent fed
+                                                            per 20 um    through a
+                                                            square       buffer
+hold buffers at global route      9.23%        8.53%        8.23%        9.07%
+feeder stage to stage             1,420        946          376          775
+lanes to tiles                    1,391        1,476        1,107        1,709
+setup after global route          +8.7 ps      +9.6 ps      -27.6 ps     +12.9 ps
+after the hold fix                met          -14.3 ps     -22.9 ps     -31.4 ps
+================================  ===========  ===========  ===========  ===========
 
 (The group counts here follow each buffer's connections, not its worst path,
 so run 24 reads 1,420 and 1,391 where the trace above gave 1,177 and 1,127.)
