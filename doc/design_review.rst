@@ -10,8 +10,10 @@ and the run that gave it. Test names are the testbench's runs
 (``+test=NAME``), and runs of the flow are recorded in runs/. The tile is
 tested where it stands, in all eight places of the top, and a test passes at
 both levels when it has passed with the RTL and with the synthesized and
-final netlists in both sign-offs. Hollyhock-SDFEC verification gives the
-figures of these runs and of the project's own checks.
+final netlists in both sign-offs. Release 1.0, one make signoff on a clean
+clone, repeats every pass named below on the same RTL, and the open rows give
+its figures. Hollyhock-SDFEC verification gives the figures of these runs and
+of the project's own checks.
 
 First review
 ------------
@@ -95,8 +97,8 @@ First review
      - Bumps at 25 um per rail over the center; shares of 0.5% in the tile
        and 2.5% at the top.
      - sign-off ir at both levels. Passes for the tile in the sign-off of
-       the ECO variant of tile run H2 (P8). Open at the top in the full
-       sign-off of top run 21e (D2), in signoff/pending.
+       the ECO variant of tile run H2 (P8). Open at the top in release
+       1.0 (D2), in signoff/pending.
    * - R8
      - moderate
      - A 100 um center cannot hold 16 SRAMs with halos, the lane columns and
@@ -252,9 +254,9 @@ Found in the project
        band, with a delay at the port that meets their insertion.
      - top runs 7 to 9 (runs, top clock tree record), and the skew check
        across the hierarchy. The registers are now clocked about 616 ps
-       after the port at SS. Open: the skew check fails on top run 21e, and
-       sign-off's port skew is 56.4 ps against 41.65 ps in the full sign-off
-       of top run 21e (bank write enables late), both in signoff/pending.
+       after the port at SS. Open: the skew check fails in release 1.0 (124.8
+       ps at SS, 114.7 ps at FF), and sign-off's port skew is 43.6 ps against
+       41.65 ps there (top run 21e: 56.4 ps), both in signoff/pending.
    * - P7
      - moderate
      - With BUFx2 as the only hold buffer and the center placed at a density
@@ -264,9 +266,9 @@ Found in the project
        at a density of 0.55, since the SRAM row leaves the center's logic
        under a third of its span.
      - top run 9: global route converges (runs). Top run 21 also routed
-       globally with no overflow. Open: the hold buffers of top
-       run 21e take more than the 8% of the top's cell area that the plan
-       allows (layout checks), in signoff/pending.
+       globally with no overflow, and so did release 1.0. Open: the hold
+       buffers of release 1.0 take 9.23% of the top's cell area against the
+       plan's 8% (layout checks), in signoff/pending.
    * - P8
      - moderate
      - With M5 straps every 5.4 um the tile's static drop was 1.0% on VDD
@@ -331,4 +333,4 @@ in the same way, against the requirements and the first pass's figures.
        and 2.71% VSS at gen_bank[4] (limit 2.5%), worst in the 3 um gaps
        between SRAM columns, which only the gap's M5 pair feeds, and at the
        SRAMs' own pins. The floorplan check gives 1.94% at the same spot.
-       Open in the full sign-off of top run 21e, in signoff/pending.
+       Open in release 1.0 (3.08% VDD, 2.71% VSS), in signoff/pending.

@@ -10,11 +10,10 @@ netlists, the four-state behaviour after reset, the window loop of at most 38
 cycles on which the schedule depends, the lane protocol at the tiles' ports,
 and the layout, timing and power targets that sign-off does not judge.
 
-The results below come from the newest full sign-off of each level, the ECO
-variant of tile run H2 (SIGNOFF PASS) and top run 21e (SIGNOFF FAIL), and from
-the own checks on the same databases, unless a row names another run. Top run
-22 was signed off without the RTL-level groups, and its figures stand in the
-one-row record (runs/).
+The results below come from release 1.0, one ``make signoff`` on a clean
+clone (runs/, release record): its tile, which repeats the ECO variant of tile
+run H2 figure for figure (SIGNOFF PASS), its top (SIGNOFF FAIL), and the own
+checks on the same databases, unless a row names another run.
 
 Testbench
 ---------
@@ -71,7 +70,7 @@ are those of its own sign-off, in which the top's bench runs with the tile's
 RTL or netlists in all eight places.
 
 =========================  ===========  ==========================  ======================
-figure                     sign-off     ECO variant of tile run H2  top run 21e
+figure                     sign-off     tile, release 1.0           top, release 1.0
                            bar
 =========================  ===========  ==========================  ======================
 tests on the RTL           all          12 of 12                    12 of 12
@@ -84,10 +83,11 @@ control mutants caught     14 of 20     14 of 20                    18 of 20, 1 
 decoded bits per cycle     63.9         64.0                        64.0
 =========================  ===========  ==========================  ======================
 
-Every function group passes in both sign-offs. Top run 21e fails on its drop,
-slack, clocks, slew and die area, which stand in signoff/pending, and on its
-levels and record checks, which failed on a stale pending row and on figures
-recorded from an earlier run. Both have since been put right.
+Every function group passes in both sign-offs. The top of release 1.0 fails
+on its drop, hold at FF, port skew and die area, which stand in
+signoff/pending, and on its electrical and record checks, which failed on a
+stale pending row and on figures recorded from top run 21e. Both have since
+been put right.
 
 The model's self-check (``python3 model/check_model.py``) passes on the
 committed cases with no failure. Among other things it confirms that dout
@@ -117,36 +117,36 @@ simulation checks.
        from each level's floorplan and must equal the committed files.
      - ``power-sources-check-fault`` drops the top's last M9 feed point. The
        check fails on the top, as it should.
-     - Passes on both levels, on the floorplans of tile run H2 and top run
-       21. It had failed on the top's earlier sources, written from top run
-       11's shorter strip.
+     - Failed in release 1.0 because it wrote its log into a folder that a
+       clean clone does not have yet; with the folder made, it passed on the
+       same build for both levels, and the Makefile now makes the folder
+       first. It had failed on the top's earlier sources, written from top
+       run 11's shorter strip.
    * - ``scan-shift``
      - Every scan chain of the routed netlists is traced and shifted in
        Icarus (Scan shift below).
      - ``scan-shift-fault`` plants three faults on a copy of the tile
        netlist. Each was caught on the placed tile's netlist.
-     - Passes on the ECO variant of tile run H2 and top run 21e, with 37 of
-       37 paths shifting exactly.
+     - Passes on release 1.0, with 37 of 37 paths shifting exactly.
    * - ``xprop``
      - Four-state reset of the RTL at both levels (Four-state reset below)
      - ``xprop-fault`` removes the reset of dout_valid. Caught on the RTL of
        the first pass, with 50 unknown samples.
-     - Passes on the RTL of top run 21e, with no unknown control output at
-       either level.
+     - Passes on release 1.0, with no unknown control output at either
+       level.
    * - ``window-loop``
      - The loop from a decode's first SRAM read to its last write-back at
        every tile position, at most 38 cycles (Window loop below)
      - ``window-loop-fault`` takes every write 2 cycles late, and adds a
        register on the write-back hop. Both were caught on the RTL of the
        first pass.
-     - Passes on the RTL of top run 21e, 37 cycles at most over 2,073
-       decodes. It has not been run on a netlist.
+     - Passes on release 1.0, 37 cycles at most over 2,073 decodes. It has not been run on a netlist.
    * - ``lane-monitors``
      - The lane protocol at the ports of all eight tiles during the bench's
        twelve tests (Lane monitors below)
      - ``lane-monitors-fault`` holds the tile's ``read_valid[1]`` at 1
        (mutant 26). All 12 tests fail with it, on the tile RTL as signed off.
-     - Passes on the RTL of top run 21e, 12 of 12 tests. Of the netlists,
+     - Passes on release 1.0, 12 of 12 tests. Of the netlists,
        only tile run H's final netlist has been run (48 of 48 runs pass).
    * - ``layout-checks``
      - Starting utilization (52%), SLVT share (at most 25%), hold buffers
@@ -156,11 +156,11 @@ simulation checks.
      - ``layout-faults`` plants a fault for each check. All were caught, the
        hold-buffer fault again after the hold fix's buffers were counted too.
      - The tile passes all four of its checks (utilization 51.96%, SLVT
-       1.15%, hold buffers 4.03%). The top fails four, all in
-       signoff/pending: utilization 24.79% of the center span on top run 21's
-       floorplan, aspect 6.58:1, hold buffers 9.55% of its cell area (5,652)
-       and 1,411 of 8,308 channel nets off their track on top run 21e. Its
-       SLVT share (5.78%), wires over the tiles and clock-pin slew pass.
+       1.15%, hold buffers 4.03%). The top of release 1.0 fails four, all in
+       signoff/pending: utilization 24.79% of the center span, aspect
+       6.58:1, hold buffers 9.23% of its cell area (5,457) and 1,426 of 8,308
+       channel nets off their track. Its SLVT share (5.13%), wires over the
+       tiles and clock-pin slew pass.
    * - ``flat-timing``
      - Setup and hold of the whole strip, the top's netlist with each tile
        linked to the tile's netlist and parasitics, in func and shift at SS
@@ -168,15 +168,15 @@ simulation checks.
      - ``flat-timing-fault`` removes ``u_tile_e2`` from the top netlist, and
        sets clk to 600 ps. Both were caught on inputs from before the final
        databases.
-     - Fails on top run 21e with the ECO variant of tile run H2, in
-       signoff/pending: func SS setup -49.9 ps, func FF hold -22.7 ps, shift
-       FF hold -10.6 ps.
+     - Fails on release 1.0, in signoff/pending: func SS setup -12.0 ps,
+       func FF hold -15.7 ps, shift FF hold -1.4 ps (top run 21e: -49.9,
+       -22.7 and -10.6 ps).
    * - ``skew``
      - The spread of clk's arrival over every register clock pin of the
        strip, at most 100 ps at SS and at FF
      - ``skew-fault`` puts eight delay cells before ``u_tile_e1/clk``.
        Caught on inputs from before the final databases.
-     - Fails on top run 21e, in signoff/pending: 124.4 ps at SS and 112.4 ps
+     - Fails on release 1.0, in signoff/pending: 124.8 ps at SS and 114.7 ps
        at FF.
    * - ``idle-power``
      - Power over the idle test's window, from a second sign-off power run,
@@ -185,9 +185,10 @@ simulation checks.
      - ``idle-power-fault`` gives a level that idles at 20%, and a block
        whose top passes at 10% while its tiles idle at 30%. Both fail, as
        they should.
-     - The tile passes at 4.3% (1.01 of 23.62 mW) and the whole block at
-       7.4%. The top's own cells fail at 21.0% (9.16 of 43.61 mW) on top run
-       21e, in signoff/pending.
+     - Passes on release 1.0: the tile at 4.3% (1.01 of 23.62 mW), the
+       top's own cells at 14.7% (6.05 of 41.04 mW) and the whole block at
+       6.1% (14.13 of 230.02 mW). Top run 21e's top had idled at 21.0%,
+       before the clock pads went behind their gates.
    * - ``handoff``
      - GDS, LEF, Liberty, netlists, SPEF, mode SDCs and the tile pin map of
        both levels, written to ``build/handoff`` and read back
@@ -195,7 +196,7 @@ simulation checks.
      - ``handoff-fault`` drops a pin from the pin map, gives the SS Liberty
        as the FF one, and the top's GDS as the tile's. All three were caught
        on the views of tile run G and top run 10.
-     - Passes on the ECO variant of tile run H2 and top run 21e, 23 checks.
+     - Passes on release 1.0, 23 checks.
 
 The faults of the scan, layout, flat-timing, skew and handoff checks were
 last run on the netlists and databases of their time, before the final ones,
@@ -602,6 +603,8 @@ top, first-pass RTL                                            29 of 30  19 of 2
 top, clock gates for idle power, before the new ``flush_b``    29 of 30  18 of 20
 top, clock gates for idle power, with the new ``flush_b``      30 of 30  18 of 20
 top, full sign-off of top run 21e                              30 of 30  18 of 20
+tile, release 1.0 (the same mutants caught and missed)         29 of 30  14 of 20
+top, release 1.0 (the same mutants caught and missed)          30 of 30  18 of 20
 =============================================================  ========  ========
 
 The tile's RTL has not changed since the RTL freeze, so its draw stands. The
