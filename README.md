@@ -38,6 +38,7 @@ below marked "release 1.0" comes from that run.
   from top run 21e), both since corrected.
 - Own checks: scan shift, four-state reset, window loop, lane monitors and idle power pass; layout checks fail (top utilization, aspect, hold buffers, channel nets), flat timing and skew fail, and the power-sources check failed on a missing folder in the clean clone (it passes on the same build once the folder exists, and the Makefile now makes it).
 - `make handoff`: PASS, 23 checks on the views of both levels.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 1565f79, the commit that brought these documents: 6 of 6 steps in 11 min 44 s.
 
 The commits after the release change the top's clock trunk (top runs 25 and
 27: it counts the tiles' registers through a table of the routed tile's
