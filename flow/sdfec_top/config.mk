@@ -115,9 +115,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 # M6. With 3 um strips free of cells inside the center's edges the center placed differently and
 # setup after global route fell to -2.7 ps (top run 29, against +20.0 ps in top run 28); without
 # them the stage routed top run 28's placement globally to +19.8 ps with fewer hold buffers (top
-# run 30). With the stage on, the detailed route of top run 31 stalled at 412 violations after
-# 11 iterations (mostly shorts on M3 and M5), so the stage stays off.
-export TOP_CHANNEL_STAGE ?= 0
+# run 30). With the stage on, the detailed route of top run 31 sat at about 412 violations beside
+# tile w0 from iteration 7 to 10 and reached 0 at iteration 14 (3 h 35 min at 8 threads), with
+# every channel net straight.
+export TOP_CHANNEL_STAGE ?= 1
 export TOP_FANOUT_STRIP = 0
 # guides for the stage's fixed wires, which global route saves none for (pre_detail_route.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
