@@ -47,7 +47,15 @@ flat-timing: $(foreach session,$(FLAT_TIMING_SESSIONS),$(FLAT_OUT)/$(session)/fi
 	python3 scripts/flat_timing/judge.py timing $(foreach session,$(FLAT_TIMING_SESSIONS),$(FLAT_OUT)/$(session))
 
 skew: $(FLAT_OUT)/func_slow/figures.txt $(FLAT_OUT)/func_fast/figures.txt
-	python3 scripts/flat_timing/judge.py skew --limit $(SKEW_LIMIT_PS) --neighbour $(NEIGHBOUR_SKEW_PS) \
+	$(FLAT_SKEW_JUDGE)
+
+# skew on the func sessions as they stand, for make own-checks, which has just run flat-timing
+# after removing every session's figures; a session that did not run or finish fails it.
+.PHONY: skew-judged
+skew-judged:
+	$(FLAT_SKEW_JUDGE)
+
+FLAT_SKEW_JUDGE = python3 scripts/flat_timing/judge.py skew --limit $(SKEW_LIMIT_PS) --neighbour $(NEIGHBOUR_SKEW_PS) \
 	  $(FLAT_OUT)/func_slow $(FLAT_OUT)/func_fast
 
 # Netlists and estimated SPEF from placed or clock-tree databases, for runs before the final ones
