@@ -261,9 +261,12 @@ Found in the project
        on a port path, and top run 28 puts every port register within 28 ps
        of their mean at global route (din input registers record). Routed,
        the tiles' spokes of top run 28 put their clk pins 17 ps apart at SS
-       and 15 ps at FF; the tiles now hang on one tree over their pins, whose
-       only run (top run 31) reached global route with the east pins within
-       1.2 ps and the west ones within 4.5 ps at FF (tile tree record).
+       and 15 ps at FF; the tiles now hang on one tree over their pins. Top
+       run 31, routed and signed off with it, has port skew 23.9 ps at SS
+       and every hop between tiles meeting hold in flat timing, but the
+       tiles' register means fall by position from e0 (637.7 ps) to w3
+       (614.9 ps) at SS, and skew across the hierarchy is 123.6 ps at SS
+       against the window's SRAM clock pins (tile tree record).
    * - P7
      - moderate
      - With BUFx2 as the only hold buffer and the center placed at a density

@@ -101,7 +101,7 @@ Own checks
 Each own check is a make target that prints a line starting with ``pass`` or
 ``FAIL`` with its figure, and exits non-zero on a miss or when it cannot run
 (a missing database or netlist, a tool that fails, a log without a verdict).
-``make own-checks`` runs the first nine below, and ``make handoff`` the last.
+``make own-checks`` runs the first nine below, in four groups side by side (the simulations, the layout checks, flat timing then skew on the same sessions, idle power), and ``make handoff`` the last.
 Every check has a fault target that plants a fault and passes only when the
 check fails on it, and ``make simulation-faults`` runs the four faults of the
 simulation checks.

@@ -116,6 +116,9 @@ top 30      global route               +19.8        0             met       0   
 top 30      detailed route (stopped)   --           --            --        --              --
 top 31      clock tree                 +17.7        0             repaired  not run         --
 top 31      global route               -0.4         -0.4          +6.3      0               --
+top 31      detailed route             -29.6        -119.4        -8.5      --              0
+top 31      ECO variant, sign-off      +2.5         0             +4.0      --              0      5,975
+top 32      global route               +11.6        0             +8.5      0               --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
@@ -164,7 +167,13 @@ the stage's fixed wires. Top 31 is top 30's placement with the tree over the
 tile pins, the hold fix one stage back from a tile's pin and the guides for
 the fixed wires, its clock tree at 4 threads and global route at 6; its
 global-route row gives a scratch session's estimate at one corner (tile tree
-record). Tile F is the first pass to GDS and tile G the second, with M5 straps at
+record). Top 31's detailed-route row gives the flow's own extraction before
+the ECO stage, and its sign-off row the full sign-off of the ECO variant. Top
+32 is the same placement and clock tree with the channel stage off, whose
+detailed route was stopped after 7 minutes, once a cut-down route had shown
+the stage's route converging, so that top run 31's could run alone; its
+global-route row gives scratch sessions' estimates, one corner
+each. Tile F is the first pass to GDS and tile G the second, with M5 straps at
 2.7 um and repair margins (tile first pass record); tile G is signed off.
 Top 4 is placed in the flow's own mode, with scan_en free and its setup
 timed at 833 ps, and tops 6 to 9 are the clock-tree and congestion runs of the

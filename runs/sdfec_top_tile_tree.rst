@@ -146,39 +146,152 @@ Detailed route with the stage on
 --------------------------------
 
 Top run 31 went into detailed route at 8 threads with the stage's fixed
-wires and their guides. It did not converge:
+wires and their guides. The first attempt was stopped by hand after
+iteration 10, 3 h 26 min in, at 412 violations, and wrote no database. That
+was a misreading: the log shows iteration 11 at 217 violations on 40% of the
+die 10 s after it started, when it was stopped.
 
-=========  ===========
-iteration  violations
-=========  ===========
-0          36,854
-1          7,435
-2          5,319
-3          1,502
-4          899
-5          584
-6          485
-7          423
-8          416
-9          416
-10         412
-=========  ===========
+The router's reports of iterations 5 and 10 (5_route_drc.rpt-5.rpt and
+-10.rpt, written every fifth iteration) place the violations. 407 of the
+412 lie in the channel between tile w0 and the center (x 308.4 to 312.4 um),
+on 226 nets from the west lanes to w0, within 0.5 um of w0's pins: short jogs
+to M3 and M5 beside the pin (shorts with the closed channel's obstructions),
+their V3 and V5 cuts, and M4 spacing to the tile. The east channel had none
+by then. Why the west side alone keeps them has not been found; the tiles'
+edges sit differently on the M5 tracks on the two sides (w0's 18 nm off a
+track, e0's on one), but that was not tried.
 
-Top run 28, with no fixed wires, went from 33,126 to 0 in ten iterations
-(2 h 59 min). After iteration 8 of top run 31 the violations were 111 shorts
-on M3 and 167 on M5, 35 and 42 cut-spacing violations on V3 and V5, and 49
-spacing and end-of-line violations on M4 to M6. With any fixed net in the
-block the router runs incremental passes in place of its full rip-up ones,
-and each late iteration took about 3 minutes at about 412 violations, so the
-route was stopped after iteration 10, 3 h 26 min in, and no database was
-written. The shorts lie on the two layers that the stage closes in the
-center channels (M3 and M5; M2 and M7 are closed too), but no report of their
-places was written, so that reading is not confirmed. The stage stays off in
-the committed flow.
+A cut-down route reproduced the stall and its end (scratch session on top
+run 31's global-route database at 4 threads, every net but the 2,317 that
+reach tile e0 or w0 without a second tile taken out, 12 GB):
 
-Top run 31 is therefore the only run of the tree over the tile pins, of the
-hold fix one stage back and of the guides, and it reached global route. Its
-clock tree, global route and hold figures above are estimates; the routed
-figures that the tree was built for (the tiles' pins at both corners, the hops'
-hold in flat timing, skew across the hierarchy) have not been measured, and
-the ECO stage's lane move has run only on top run 28's routed database.
+=========  ==========  ============  ============
+iteration  violations  west channel  east channel
+=========  ==========  ============  ============
+0          2,321       --            --
+1          792         533           143
+2          720         564           86
+3          585         533           51
+5          470         470           0
+9          411         411           0
+10         0           0             0
+=========  ==========  ============  ============
+
+Its tenth iteration cleared the 411 in 9 s, and the project's channel check
+on its database found all 2,236 center-channel nets straight on their pin's
+layer and track.
+
+The detailed route of top run 31 was then run again from the same
+global-route database (8 threads, nothing else heavy on the machine). It
+repeated the first attempt's counts to iteration 10 and went on to 0:
+
+=========  ==========  =========
+iteration  violations  time
+=========  ==========  =========
+0          36,854      32 min
+1          7,435       54 min
+2          5,319       38 min
+3          1,502       20 min
+4          899         8 min
+5          584         5 min
+6          485         3 min
+7          423         3 min
+8          416         4 min
+9          416         9 min
+10         412         10 min
+11         5           9 min
+12         4           1 min
+13         4           1 min
+14         0           17 min
+=========  ==========  =========
+
+3 h 35 min in all (24.5 GB peak), against 2 h 59 min for top run 28 with no
+fixed wires. Iterations 12 and 13 are the router's guide-tile passes and 14
+its stubborn-tile pass. The channel check on the routed database
+(5_2_route.odb) counts all 8,308 channel nets straight, with no cell on any
+(980 unloaded tile outputs left out).
+
+Top run 31 routed, through the ECO stage and sign-off
+-----------------------------------------------------
+
+The flow's extraction of the routed database gave -29.6 ps setup at SS
+(TNS -119.4 ps; the worst gen_side[1] lane 1 data_q[81]) and -8.5 ps hold at
+FF, where global route had estimated -0.4 and +6.3 ps. The ECO stage (8
+threads) first took the lanes' launch trees to RVT where their channel nets
+missed 5 ps of hold:
+
+============================  ==========  =========  ======  ==========  =========
+lane launch gate              out before  in before  levels  out after   in after
+============================  ==========  =========  ======  ==========  =========
+gen_side[0] lane 0            -8.5        19.3       5       +2.3        6.1
+gen_side[0] lane 1            -3.3        52.2       3       +4.1        42.6
+gen_side[0] lane 2            -4.4        7.8        1       -2.5        5.4
+gen_side[0] lane 3            -2.0        52.6       3       +5.4        43.1
+gen_side[1] lanes 0 to 3      +8.1 to     15.3 to    0       unchanged   unchanged
+                              +11.3       62.3
+============================  ==========  =========  ======  ==========  =========
+
+(ps, hold by the stage's extraction at FF; out is the lanes' channel nets
+into tile e0 or w0, in the lanes' own inputs). Lane 2 stopped after one level,
+since a second would have taken its inputs under the 5 ps margin. The 51
+buffers to RVT and 96 Vt swaps for setup (20 RVT and 17 LVT to SLVT, 51 LVT to
+RVT, 8 RVT to LVT) gave +10.0 ps setup and -2.5 ps hold (TNS -4.4 ps) by the
+same extraction; no pin was over the slew limit, and no wire changed.
+
+``signoff run signoff/sdfec_top.toml -j 12`` on the ECO variant (this
+session's build of the tile, whose sign-off passes) ended SIGNOFF FAIL with
+27 checks passing. slack and electrical failed only because nothing failed
+under their pending rows any more, which are now removed, so the verdict on
+the committed pending list is SIGNOFF OPEN with goals (die area) alone:
+
+- setup +2.5 ps at func SS (din_llr[225] into u_input.beat_llr[225], the path
+  with three hold buffers), +128.7 ps at TT, +190.7 ps at FF; shift met;
+- hold +4.0 ps at func and shift FF (gen_side[0] lane 2 scale_q[3] into
+  u_tile_e0/inner_rd_scale[11]), +13.0 ps at TT, +23.7 ps at SS;
+- slew: no pin over 0.32 ns (worst place8592/Y, 0.311 ns at SS); port skew
+  23.9 ps at SS and 23.6 ps at FF against 41.65 ps; clock-pin slew 55.1 ps;
+- drop 2.11% VDD (u_window.gen_bank[7]) and 1.90% VSS (gen_bank[4]);
+- DRC (the router's, and the kit deck on the 214 of the die's 1,066 windows
+  that sign-off drew), LVS, routing, equivalence, bench, gate simulation,
+  coverage, mutants, clocks, crossings, levels and record pass; power 335.6
+  mW at the workload (TT); cell area 5,974.5 um2; die 101,903 um2 (open).
+
+The project's own checks on the same build (``make own-checks``, whose four
+groups now run side by side):
+
+- pass: channel nets (all 8,308 straight on their pin's layer and track, no
+  cell on any), hold buffers 7.17% (4,235 buffers), SLVT share 4.51%, wires
+  over tiles, clock-pin slew, scan shift, four-state reset, window loop (37
+  cycles at most), lane monitors, power sources, and idle power (the top's own
+  cells 12.5%, the block 5.7%);
+- flat timing: func SS setup +10.0 ps, shift met, func FF hold -4.7 ps (THS
+  -6.0 ps) on three endpoints, all from the center's lanes into u_tile_e0
+  (gen_side[0] lane 2 scale_q[3] into g_read[2].scale[3] the worst, then
+  lane 0 scale_q[3] at -0.7 ps and lane 2 bypass_q at -0.6 ps). Every hop
+  between tiles meets hold, where top run 28 missed by 12.0 ps on them;
+- skew: 123.6 ps at SS against 100 ps, 94.2 ps at FF; every neighbour pair
+  within 30 ps;
+- utilization (25.31%) and aspect (6.58:1) fail as before.
+
+The flat sessions took 230 to 303 s each, four side by side at 2 threads
+(4.9 GB peak).
+
+Clock arrival at the registers in the flat run (ps, means):
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+corner     center  e0      e1      e2      e3      w0      w1      w2      w3
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+SS         635.7   637.7   632.8   624.7   622.3   625.1   620.1   615.9   614.9
+FF         419.6   427.3   423.1   416.7   414.3   419.9   418.3   414.4   413.4
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The clock tree's estimate had the tiles' registers within 2 ps (628.0 to
+629.9 ps at SS). Routed, their means fall by position, about 5 ps a step,
+and the west side lies 12.6 ps (SS) and 7.4 ps (FF) under the east. The
+skew runs from u_tile_w3's earliest register (577.3 ps at SS) to the window's
+SRAM clock pins (gen_bank[15] rclk at 700.3 ps), which the center's own
+spread (603.5 to 700.9 ps) holds. Tile e0, the latest tile, is the one the
+lanes' channel nets feed, so the same error sets the flat hold misses there.
+The next steps are the trunk's balance on the routed wires, so that the tiles
+meet the center's mean at both corners, and the lane move's margin for lane
+2; neither has been tried.

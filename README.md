@@ -46,7 +46,7 @@ top has changed in three steps since the release.
   view's 6.6 mW as sign-off does, gives 0.93% VDD and 1.12% VSS, where the gap
   between banks 3 and 10 had given 1.94%.
 
-Top run 28 is main's flow on a build of the tile made in the same session,
+Top run 28 was main's flow, before the five changes below, on a build of the tile made in the same session,
 whose own sign-off passes (runs/, din input registers record). It routed in
 detail with no violations in 2 h 59 min at 8 threads. The flow's extraction
 gave -7.3 ps against +9.9 ps estimated after global route, and the ECO
@@ -74,11 +74,10 @@ ended SIGNOFF FAIL with 24 checks passing:
 
 ![top run 28 after the ECO stage](runs/pictures/sdfec_top_run28.png)
 
-The channel-net stage stays off (top runs 29 and 30). CI (`.ci/run`) passed
-on a clean clone of ea37b7a, the commit that recorded these figures: 6 of 6
-steps in 13 min 22 s.
+CI (`.ci/run`) passed on a clean clone of ea37b7a, the commit that recorded
+top run 28's figures: 6 of 6 steps in 13 min 22 s.
 
-After top run 28 the flow changed in four places (runs/, tile tree record):
+After top run 28 the flow changed in five places (runs/, tile tree record):
 
 - The tiles' clk pins hang on one tree in the band, with the same buffers and
   wire to every tile at each level, in place of a spoke to each tile. The
@@ -88,24 +87,39 @@ After top run 28 the flow changed in four places (runs/, tile tree record):
 - The hold fix after global route puts the buffer of an endpoint at a tile's
   pin one stage back, on the input of the cell that drives its channel net,
   with 10 ps more margin.
-- With the channel stage on, each fixed channel wire gets a guide before the
-  detailed route, which otherwise stopped at once (the router saves no guide
-  for a wired net).
+- Each fixed channel wire gets a guide before the detailed route, which
+  otherwise stopped at once (the router saves no guide for a wired net).
 - The ECO stage swaps the lanes' launch trees to RVT, level by level, where
   their channel nets miss 5 ps of hold.
+- The channel stage is on (TOP_CHANNEL_STAGE 1): every tile-to-tile channel
+  net is a fixed straight wire, and the center channels are closed but for
+  M4 and M6.
 
-Top run 31 takes the placement of top run 30 (the channel stage on) through
-the new clock tree and global route: no overflow, hold +6.3 ps at FF and
-+10.3 ps at the tiles' pins, setup -0.4 ps on one din path (the flow's
-estimate), hold buffers 7.17%, the east tiles' clk pins within 1.2 ps and the
-west ones within 4.5 ps at FF. Its detailed route did not converge with the
-channel stage's fixed wires: 36,854 violations after the first iteration,
-412 after the eleventh (mostly shorts on M3 and M5, the layers the stage closes
-in the center channels), where top run 28 reached 0. It was stopped after
-3 h 26 min, so the new tree, the hold fix and the ECO stage's lane move have
-no routed or signed-off figures yet. The latest sign-off of the top is still
-top run 28's above, made with the flow before these four changes. The channel
-stage stays off.
+Top run 31 is that flow from top run 30's placement (the same placement as
+top run 28's, instance for instance). Its detailed route reached 0 violations
+at iteration 14 in 3 h 35 min at 8 threads; a first attempt had been stopped
+by hand at iteration 11, which was a misreading of the router's progress.
+The flow's extraction gave -29.6 ps setup and -8.5 ps hold, and the ECO
+stage's 96 Vt swaps and 51 lane buffers to RVT brought them to +10.0 and
+-2.5 ps by the same extraction. The channel check counts all 8,308 channel
+nets straight. Its sign-off and own checks are in the tile tree record; the
+summary is below.
+
+- sign-off (this session's build of the tile): SIGNOFF FAIL with 27 checks
+  passing, where slack and electrical failed only on their pending rows,
+  which nothing failed under and which are now removed; on the committed
+  pending list that is SIGNOFF OPEN with the die area alone. Setup +2.5 ps
+  at func SS, hold +4.0 ps at FF, no slew pin, port skew 23.9 ps, drop 2.11%
+  VDD and 1.90% VSS, DRC, LVS and record pass, power 335.6 mW.
+- own checks: channel nets (8,308 straight), hold buffers (7.17%), SLVT
+  share (4.51%), wires over tiles, clock-pin slew, scan shift, four-state
+  reset, window loop, lane monitors, power sources and idle power (the top's
+  own cells 12.5%, the block 5.7%) pass; flat timing meets setup (+10.0 ps) and shift and misses hold
+  at func FF by 4.7 ps on 3 endpoints into u_tile_e0 (every hop between tiles
+  passes); skew is 123.6 ps at SS (limit 100) and 94.2 ps at FF;
+  utilization and aspect fail as before.
+
+![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
 ## Release 1.0
 
@@ -180,14 +194,13 @@ attempts behind it; runs/ has the records.
 
 | item | figure | cause |
 |---|---|---|
-| top hold (slack) | -8.6 ps at func and shift FF on 92 endpoints, top run 28 (release 1.0: -13.0 ps on din into the feeder) | lane launch registers into u_tile_e0 over channel nets that the hold fix skipped; it now buffers them one stage back (+10.3 ps at global route, top run 31, not yet routed) |
-| slew (electrical) | 9 pins at FF at up to 0.325 ns against 0.32 ns, top run 28 | one net whose driver is already SLVT, so the ECO stage's Vt swap has nothing to give |
 | die area, aspect, utilization | 101,903 um2, 6.58:1, 25.31% | the one-row center; the two-row center that meets them overflowed at global route |
-| flat timing, skew | func FF hold -12.0 ps (setup and shift now met); skew 101.4 ps at SS, 84.1 ps at FF; top run 28 | the routed spokes put the tiles' clk pins 17 ps apart at SS and 15 ps at FF (e1 13.5 ps ahead of e2 at FF); the tree over the tile pins that replaces them has reached global route only (top run 31) |
-| channel nets | 1,264 off track, top run 28 | the routers fan the center-channel nets out in the channel; with the channel stage on, the detailed route of top run 31 stalled at 412 violations, so the stage stays off |
+| flat timing | func FF hold -4.7 ps on 3 endpoints from the center's lanes into u_tile_e0, top run 31 (setup and shift met; every hop between tiles meets hold) | the routed tree over the tile pins puts e0's registers 7.4 ps after w0's at FF, and the ECO stage's lane move stopped at its input margin on lane 2 |
+| skew | 123.6 ps at SS (limit 100), 94.2 ps at FF, top run 31 | the tiles' means fall by position from e0 (637.7 ps) to w3 (614.9 ps) where the tree's estimate had them within 2 ps, against the window's SRAM clock pins at up to 700.3 ps |
 
-Port skew, the static drop and the hold buffers, open in release 1.0, pass
-on top run 28 (24.1 ps, 2.11%, 7.42%).
+Top run 31 passes what top run 28 left open in sign-off (hold, slew) and the
+channel nets (all 8,308 straight); port skew, the static drop and the hold
+buffers, open in release 1.0, pass (23.9 ps, 2.11%, 7.17%).
 
 ## Building
 
@@ -199,7 +212,7 @@ platform), Yosys with read_slang, Verilator and Python 3 with NumPy.
 |---|---|
 | `make ci` | the test command: function checks (lock, design, bench, coverage, mutants) of both levels, the tile through global placement with its placed-design check, early sign-off of both levels, the floorplan check |
 | `make tile-final`, `make top-final` | each level to GDS (the top on views written one corner a session from the tile as signed off) |
-| `make signoff` | both levels to GDS and through the ECO stage, `signoff` in full on each, then the project's own scripts (`make own-checks`) |
+| `make signoff` | both levels to GDS and through the ECO stage, `signoff` in full on each (the tile's beside the top's flow), then the project's own scripts (`make own-checks`, in four groups side by side, each check logged in build/signoff/logs) |
 | `make scan-shift`, `make xprop`, `make window-loop` | scan shift through every chain of the routed netlists, the four-state reset run in Icarus, the window loop from simulation |
 | `make layout-checks`, `make flat-timing`, `make skew`, `make idle-power` | starting utilization, SLVT share, hold buffers, channel nets, wires over tiles, clock-pin slew; flat timing and skew across the hierarchy; idle power of each level |
 | `make power-sources`, `make power-sources-check` | sign-off's feed points from the bump map, written from each level's grid; the check compares the committed ones with a fresh copy |
