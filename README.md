@@ -121,6 +121,9 @@ summary is below.
 
 ![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
+CI (`.ci/run`) passed on a clean clone of 548c26a, the commit that recorded
+top run 31's figures: 6 of 6 steps in 13 min 29 s.
+
 ## Release 1.0
 
 Release 1.0 is one `make signoff` on a clean clone of commit 9a65481 with an
