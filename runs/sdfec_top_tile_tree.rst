@@ -292,6 +292,25 @@ skew runs from u_tile_w3's earliest register (577.3 ps at SS) to the window's
 SRAM clock pins (gen_bank[15] rclk at 700.3 ps), which the center's own
 spread (603.5 to 700.9 ps) holds. Tile e0, the latest tile, is the one the
 lanes' channel nets feed, so the same error sets the flat hold misses there.
-The next steps are the trunk's balance on the routed wires, so that the tiles
-meet the center's mean at both corners, and the lane move's margin for lane
-2; neither has been tried.
+Read on the routed database with sign-off's SPEF at SS (scratch sta session,
+the top alone with the tiles' views), the tree's buffers show where the
+tiles part (ps, arrival at each buffer's input):
+
+==============================  =====  =====
+buffer                          west   east
+==============================  =====  =====
+third chain stage (a_3/b_3)     222.9  228.6
+outer pair's split (aa/bb)      272.9  280.1
+inner pair's split (ab/ba)      277.6  284.8
+risers, outer to inner          314.0  319.0
+                                315.9  321.6
+                                320.7  329.4
+                                320.1  330.0
+==============================  =====  =====
+
+The east chain's third wire is 2.8 ps slower than the west's, and at each
+split the inner half is 4.7 ps later than the outer on both sides, so the
+error builds up level by level from the same planned lengths. The next steps
+are the trunk's balance on the routed wires, so that the tiles meet the
+center's mean at both corners, and the lane move's margin for lane 2;
+neither has been tried.
