@@ -23,33 +23,10 @@ set table_file $view_dir/sdfec_tile_clock.txt
 if {![file readable $table_file]} {
   utl::error FLW 830 "no $table_file: the tile's register clock arrivals come from tile_clock.tcl on the routed tile"
 }
-set table [open $table_file]
-set ::tile_clock {}
-foreach line [split [read $table] \n] {
-  if {[string match "#*" $line] || [llength $line] < 3} continue
-  lappend ::tile_clock [lrange $line 0 3]
-}
-close $table
+source $::env(TOP_FLOW_DIR)/tile_table.tcl
+tile_clock_read $table_file
 if {[llength $::tile_clock] < 2 || [lindex $::tile_clock 0 1] <= 0.0} {
   utl::error FLW 832 "$table_file holds no clock tree of the tile; set TILE_CLOCK_VIEWS to views of the routed tile"
-}
-
-# One column of the table (1 earliest, 2 mean, 3 latest) at a slew, interpolated
-proc tile_insertion {slew {column 2}} {
-  set rows $::tile_clock
-  if {$slew <= [lindex $rows 0 0]} {
-    return [lindex $rows 0 $column]
-  }
-  foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
-    set low_slew [lindex $low 0]
-    set high_slew [lindex $high 0]
-    if {$slew <= $high_slew} {
-      set low_value [lindex $low $column]
-      set high_value [lindex $high $column]
-      return [expr {$low_value + ($high_value - $low_value) * ($slew - $low_slew) / double($high_slew - $low_slew)}]
-    }
-  }
-  return [lindex $rows end $column]
 }
 
 # Band height for the trunk, two rows above the core's lower edge

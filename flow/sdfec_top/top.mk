@@ -105,8 +105,11 @@ TOP_ECO_START ?= $(TOP_RESULTS)
 TOP_ECO_MARGIN ?= 10
 # Lane launch registers whose channel nets miss this hold margin (ps) get a later clock.
 TOP_ECO_LANE_HOLD_MARGIN ?= 5
+# The clock trims aim the tiles' earliest registers this far (ps) inside the flat skew limit.
+TOP_ECO_SKEW_MARGIN ?= 10
 TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) \
-  ECO_PRE_REPAIR_TCL=flow/sdfec_top/eco_clock.tcl ECO_LANE_HOLD_MARGIN=$(TOP_ECO_LANE_HOLD_MARGIN)
+  ECO_PRE_REPAIR_TCL=flow/sdfec_top/eco_clock.tcl ECO_LANE_HOLD_MARGIN=$(TOP_ECO_LANE_HOLD_MARGIN) \
+  ECO_SKEW_LIMIT=$(SKEW_LIMIT_PS) ECO_SKEW_MARGIN=$(TOP_ECO_SKEW_MARGIN)
 
 .PHONY: top-eco top-eco-swap
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
@@ -117,7 +120,7 @@ top-eco-swap: $(TOP_ECO_RESULTS)/6_1_fill.odb
 # second applies them to that database.
 # TOP_ECO_AFTER= leaves the routed database as it is, for a restart from a kept folder.
 TOP_ECO_AFTER ?= top-route
-$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl flow/sdfec_top/eco_clock.tcl | $(TOP_ECO_AFTER)
+$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl flow/sdfec_top/eco_clock.tcl flow/sdfec_top/tile_table.tcl | $(TOP_ECO_AFTER)
 	@test -f $(TOP_ECO_START)/5_2_route.odb || { echo "top-eco: no routed database in $(TOP_ECO_START)"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_ECO_START)/5_2_route.odb $(TOP_ECO_RESULTS)/eco_start.odb
