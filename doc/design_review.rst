@@ -265,8 +265,13 @@ Found in the project
        run 31, routed and signed off with it, has port skew 23.9 ps at SS
        and every hop between tiles meeting hold in flat timing, but the
        tiles' register means fall by position from e0 (637.7 ps) to w3
-       (614.9 ps) at SS, and skew across the hierarchy is 123.6 ps at SS
-       against the window's SRAM clock pins (tile tree record).
+       (614.9 ps) at SS, and skew across the hierarchy was 123.6 ps at SS
+       against the window's SRAM clock pins. The ECO stage now trims the
+       routed tree by Vt swaps: SRAM clock buffers above the center's latest
+       register go to SLVT, and each pair of tiles gets the twins of its feed
+       buffer and risers that bring its means to a skew target. On top run
+       31 the skew check passes with 95.0 ps at SS and 84.1 ps at FF, and
+       flat timing passes (tile tree record, ECO clock trims).
    * - P7
      - moderate
      - With BUFx2 as the only hold buffer and the center placed at a density

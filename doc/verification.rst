@@ -170,16 +170,18 @@ simulation checks.
      - ``flat-timing-fault`` removes ``u_tile_e2`` from the top netlist, and
        sets clk to 600 ps. Both were caught on inputs from before the final
        databases.
-     - Fails on release 1.0, in signoff/pending: func SS setup -12.0 ps,
-       func FF hold -15.7 ps, shift FF hold -1.4 ps (top run 21e: -49.9,
-       -22.7 and -10.6 ps).
+     - Fails on release 1.0: func SS setup -12.0 ps, func FF hold -15.7
+       ps, shift FF hold -1.4 ps (top run 21e: -49.9, -22.7 and -10.6 ps).
+       Passes on top run 31 after the ECO stage's clock trims: func SS setup
+       +5.3 ps, func FF hold +2.7 ps, shift met.
    * - ``skew``
      - The spread of clk's arrival over every register clock pin of the
        strip, at most 100 ps at SS and at FF
      - ``skew-fault`` puts eight delay cells before ``u_tile_e1/clk``.
        Caught on inputs from before the final databases.
-     - Fails on release 1.0, in signoff/pending: 124.8 ps at SS and 114.7 ps
-       at FF.
+     - Fails on release 1.0: 124.8 ps at SS and 114.7 ps at FF. Passes on
+       top run 31 after the ECO stage's clock trims: 95.0 ps at SS and 84.1
+       ps at FF.
    * - ``idle-power``
      - Power over the idle test's window, from a second sign-off power run,
        at most 15% of the workload power, for each level and for the whole

@@ -118,6 +118,8 @@ top 31      clock tree                 +17.7        0             repaired  not 
 top 31      global route               -0.4         -0.4          +6.3      0               --
 top 31      detailed route             -29.6        -119.4        -8.5      --              0
 top 31      ECO variant, sign-off      +2.5         0             +4.0      --              0      5,975
+top 31      ECO with clock trims,      +2.5         0             +4.8      --              0      5,975
+            sign-off
 top 32      global route               +11.6        0             +8.5      0               --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
@@ -168,7 +170,8 @@ tile pins, the hold fix one stage back from a tile's pin and the guides for
 the fixed wires, its clock tree at 4 threads and global route at 6; its
 global-route row gives a scratch session's estimate at one corner (tile tree
 record). Top 31's detailed-route row gives the flow's own extraction before
-the ECO stage, and its sign-off row the full sign-off of the ECO variant. Top
+the ECO stage, and its sign-off rows the full sign-off of the ECO variant,
+before and after the stage's clock trims (tile tree record). Top
 32 is the same placement and clock tree with the channel stage off, whose
 detailed route was stopped after 7 minutes, once a cut-down route had shown
 the stage's route converging, so that top run 31's could run alone; its

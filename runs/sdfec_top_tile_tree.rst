@@ -314,3 +314,111 @@ error builds up level by level from the same planned lengths. The next steps
 are the trunk's balance on the routed wires, so that the tiles meet the
 center's mean at both corners, and the lane move's margin for lane 2;
 neither has been tried.
+
+ECO clock trims on top run 31
+-----------------------------
+
+We fixed both misses on the routed database, in the ECO stage, by Vt swaps of
+clock cells only, so no wire moved. The skew check is held by two things. The
+center alone spread 97.4 ps at SS, because four SRAMs (banks 6, 7, 14 and 15)
+were clocked 3 to 13 ps after the latest register, each through its own clock
+buffer. The tiles sat too early, w3's earliest register at 577.3 ps. A
+scratch sta session on the routed top (sign-off's SPEF, the tiles' views)
+measured each twin of each tree buffer alone. The RVT twin of a riser moves
+its tile by +8 to +10 ps at SS and +3 to +4 ps at FF, the SLVT twin by -5 to
+-6 ps and -2 ps, and a pair's feed buffer by about 1.3 times that. The SLVT
+twin of bank 15's clock buffer takes its rclk from 700.3 to 688.0 ps at SS.
+No swap moves one corner without the other, so the hold of the lanes into
+e0 is fixed at the launch side instead. The RVT twin of a lane register has
+about 8 ps more clock-to-output delay at FF.
+
+The ECO stage's pick step now runs three moves before the lanes' launch trees
+(flow/sdfec_top/eco_clock.tcl):
+
+- every SRAM clock buffer whose SRAM stands above the center's latest
+  register takes its SLVT twin, unless that puts the SRAM's inputs below the
+  design's worst setup before the swaps;
+- each pair of tiles gets the twins of its feed buffer and its two risers
+  (27 combinations, each buffer measured alone, the moves added) that bring
+  both tiles' register means nearest above a goal. The goal puts the tiles'
+  earliest registers 10 ps (TOP_ECO_SKEW_MARGIN) inside the 100 ps limit below
+  the center's latest clock pin, by the tile's table of register arrivals;
+- after the launch trees, every lane register whose output hold is still
+  under the lanes' 5 ps margin takes its RVT twin, unless its input loses its
+  setup or its hold margin.
+
+A flat trial with hand-picked swaps of the same kinds (replace_cell in a
+scratch copy of the flat session) gave 94.0 ps at SS and 84.2 ps at FF, and
+flat hold +1.5 ps, before the stage was written. The stage's own run on top
+run 31 (``make top-eco`` at 8 threads, 10 min with its report and GDS) logged:
+
+.. code-block:: text
+
+   ECO SRAM clock clkbuf_sram_6 (u_window.gen_bank\[15\].u_sram.u_macro): rclk 700.4 -> 688.1 ps against the center's latest register at 687.7 ps; input setup -21.7 ps, the design's -29.6 ps
+   ECO SRAM clock clkbuf_sram_12 (u_window.gen_bank\[6\].u_sram.u_macro): rclk 690.5 -> 679.0 ps against the center's latest register at 687.7 ps; undone, input setup -30.4 ps below the design's -29.6 ps
+   ECO tile tree clock_trunk_aa_1 and its risers: R, R, R
+   ECO tile tree: center's latest clock pin 690.7 ps, skew limit 100 ps, margin 10 ps
+   ECO lane register gen_side\[0\].u_lanes.gen_lane\[2\].scale_q\[3\]$_DFF_P_ to RVT: hold -2.6 -> 4.9 ps out, 94.4 ps in, setup 430.8 ps in
+   ECO: 119 Vt swaps, R to SL 21, L to SL 23, L to R 67, R to L 8
+
+Three SRAM buffers went to SLVT (bank 6's was undone), six tree buffers to
+RVT (aa_1 with both its risers, ab_1 with w1's riser, bb_1), 51 launch-tree
+buffers to RVT as before, and 10 lane registers of side 0 to RVT. The other
+49 swaps are the setup repair's. By the stage's extraction the result is
++10.1 ps setup and -1.9 ps hold on one endpoint (before the trims: +10.0 and
+-2.5 ps). The stage's view of the tiles runs above the flat run by 1 to 5 ps
+(e0 641.8 against 637.7 ps), which the 10 ps margin covers. A second pick on
+the same database with the table reader moved into flow/sdfec_top/tile_table.tcl
+wrote the same swap file, byte for byte.
+
+``signoff run signoff/sdfec_top.toml -j 12`` on the new ECO variant ended
+SIGNOFF OPEN with 29 checks passing and goals (die area) open, which is in
+signoff/pending:
+
+- setup +2.5 ps at func SS (din_llr[225] into u_input.beat_llr[225], as
+  before), +128.7 ps at TT, +195.0 ps at FF; shift met;
+- hold +4.8 ps at func and shift FF (u_window.u_write_final.hold[3] into
+  gen_bank[15] wdata_in[42]), +13.0 ps at TT, +23.7 ps at SS;
+- no slew pin (worst place8592/Y, 0.311 ns), port skew 23.9 ps at SS and
+  23.6 ps at FF, clock-pin slew 55.1 ps, drop 2.11% VDD and 1.90% VSS;
+- DRC (the deck on 214 of 1,066 windows), LVS, routing, record and the rest
+  pass; power 335.6 mW; cell area 5,974.5 um2.
+
+``make own-checks`` (14 min) passed all but the outline checks:
+
+=============================  ===================  ===================
+check                          before the trims     with the trims
+=============================  ===================  ===================
+skew at SS                     123.6 ps             95.0 ps
+skew at FF                     94.2 ps              84.1 ps
+flat func SS setup             +10.0 ps             +5.3 ps
+flat func FF hold              -4.7 ps              +2.7 ps
+flat shift                     met                  met
+sign-off setup / hold          +2.5 / +4.0 ps       +2.5 / +4.8 ps
+hold buffers                   7.17%                7.17%
+SLVT share                     4.51%                4.52%
+channel nets straight          8,308 of 8,308       8,308 of 8,308
+idle, top's cells / block      12.5% / 5.7%         12.6% / 5.7%
+=============================  ===================  ===================
+
+Scan shift, four-state reset, window loop (37 cycles), lane monitors, power
+sources, wires over tiles and clock-pin slew pass as before; utilization and
+aspect fail as before. The flat hold's worst endpoint is now
+u_tile_e0/u_lanes/own_data[119] (+2.7 ps), and flat setup's is
+din_llr[225] (+5.3 ps), whose port budget counts from the mean of all
+registers, which the tiles raised by 10 ps.
+
+Clock arrival at the registers in the flat run with the trims (ps):
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+corner     center  e0      e1      e2      e3      w0      w1      w2      w3
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+SS mean    635.7   637.7   632.8   635.7   633.3   637.6   641.4   636.3   635.1
+SS first   603.5   601.6   596.5   599.4   595.7   601.5   605.0   600.0   597.5
+FF mean    419.6   427.2   423.1   421.6   419.2   425.7   427.3   422.9   421.6
+=========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The skew now runs from e3's earliest register (595.7 ps) to the center's
+latest clock pin (690.7 ps). Neither the trims' goal nor the flat check has
+been run on a route other than top run 31's. The trunk's balance before
+routing is unchanged, so the trims will again be needed on the next route.

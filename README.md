@@ -77,7 +77,7 @@ ended SIGNOFF FAIL with 24 checks passing:
 CI (`.ci/run`) passed on a clean clone of ea37b7a, the commit that recorded
 top run 28's figures: 6 of 6 steps in 13 min 22 s.
 
-After top run 28 the flow changed in five places (runs/, tile tree record):
+After top run 28 the flow changed in six places (runs/, tile tree record):
 
 - The tiles' clk pins hang on one tree in the band, with the same buffers and
   wire to every tile at each level, in place of a spoke to each tile. The
@@ -94,6 +94,11 @@ After top run 28 the flow changed in five places (runs/, tile tree record):
 - The channel stage is on (TOP_CHANNEL_STAGE 1): every tile-to-tile channel
   net is a fixed straight wire, and the center channels are closed but for
   M4 and M6.
+- The ECO stage trims the routed clock tree by Vt swaps before the lanes'
+  step. SRAM clock buffers above the center's latest register go to SLVT,
+  each pair of tiles gets the twins of its feed buffer and risers that bring
+  the tiles' means to a skew target 10 ps inside the limit, and lane
+  registers still under the lanes' hold margin go to RVT.
 
 Top run 31 is that flow from top run 30's placement (the same placement as
 top run 28's, instance for instance). Its detailed route reached 0 violations
@@ -118,6 +123,16 @@ summary is below.
   at func FF by 4.7 ps on 3 endpoints into u_tile_e0 (every hop between tiles
   passes); skew is 123.6 ps at SS (limit 100) and 94.2 ps at FF;
   utilization and aspect fail as before.
+
+The ECO stage was then run again on top run 31's routed database with the
+clock trims (119 Vt swaps in all, 10 min at 8 threads). Sign-off on that
+variant ends SIGNOFF OPEN with 29 checks passing and the die area alone open:
+setup +2.5 ps at func SS, hold +4.8 ps at FF, no slew pin, port skew 23.9
+ps, drop 2.11% VDD and 1.90% VSS. Every own check passes but utilization
+and aspect: skew 95.0 ps at SS and 84.1 ps at FF, flat timing +5.3 ps setup
+at func SS and +2.7 ps hold at func FF, channel nets 8,308 straight, hold
+buffers 7.17%, idle 12.6% and 5.7% (tile tree record, ECO clock trims). The
+routed layout is the same as before the trims.
 
 ![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
@@ -198,12 +213,13 @@ attempts behind it; runs/ has the records.
 | item | figure | cause |
 |---|---|---|
 | die area, aspect, utilization | 101,903 um2, 6.58:1, 25.31% | the one-row center; the two-row center that meets them overflowed at global route |
-| flat timing | func FF hold -4.7 ps on 3 endpoints from the center's lanes into u_tile_e0, top run 31 (setup and shift met; every hop between tiles meets hold) | the routed tree over the tile pins puts e0's registers 7.4 ps after w0's at FF, and the ECO stage's lane move stopped at its input margin on lane 2 |
-| skew | 123.6 ps at SS (limit 100), 94.2 ps at FF, top run 31 | the tiles' means fall by position from e0 (637.7 ps) to w3 (614.9 ps) where the tree's estimate had them within 2 ps, against the window's SRAM clock pins at up to 700.3 ps |
 
-Top run 31 passes what top run 28 left open in sign-off (hold, slew) and the
-channel nets (all 8,308 straight); port skew, the static drop and the hold
-buffers, open in release 1.0, pass (23.9 ps, 2.11%, 7.17%).
+Top run 31 with the ECO stage's clock trims passes what top run 28 left open
+in sign-off (hold, slew), the channel nets (all 8,308 straight), flat timing
+and skew; port skew, the static drop and the hold buffers, open in release
+1.0, pass (23.9 ps, 2.11%, 7.17%). These are the figures of one routed
+database. Release 1.1, one `make signoff` on a clean clone of main, has not
+been run.
 
 ## Building
 
