@@ -136,8 +136,8 @@ routed layout is the same as before the trims.
 
 ![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
-CI (`.ci/run`) passed on a clean clone of 548c26a, the commit that recorded
-top run 31's figures: 6 of 6 steps in 13 min 29 s.
+CI (`.ci/run`) passed on a clean clone of 3083489, the commit that recorded
+the clock trims: 6 of 6 steps in 14 min 49 s, with a flow run beside it.
 
 ## Release 1.0
 
