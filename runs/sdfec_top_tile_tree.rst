@@ -422,3 +422,50 @@ The skew now runs from e3's earliest register (595.7 ps) to the center's
 latest clock pin (690.7 ps). Neither the trims' goal nor the flat check has
 been run on a route other than top run 31's. The trunk's balance before
 routing is unchanged, so the trims will again be needed on the next route.
+
+Setup after global route against the routed top
+-----------------------------------------------
+
+Top run 31's global route estimated -0.4 ps setup at SS, and the flow's own
+extraction of the routed top gave -29.6 ps. We timed the 16 worst routed
+endpoints of the clk group both ways at SS in scratch sessions (the global
+route's estimate on 5_1_grt.odb, and the routed database with the ECO stage's
+starting SPEF). On every one of them the estimate was pessimistic on the
+clock and the gap came from the launch and capture clocks differing by
+different amounts:
+
+=======================================  ============  ============  ===========
+endpoint                                 launch clock  capture       skew error
+                                         moved         clock moved
+=======================================  ============  ============  ===========
+gen_bank[6] wdata_in[24]                 -34.0         -57.0         -23.0
+gen_bank[7] wdata_in[24]                 -34.0         -58.0         -23.9
+gen_bank[15] wdata_in[41]                -44.2         -59.1         -14.9
+gen_bank[14] wdata_in[31]                -51.8         -59.3         -7.4
+gen_bank[8] wdata_in[43]                 -35.8         -40.7         -5.0
+=======================================  ============  ============  ===========
+
+(ps, routed against estimated arrival at the clock pins, for endpoints whose
+worst path starts at the same register both ways; a negative skew error
+takes setup away). The two lane endpoints at the top of the list
+(gen_side[1] lane 1 data_q[81], -29.6 ps routed, +4.6 ps estimated) start
+at different SRAMs in the two sessions, so they do not pair up.
+
+Stage by stage, the path from the clock port to bank 15's rclk comes 59.8 ps
+early against 36.0 ps for u_window.u_write_final.hold[3], which launches into
+it. 21.0 ps of that lies at the port and the first root delay, shared by
+every sink. Each buffer of the upper levels and of the delay chains comes 0.5
+to 2 ps early, and the wire from clkbuf_2_2_0_clk_regs (13 loads) to the SRAM's
+own buffer clkbuf_sram_6 is 10.7 ps early on its own. The stages after the
+write register's clock gate agree within 0.3 ps. The tree builder puts 449 of
+the 1,691 clock nets under a rule of double spacing (CTS_NDR_*), and the
+estimate's layer capacitance, fitted on the dense signal nets of top run 10,
+does not see that spacing. That is our reading of why the upper levels come
+early. It has not been tested by a changed estimate. On the data side the
+wires add 3 to 20 ps on the paths that pair up.
+
+After the route, the ECO stage's SRAM move takes bank 14's, 15's and 7's
+clocks 12 ps earlier again, and its setup repair brings the write paths to
++10.1 ps by the stage's extraction. A fix of the estimate itself, a clock
+capacitance for the nets under the rule, would change the hold repair and
+the route of the release, and was left for after release 1.1.
