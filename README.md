@@ -134,6 +134,13 @@ at func SS and +2.7 ps hold at func FF, channel nets 8,308 straight, hold
 buffers 7.17%, idle 12.6% and 5.7% (tile tree record, ECO clock trims). The
 routed layout is the same as before the trims.
 
+Global route had estimated -0.4 ps of setup for top run 31, 29 ps above the
+routed extraction. On the worst routed endpoints the gap lies in the clock.
+The estimate puts the SRAMs' clock pins 57 to 60 ps late and the write
+registers 34 to 48 ps late, the upper clock levels being the nets that the
+tree builder routes with double spacing (tile tree record). The estimate has
+not been changed yet.
+
 ![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
 CI (`.ci/run`) passed on a clean clone of 3083489, the commit that recorded
