@@ -376,9 +376,10 @@ proc eco_tile_tree {} {
 
 # Lane launch registers to RVT where their outputs still miss the margin
 # The twin's clock-to-output delay is about 8 ps longer at FF; in a trial on top run 31 that took
-# the flat hold of lane 2 into u_tile_e0 from -2.4 to +5.3 ps. A register whose inputs lose
-# their hold margin or their setup, or whose outputs gain nothing, is undone. The kept ones
-# are not touched by the setup repair.
+# the flat hold of lane 2 into u_tile_e0 from -2.4 to +5.3 ps. The margin is wider than the
+# trees' because the flat run put these paths 2 to 3 ps under the stage's own timing. A
+# register whose inputs lose the trees' hold margin or their setup, or whose outputs gain
+# nothing, is undone. The kept ones are not touched by the setup repair.
 proc eco_lane_registers_vt {margin} {
   set block [ord::get_db_block]
   set swapped 0
@@ -392,7 +393,7 @@ proc eco_lane_registers_vt {margin} {
       eco_swap_vt [list $inst] L R
       lassign [eco_lane_hold [list $name]] new_output new_input
       set setup [get_property [eco_sta_pin $name/D] slack_max]
-      if {$new_output <= $output || $new_input < $margin || $setup eq "" || $setup < 0.0} {
+      if {$new_output <= $output || $new_input < $::env(ECO_LANE_HOLD_MARGIN) || $setup eq "" || $setup < 0.0} {
         eco_swap_vt [list $inst] R L
         continue
       }
@@ -412,4 +413,4 @@ proc eco_lane_registers_vt {margin} {
 puts "ECO SRAM clocks: [eco_sram_clocks] buffers to SLVT"
 puts "ECO tile tree: [eco_tile_tree] buffers swapped"
 puts "ECO lanes: [eco_lane_launch $::env(ECO_LANE_HOLD_MARGIN)] buffers after launch gates to RVT"
-puts "ECO lane registers: [eco_lane_registers_vt $::env(ECO_LANE_HOLD_MARGIN)] to RVT"
+puts "ECO lane registers: [eco_lane_registers_vt $::env(ECO_LANE_REGISTER_MARGIN)] to RVT"

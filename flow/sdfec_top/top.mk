@@ -105,10 +105,13 @@ TOP_ECO_START ?= $(TOP_RESULTS)
 TOP_ECO_MARGIN ?= 10
 # Lane launch registers whose channel nets miss this hold margin (ps) get a later clock.
 TOP_ECO_LANE_HOLD_MARGIN ?= 5
+# Lane launch registers whose channel nets still miss this hold margin (ps) take their RVT twin.
+TOP_ECO_LANE_REGISTER_MARGIN ?= 10
 # The clock trims aim the tiles' earliest registers this far (ps) inside the flat skew limit.
 TOP_ECO_SKEW_MARGIN ?= 10
 TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) FLOW_VARIANT=eco ECO_SETUP_MARGIN=$(TOP_ECO_MARGIN) \
   ECO_PRE_REPAIR_TCL=flow/sdfec_top/eco_clock.tcl ECO_LANE_HOLD_MARGIN=$(TOP_ECO_LANE_HOLD_MARGIN) \
+  ECO_LANE_REGISTER_MARGIN=$(TOP_ECO_LANE_REGISTER_MARGIN) \
   ECO_SKEW_LIMIT=$(SKEW_LIMIT_PS) ECO_SKEW_MARGIN=$(TOP_ECO_SKEW_MARGIN)
 
 .PHONY: top-eco top-eco-swap
