@@ -173,7 +173,7 @@ simulation checks.
      - Fails on release 1.0: func SS setup -12.0 ps, func FF hold -15.7
        ps, shift FF hold -1.4 ps (top run 21e: -49.9, -22.7 and -10.6 ps).
        Passes on top run 31 after the ECO stage's clock trims: func SS setup
-       +5.3 ps, func FF hold +2.7 ps, shift met.
+       +5.3 ps, func FF hold +3.1 ps, shift met.
    * - ``skew``
      - The spread of clk's arrival over every register clock pin of the
        strip, at most 100 ps at SS and at FF

@@ -344,8 +344,9 @@ The ECO stage's pick step now runs three moves before the lanes' launch trees
   earliest registers 10 ps (TOP_ECO_SKEW_MARGIN) inside the 100 ps limit below
   the center's latest clock pin, by the tile's table of register arrivals;
 - after the launch trees, every lane register whose output hold is still
-  under the lanes' 5 ps margin takes its RVT twin, unless its input loses its
-  setup or its hold margin.
+  under a margin takes its RVT twin, unless its input loses its setup or the
+  lanes' 5 ps hold margin. The first run below used 5 ps here too, the
+  committed flow 10 ps (TOP_ECO_LANE_REGISTER_MARGIN).
 
 A flat trial with hand-picked swaps of the same kinds (replace_cell in a
 scratch copy of the flat session) gave 94.0 ps at SS and 84.2 ps at FF, and
@@ -419,9 +420,30 @@ FF mean    419.6   427.2   423.1   421.6   419.2   425.7   427.3   422.9   421.6
 =========  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 The skew now runs from e3's earliest register (595.7 ps) to the center's
-latest clock pin (690.7 ps). Neither the trims' goal nor the flat check has
-been run on a route other than top run 31's. The trunk's balance before
-routing is unchanged, so the trims will again be needed on the next route.
+latest clock pin (690.7 ps).
+
+The flat run put the lanes' hold into e0 2 to 3 ps under the stage's own
+figure (u_tile_e0/u_lanes/own_data[119] at +2.7 ps, where the stage had its
+launch register at 5 ps or more), so the registers' margin went to 10 ps and
+the stage ran again on the same database. It took 75 lane registers to RVT
+(53 on side 0, 22 on side 1) in place of 10, with the other moves unchanged,
+184 Vt swaps in all. By the stage's extraction the result is the same, +10.1
+ps setup and -1.9 ps hold on one endpoint. A ``make handoff`` on the same
+checkout had meanwhile rebuilt the tile's ECO variant, because the checkout's
+file dates were newer than the build. Its database came out bit for bit the
+same, but its GDS was new, so the first sign-off of this variant failed levels
+(no tile run had judged that GDS) and record (power 146.6 mW, the tiles' share
+left out). Sign-off on that variant, after the tile's own sign-off had been
+run again (SIGNOFF PASS, 29 checks), ended
+SIGNOFF OPEN with 29 checks passing and the die area open, with the same
+slack, slew, skew, drop and power figures as the first run. ``make
+own-checks`` passed all but the outline checks again. Flat hold at func FF
+is +3.1 ps (lane 2 scale_q[3] into g_read[2].scale[3], whose register was
+already RVT), setup +5.3 ps, skew 95.0 ps at SS and 84.1 ps at FF.
+
+Neither the trims' goal nor the flat check has been run on a route other
+than top run 31's. The trunk's balance before routing is unchanged, so the
+trims will again be needed on the next route.
 
 Setup after global route against the routed top
 -----------------------------------------------

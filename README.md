@@ -125,14 +125,14 @@ summary is below.
   utilization and aspect fail as before.
 
 The ECO stage was then run again on top run 31's routed database with the
-clock trims (119 Vt swaps in all, 10 min at 8 threads). Sign-off on that
-variant ends SIGNOFF OPEN with 29 checks passing and the die area alone open:
-setup +2.5 ps at func SS, hold +4.8 ps at FF, no slew pin, port skew 23.9
-ps, drop 2.11% VDD and 1.90% VSS. Every own check passes but utilization
-and aspect: skew 95.0 ps at SS and 84.1 ps at FF, flat timing +5.3 ps setup
-at func SS and +2.7 ps hold at func FF, channel nets 8,308 straight, hold
-buffers 7.17%, idle 12.6% and 5.7% (tile tree record, ECO clock trims). The
-routed layout is the same as before the trims.
+clock trims, as committed (184 Vt swaps in all, 10 min at 8 threads).
+Sign-off on that variant ends SIGNOFF OPEN with 29 checks passing and the
+die area alone open: setup +2.5 ps at func SS, hold +4.8 ps at FF, no slew
+pin, port skew 23.9 ps, drop 2.11% VDD and 1.90% VSS. Every own check passes
+but utilization and aspect: skew 95.0 ps at SS and 84.1 ps at FF, flat
+timing +5.3 ps setup at func SS and +3.1 ps hold at func FF, channel nets
+8,308 straight, hold buffers 7.17%, idle 12.6% and 5.7% (tile tree record,
+ECO clock trims). The routed layout is the same as before the trims.
 
 Global route had estimated -0.4 ps of setup for top run 31, 29 ps above the
 routed extraction. On the worst routed endpoints the gap lies in the clock.
