@@ -143,8 +143,8 @@ not been changed yet.
 
 ![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
-CI (`.ci/run`) passed on a clean clone of 3083489, the commit that recorded
-the clock trims: 6 of 6 steps in 14 min 49 s, with a flow run beside it.
+CI (`.ci/run`) passed on a clean clone of 9617df4, the commit that recorded
+the committed ECO flow on top run 31: 6 of 6 steps in 19 min 55 s.
 
 ## Release 1.0
 
