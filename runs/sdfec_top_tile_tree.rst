@@ -491,3 +491,74 @@ clocks 12 ps earlier again, and its setup repair brings the write paths to
 +10.1 ps by the stage's extraction. A fix of the estimate itself, a clock
 capacitance for the nets under the rule, would change the hold repair and
 the route of the release, and was left for after release 1.1.
+
+The estimate against the routed parasitics, net by net
+-------------------------------------------------------
+
+We then tested that reading on top run 31's own databases, in scratch
+sessions at one thread that changed nothing in the flow. The global route's
+estimate of 5_1_grt.odb was written as SPEF (``estimate_parasitics
+-global_routing -spef_file``, after the channel stage's guides) and compared
+net by net with the ECO stage's starting SPEF, the flow's extraction of the
+routed top. Totals over each class of net, routed against estimated:
+
+==================================  =======  ============  ============
+nets                                count    C routed /    R routed /
+                                             estimated     estimated
+==================================  =======  ============  ============
+signal nets                         42,498   0.915         0.943
+clock nets under the tree's rule    449      0.614         0.821
+  of them, nets over 10 fF          38       0.663         0.982
+other clock nets                    1,242    0.794         0.877
+==================================  =======  ============  ============
+
+So the nets under the double-spacing rule carry about two thirds of the
+capacitance that the estimate gives them, where the signal nets carry 91%.
+The estimate already divides a rule net's resistance by the rule's width, and
+the large rule nets' resistance agrees within 2%; it has no term for the
+spacing, so their capacitance is the dense nets' fit.
+
+The same database timed at SS from each SPEF (read_spef, propagated clocks):
+
+===========================================  =========  ========================================
+parasitics                                   WNS ps     worst endpoint
+===========================================  =========  ========================================
+the estimate, as written                     +3.4       u_input.beat_llr[225]
+rule nets' C x 0.532 and R x 0.713 (their    -11.5      gen_bank[7] wdata_in[57]; the SRAM
+per-net medians)                                        write ends -11.5 to -8.4
+rule nets x 0.663 / 0.982, other clock       -4.2       u_input.beat_llr[225]
+nets x 0.794 / 0.877
+the routed extraction                        -29.6      gen_side[1] lane 1 data_q[81]; then
+                                                        gen_bank[6] wdata_in[24] -20.8
+===========================================  =========  ========================================
+
+The flow's own report after global route gave -0.4 ps on this database; the
+3.8 ps between it and the written estimate read back was not traced.
+
+With the rule nets scaled by their medians, the clock side of the SRAM write
+ends nearly agrees: on gen_bank[6] wdata_in[24] the launch (lane 2's
+capture_q[88]) is estimated at 621.4 ps against 631.2 ps routed and the
+capture at 601.5 against 604.4 ps, 6.9 ps of skew error where the estimate
+as written had 23.0. Scaling every clock net moves all clocks too early
+(11 to 22 ps against the route), so the fault lies in the rule nets, not in
+the clock nets at large.
+
+What is left on those paths is the data wires. Along the worst routed path,
+bank 0's rdata_out[17] to lane 1's data_q[81], the data arrive 34 ps later
+routed than estimated, 18 ps of it on the last net (place7376, a BUFx8 into a
+net 115.7 x 37.0 um across). The router kept to the guides: that net's
+guides give M2 35, M4 26, M5 14, M6 57 and M7 27 um, and its detailed route
+M4 32.7, M5 13.4, M6 55.5 and M7 27.2 um. Its extracted capacitance is 38.2
+fF against 33.5 fF estimated and its resistance 4.91 against 4.59 kOhm; the
+other long nets of the two paths run 7 to 20% above the estimate in R and C.
+The layer values were fitted as medians over all signal nets of top run 10,
+which the many short nets decide, while the long nets of the critical paths
+lie on the high side of that fit.
+
+Not done: no change to the estimate is in the flow. The global router's
+estimate has no per-net capacitance, so a correction for the rule nets needs
+either their parasitics read back scaled after each estimate (the hold fix
+and the resizer estimate again after each change, and whether their
+incremental updates keep a read-back SPEF is untested) or a layer fit
+weighted by length; neither has been tried, and release 1.1 routes with the
+estimate as it was.
