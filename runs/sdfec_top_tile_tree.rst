@@ -551,14 +551,19 @@ guides give M2 35, M4 26, M5 14, M6 57 and M7 27 um, and its detailed route
 M4 32.7, M5 13.4, M6 55.5 and M7 27.2 um. Its extracted capacitance is 38.2
 fF against 33.5 fF estimated and its resistance 4.91 against 4.59 kOhm; the
 other long nets of the two paths run 7 to 20% above the estimate in R and C.
-The layer values were fitted as medians over all signal nets of top run 10,
-which the many short nets decide, while the long nets of the critical paths
-lie on the high side of that fit.
+That is the scatter of single nets, not a bias by length: binned by their
+estimated capacitance, the signal nets of 5 to 40 fF carry 0.96 to 0.98 of
+it and 0.98 to 1.02 of their estimated resistance (3,257 to 3,612 nets a bin
+up to 20 fF, 1,269 from 20 to 40 fF). The nets under 2 fF (29,406) show 0.64
+and 0.79, which we have not traced; the two SPEFs may count pin capacitance
+differently.
 
 Not done: no change to the estimate is in the flow. The global router's
 estimate has no per-net capacitance, so a correction for the rule nets needs
 either their parasitics read back scaled after each estimate (the hold fix
 and the resizer estimate again after each change, and whether their
-incremental updates keep a read-back SPEF is untested) or a layer fit
-weighted by length; neither has been tried, and release 1.1 routes with the
-estimate as it was.
+incremental updates keep a read-back SPEF is untested); it has not been
+tried, and release 1.1 routes with the estimate as it was. The data wires'
+scatter would stay after such a fix, so a design judged at global route
+would still need a margin of about the worst nets' spread, some 20 ps on
+these paths.
