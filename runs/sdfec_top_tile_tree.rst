@@ -532,8 +532,12 @@ the routed extraction                        -29.6      gen_side[1] lane 1 data_
                                                         gen_bank[6] wdata_in[24] -20.8
 ===========================================  =========  ========================================
 
-The flow's own report after global route gave -0.4 ps on this database; the
-3.8 ps between it and the written estimate read back was not traced.
+The estimate in the session that wrote it gives -0.4 ps, as the flow's own
+report after global route does. The written SPEF lists the capacitance of
+only some of a net's nodes (on the rule net _19570_, 0.376 fF of a stated
+total of 0.425 fF), so every read-back figure here starts 3.8 ps high, and
+the rule nets' scaling is a move of 14.9 ps (+3.4 to -11.5 ps), which from
+the session's own -0.4 ps would give about -15 ps.
 
 With the rule nets scaled by their medians, the clock side of the SRAM write
 ends nearly agrees: on gen_bank[6] wdata_in[24] the launch (lane 2's
@@ -560,10 +564,12 @@ differently.
 
 Not done: no change to the estimate is in the flow. The global router's
 estimate has no per-net capacitance, so a correction for the rule nets needs
-either their parasitics read back scaled after each estimate (the hold fix
-and the resizer estimate again after each change, and whether their
-incremental updates keep a read-back SPEF is untested); it has not been
-tried, and release 1.1 routes with the estimate as it was. The data wires'
+their parasitics read back scaled after each estimate. A scratch session
+showed that a full estimate after any change (as the hold fix makes after
+each round) puts the rule nets back at the estimate's values (_19570_ from
+0.200 fF read back to 0.425 fF, WNS from -11.5 back to -0.4 ps), and the
+resizer's own incremental updates inside its repair were not tried. Release
+1.1 routes with the estimate as it was. The data wires'
 scatter would stay after such a fix, so a design judged at global route
 would still need a margin of about the worst nets' spread, some 20 ps on
 these paths.
