@@ -143,8 +143,9 @@ not been changed yet.
 
 ![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
-CI (`.ci/run`) passed on a clean clone of 9617df4, the commit that recorded
-the committed ECO flow on top run 31: 6 of 6 steps in 19 min 55 s.
+CI (`.ci/run`) passed on a clean clone of 5383517, which adds a run record to
+the flow of top run 31: 6 of 6 steps in 19 min 22 s, beside a detailed
+route.
 
 ## Release 1.0
 
@@ -225,8 +226,18 @@ Top run 31 with the ECO stage's clock trims passes what top run 28 left open
 in sign-off (hold, slew), the channel nets (all 8,308 straight), flat timing
 and skew; port skew, the static drop and the hold buffers, open in release
 1.0, pass (23.9 ps, 2.11%, 7.17%). These are the figures of one routed
-database. Release 1.1, one `make signoff` on a clean clone of main, has not
-been run.
+database. Release 1.1, one `make signoff` on a clean clone of main, has been
+started and has not ended. On a clean clone of 67e8231 the tile's flow gave
+databases and a netlist bit for bit like those that top run 31 was built on,
+and its sign-off SIGNOFF PASS with 28 checks (the lock check has nothing to
+compare in a clone without the locked limits beside it; `signoff lock` on
+the project passes). The top's global route repeated top run 31's log line
+for line, and its detailed route gave the same violation counts as top run
+31's for its first iteration. On this run the machine routed at about two thirds
+of top run 31's speed (48 min for the first iteration against 33 min), so
+the detailed route, about 5 h at that speed, could not end with sign-off
+and the own checks inside one working session; the run was stopped in its
+second iteration.
 
 ## Building
 
