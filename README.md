@@ -233,11 +233,11 @@ and its sign-off SIGNOFF PASS with 28 checks (the lock check has nothing to
 compare in a clone without the locked limits beside it; `signoff lock` on
 the project passes). The top's global route repeated top run 31's log line
 for line, and its detailed route gave the same violation counts as top run
-31's for its first iteration. On this run the machine routed at about two thirds
-of top run 31's speed (48 min for the first iteration against 33 min), so
-the detailed route, about 5 h at that speed, could not end with sign-off
-and the own checks inside one working session; the run was stopped in its
-second iteration.
+31's after its first two iterations (36,854 and 7,435). On this run the
+machine routed at about three quarters of top run 31's speed (48 and 70 min
+for those iterations against 33 and 54 min), so the detailed route, 4 h 30
+min to 5 h at that speed, could not end with sign-off and the own checks
+inside one working session; the run was stopped in its third iteration.
 
 ## Building
 
