@@ -562,6 +562,30 @@ up to 20 fF, 1,269 from 20 to 40 fF). The nets under 2 fF (29,406) show 0.64
 and 0.79, which we have not traced; the two SPEFs may count pin capacitance
 differently.
 
+A later scratch session checked the layer values themselves. Each signal
+net's routed length per layer was read from top run 31's final DEF, and the
+routed C and R of the 9,436 signal nets over 20 um were fitted by least
+squares to those lengths (C per um of each layer plus a constant per net, R
+per um of each layer plus each via's resistance). The fitted C lies within 6%
+of the estimate's value on M2 to M6 and 9% under it on M7, so the layer
+values carry no bias that a refit would remove. Per net the spread is wide:
+
+=============  ======  ==========================  ==========================
+routed length  nets    C routed / estimated,       R routed / estimated,
+                       10th / 50th / 90th pct      10th / 50th / 90th pct
+=============  ======  ==========================  ==========================
+20 to 50 um    4,525   0.757 / 0.979 / 1.115       0.839 / 0.968 / 1.122
+50 to 100 um   3,691   0.794 / 0.989 / 1.110       0.864 / 1.005 / 1.192
+100 to 200 um  1,213   0.859 / 1.005 / 1.111       0.890 / 1.041 / 1.205
+=============  ======  ==========================  ==========================
+
+The long nets of the worst routed paths sit at the top of that spread
+(place7376's net at C 1.139 and R 1.070, net8150 at 1.098 and 1.103,
+net11798 at 1.122 and 1.481). The routed worst path is the worst of many
+paths that the estimate puts within a few ps of each other, so it is the
+one whose nets came out high, and an unbiased estimate still reads its
+worst slack high by about the spread of one path's nets.
+
 Not done: no change to the estimate is in the flow. The global router's
 estimate has no per-net capacitance, so a correction for the rule nets needs
 their parasitics read back scaled after each estimate. A scratch session
