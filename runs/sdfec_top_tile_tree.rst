@@ -586,6 +586,43 @@ paths that the estimate puts within a few ps of each other, so it is the
 one whose nets came out high, and an unbiased estimate still reads its
 worst slack high by about the spread of one path's nets.
 
+The same scratch session then timed the 4,000 worst clk endpoints at SS on
+5_1_grt.odb three ways (the session's own estimate, the routed extraction,
+and the written estimate with the rule nets scaled by their total ratios)
+and compared each endpoint's setup slack with its routed slack. Over the
+endpoints that the route leaves under 100 ps, the estimate carries no bias:
+
+==========================  =========  ========================  ======================
+endpoints, by routed slack  count      estimate minus routed,    rule nets scaled
+                                       mean / sd / max ps        (read back), same
+==========================  =========  ========================  ======================
+under 0 ps                  13         +19.9 / 8.7 / +34.2       +17.3 / 14.5 / +48.6
+under 20 ps                 131        +11.0 / 11.1 / +38.3      +15.4 / 14.6 / +52.9
+under 50 ps                 673        +2.0 / 13.3 / +38.3       +10.6 / 14.1 / +52.9
+under 100 ps                1,649      -2.7 / 14.8 / +38.3       +4.3 / 15.0 / +52.9
+==========================  =========  ========================  ======================
+
+The estimate's own 13 worst endpoints come out 7.7 ps better after the
+route, the mirror of the 19.9 ps by which the route's worst come out worse,
+and over the 1,649 endpoints the two slacks correlate at 0.81. So each
+endpoint's slack moves by about 15 ps (one standard deviation) between the
+estimate and the route, in either direction, and the worst slack of the
+route is the low tail of that spread. The rule nets' scaling does not
+narrow it: it brings the SRAM write ends closer (mean gap 22.9 to 9.1 ps)
+and moves the lane ends away (11.0 to 26.1 ps). The earlier SRAM clock that
+it gives is the capture of a write end but the launch of a lane end's read
+data, so one scaling cannot serve both. The read-back column starts 3.8 ps
+high, as above.
+
+So no change to the estimate's layer values or to the rule nets brings the
+worst slack at global route within 10 ps of the route's on this design: the
+gap is the spread of single endpoints, not a bias. The global route's
+repair already aims at +20 ps (SETUP_SLACK_MARGIN) and stops near -0.4 ps on
+this placement, and the ECO stage on the routed database closes what the
+spread leaves (top run 31: -29.6 to +10.0 ps by the flow's extraction).
+The scratch scripts were not kept in the project, and the figures above
+were read from their logs.
+
 Not done: no change to the estimate is in the flow. The global router's
 estimate has no per-net capacitance, so a correction for the rule nets needs
 their parasitics read back scaled after each estimate. A scratch session
