@@ -135,11 +135,18 @@ timing +5.3 ps setup at func SS and +3.1 ps hold at func FF, channel nets
 ECO clock trims). The routed layout is the same as before the trims.
 
 Global route had estimated -0.4 ps of setup for top run 31, 29 ps above the
-routed extraction. On the worst routed endpoints the gap lies in the clock.
-The estimate puts the SRAMs' clock pins 57 to 60 ps late and the write
-registers 34 to 48 ps late, the upper clock levels being the nets that the
-tree builder routes with double spacing (tile tree record). The estimate has
-not been changed yet.
+routed extraction. Timed endpoint by endpoint on the same database, the
+estimate carries no bias against the route: over the 1,649 endpoints that
+the route leaves under 100 ps, estimate minus route is -2.7 ps on average
+with a standard deviation of 14.8 ps. The route's worst endpoints are the low
+tail of that spread (19.9 ps on the 13 that fail), and the estimate's own
+worst come out 7.7 ps better after the route. The layer values fit the routed
+nets within 6% (9% on M7), and the clock nets under the tree's spacing rule,
+which carry about two thirds of their estimated capacitance, move the SRAM
+write ends and the lane ends in opposite directions. So no change to the
+estimate brings the worst slack at global route within 10 ps of the route's,
+and the ECO stage on the routed database closes the spread (tile tree
+record, the estimate against the routed parasitics).
 
 ![top run 31 after the ECO stage](runs/pictures/sdfec_top_run31.png)
 
