@@ -118,7 +118,7 @@ flow's extraction, +9.6 ps at sign-off). What stays open is the hold of 9 to
 23 din endpoints into the feeder whose setup cannot pay for a buffer, two
 port registers, the drop in the gaps between SRAM columns, and the outline.
 
-.. image:: pictures/sdfec_top_final.png
+.. image:: pictures/sdfec_top_release_1_0.png
 
 The picture was written by flow/common/layout_image.tcl, as ``make
 layout-pictures`` runs it, from the release's top after the ECO stage.

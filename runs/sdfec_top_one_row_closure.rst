@@ -113,7 +113,10 @@ after the ECO      -3.4 ps     1           -28.3 ps    13     5.78%
 The hold misses (58 endpoints at FF) are din_llr into the feeder, which the
 stage does not touch. SLVT is by cell count; by area it is 4.24%.
 
-.. image:: pictures/sdfec_top_final.png
+.. image:: pictures/sdfec_top_release_1_0.png
+
+The picture is release 1.0's top after its ECO stage, which was written over
+top run 21's under the same name; top run 21's own picture is not kept.
 
 Sign-off of top run 21, in part
 -------------------------------

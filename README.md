@@ -8,7 +8,7 @@ and sends 64 hard decisions per cycle. The top holds the window of 16 two-port
 SRAMs, the feeder, the scheduler, the output stage and the APB registers, with
 four tiles to the east and four mirrored tiles to the west.
 
-![the routed strip of release 1.0 after the ECO stage: four mirrored tiles west, the one-row center, four tiles east](runs/pictures/sdfec_top_final.png)
+![the routed strip of release 1.0 after the ECO stage: four mirrored tiles west, the one-row center, four tiles east](runs/pictures/sdfec_top_release_1_0.png)
 
 ![the routed tile of release 1.0 (the ECO variant of tile run H2), 73.5 x 119.9 um](runs/pictures/sdfec_tile_final.png)
 
