@@ -11,8 +11,10 @@ and the run that gave it. Test names are the testbench's runs
 tested where it stands, in all eight places of the top, and a test passes at
 both levels when it has passed with the RTL and with the synthesized and
 final netlists in both sign-offs. Release 1.0, one make signoff on a clean
-clone, repeats every pass named below on the same RTL, and the open rows give
-its figures. Hollyhock-SDFEC verification gives the figures of these runs and
+clone, repeats every pass named below on the same RTL. Release 1.1, another
+make signoff on a clean clone, carries the din input registers at the top
+and repeats them too, and the rows give its figures where it closed or left
+open what release 1.0 had open. Hollyhock-SDFEC verification gives the figures of these runs and
 of the project's own checks.
 
 First review
@@ -98,7 +100,7 @@ First review
        and 2.5% at the top.
      - sign-off ir at both levels. Passes for the tile in the sign-off of
        the ECO variant of tile run H2 (P8). Open at the top in release
-       1.0 (D2), in signoff/pending.
+       1.0 (D2). Passes at the top in release 1.1 (D2).
    * - R8
      - moderate
      - A 100 um center cannot hold 16 SRAMs with halos, the lane columns and
@@ -109,8 +111,8 @@ First review
        sign-off size check and the top's starting-utilization check. The
        size check passes in the full sign-off of top run 21e. The SRAM row
        sets the center's width, so the center span starts far under 52%.
-       Open: the utilization check fails on top run 21's floorplan (D1), in
-       signoff/pending.
+       Open: the utilization check fails on top run 21's floorplan (D1), and
+       in release 1.1 (25.31%), in signoff/pending.
    * - R9
      - moderate
      - Lane pins on consecutive tracks fill a narrow band of the edge, and the
@@ -271,7 +273,9 @@ Found in the project
        register go to SLVT, and each pair of tiles gets the twins of its feed
        buffer and risers that bring its means to a skew target. On top run
        31 the skew check passes with 95.0 ps at SS and 84.1 ps at FF, and
-       flat timing passes (tile tree record, ECO clock trims).
+       flat timing passes (tile tree record, ECO clock trims). Passes in
+       release 1.1: skew 95.0 ps at SS and 84.1 ps at FF, port skew 23.9
+       ps at SS and 23.6 ps at FF.
    * - P7
      - moderate
      - With BUFx2 as the only hold buffer and the center placed at a density
@@ -285,7 +289,8 @@ Found in the project
        buffers of release 1.0 take 9.23% of the top's cell area against the
        plan's 8% (layout checks), in signoff/pending. The trunk counted on
        the tiles' registers brings them to 7.42% on the routed top run 28
-       (din input registers record), which passes.
+       (din input registers record), which passes. Passes in release 1.1,
+       at 7.17%.
    * - P8
      - moderate
      - With M5 straps every 5.4 um the tile's static drop was 1.0% on VDD
@@ -329,7 +334,8 @@ in the same way, against the requirements and the first pass's figures.
        on the taller tiles (top run 21: no overflow), and the outline, aspect
        and utilization stand in signoff/pending. Open: on top run 21 the
        aspect and utilization checks fail, and the die misses its goal in
-       the full sign-off of top run 21e.
+       the full sign-off of top run 21e; the same three stay open in release
+       1.1 (6.58:1, 25.31%, 101,903 um2).
    * - D2
      - serious
      - The center keeps only M5 and M7 straps, both vertical, so an M5 strap
@@ -356,3 +362,5 @@ in the same way, against the requirements and the first pass's figures.
        misses, clear of pdngen's trimming, and the floorplan check, now at
        each SRAM's own 6.6 mW as sign-off counts it, gives 0.93% VDD and
        1.12% VSS (top run 28's floorplan, din input registers record).
+       Passes in release 1.1: 2.11% VDD at u_window.gen_bank[7] and 1.90%
+       VSS at gen_bank[4], the worst at the SRAMs' own pins.

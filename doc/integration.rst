@@ -22,14 +22,16 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels from their routed databases
 into ``build/handoff``, then reads them back and compares them. Nothing there
-is committed. The current views are those of release 1.0, which is one
-``make signoff`` from a clean clone of commit 9a65481 followed by ``make
-handoff``. The tile of release 1.0 repeats the ECO variant of tile run H2,
-with the same routed database and the same sign-off figures. The top of
-release 1.0 is the flow of top run 24 (the hold fix after global route, the
-pads of gated clock branches behind their gates and the clock leaves beside
-their sinks) built afresh, routed in detail and taken through the ECO stage.
-The read-back passed all 23 of its checks on these views.
+is committed. The current views are those of release 1.1, which is one
+``make signoff`` from a clean clone of commit 67e8231 followed by ``make
+handoff``. The tile of release 1.1 repeats the ECO variant of tile run H2,
+with the same routed database and the same timing and drop figures as
+release 1.0.
+The top of release 1.1 is the flow of top run 31 (din registered at the north
+edge, one clock tree over the tiles' pins, the channel stage's straight
+channel nets, and the ECO stage's clock trims) built afresh, routed in detail
+and taken through the ECO stage. The read-back passed all 23 of its checks
+on these views.
 
 ==================================  ============================================
 file                                content
@@ -54,8 +56,10 @@ file                                content
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
 0.70 V and 25 C, FF at 0.77 V and 0 C. The platform ships one set of
 extraction rules, so each level has one SPEF, and it serves both SS and FF.
-On both levels of release 1.0 it matches the parasitics that sign-off
-extracted at SS and at FF, value for value. The extraction script stops if
+On both levels of release 1.1 it matches the parasitics that sign-off
+extracted at SS and at FF, value for value (compared from the name map on;
+the tile's name map escapes the hierarchy divider in 1,398 net names
+where sign-off's does not). The extraction script stops if
 the rules ever hold more than one process model, since one SPEF a corner is
 then needed.
 
@@ -66,7 +70,7 @@ parasitics, and then written out. Port delays are therefore written against
 one register's clock pin (``-reference_pin``), the one nearest the mean
 arrival at both corners, and the SDC reads only with the level's own
 netlist. Timing on the hand-off views alone in OpenSTA, with the tile's
-Liberty for the tiles, was not measured on release 1.0. On the views of top
+Liberty for the tiles, was not measured on release 1.1. On the views of top
 run 10 and tile run G it came within 1 ps of sign-off, the difference being
 that sign-off picks the reference register at each corner on its own.
 
@@ -89,8 +93,8 @@ Outline and pins
 ===========  ====================  ===========  ==================================
 level        outline (um)          area (um2)   run
 ===========  ====================  ===========  ==================================
-sdfec_top    818.694 x 124.470     101,902.8    release 1.0
-sdfec_tile   73.548 x 119.880      8,816.9      release 1.0 (repeats tile run
+sdfec_top    818.694 x 124.470     101,902.8    release 1.1
+sdfec_tile   73.548 x 119.880      8,816.9      release 1.1 (repeats tile run
                                                 H2, ECO variant)
 ===========  ====================  ===========  ==================================
 
@@ -102,7 +106,7 @@ strip between ``u_tile_w0`` and ``u_tile_e0``. The demapper inputs are on the
 north edge and everything else is on the south edge.
 
 ================================  =====  ====  ===================
-ports                             edge   pins  x (um), release 1.0
+ports                             edge   pins  x (um), release 1.1
 ================================  =====  ====  ===================
 din_llr[255:0]                    north  256   344.412 to 451.932
 din_valid, din_row_start          north  2     339.612, 339.804
@@ -135,8 +139,8 @@ against. The table gives that mean arrival after the port at each corner.
 ==========  ================  ========  ========  ========  ===========
 clock       port              SS (ps)   TT (ps)   FF (ps)   run
 ==========  ================  ========  ========  ========  ===========
-clk         south, x 313.500  632.5     489.7     408.4     release 1.0
-apb_pclk    south, x 317.340  156.3     114.6     91.8      release 1.0
+clk         south, x 313.500  601.3     468.8     393.7     release 1.1
+apb_pclk    south, x 317.340  161.0     118.2     94.6      release 1.1
 ==========  ================  ========  ========  ========  ===========
 
 The chip's tree should therefore treat each ``clk`` port as a sink whose
@@ -148,14 +152,15 @@ against each other only matters to the chip's own logic.
 
 Inside the block the top's tree carries ``clk`` along a trunk in the clock
 band under the tiles to each tile's ``clk`` pin, which sits at the south end
-of the tile's inner edge on M4. In the tile of release 1.0 the tile's
+of the tile's inner edge on M4. In the tile of release 1.1 the tile's
 registers are 279.1 ps (SS), 210.4 ps (TT) and 173.2 ps (FF) after that pin.
+The tiles' pins hang on one tree in the band, with the same buffers and wire
+to every tile at each level, balanced on the tiles' registers by way of a
+table of the routed tile's register arrivals against the slew at its pin.
 The top delays its own register tree so that registers on both sides of
-every hop are clocked together, which release 1.0 does not yet achieve (see
-the skew figures under Sign-off status). The flow after release 1.0 (top
-runs 25 and 27, judged at global route only and not routed) balances the
-trunk on the tiles' registers rather than on their ``clk`` pins, by way of a
-table of the routed tile's register arrivals against the slew at that pin.
+every hop are clocked together, and the ECO stage trims the routed tree by
+Vt swaps towards that. In release 1.1 the whole strip's registers lie within
+95.0 ps of each other at SS and 84.1 ps at FF, against 100 ps (skew check).
 
 Port budgets
 ------------
@@ -166,12 +171,11 @@ registers has 330 ps for its clock-to-output and the wire to a ``din`` pin,
 and the block keeps the rest of the 833 ps. A minimum of 0 means the data
 may change no earlier than that same arrival.
 
-On main after release 1.0 every ``din`` port lands in a register at the
-north edge, standing under its pin, before any logic. The budgets stay as
-below, but the block's share of a ``din`` path is now a short wire into a
+In release 1.1 every ``din`` port lands in a register at the north edge,
+standing under its pin, before any logic. The budgets are those of release
+1.0, but the block's share of a ``din`` path is now a short wire into a
 register, and a row leaves 513 cycles after it arrived at full rate rather
-than 511 (doc/interface.rst). The pin positions and sign-off figures in this
-document are those of release 1.0.
+than 511 in release 1.0 (doc/interface.rst).
 
 ========================================  =====  ========  =============  ============
 ports                                     mode   clock     input max/min  output
@@ -225,7 +229,7 @@ The block has 21 chains, from ``scan_in[c]`` to ``scan_out[c]``, shifted with
 synchronizers is on a chain. The ASAP7 scan flops have only an inverted
 output, so a chain inverts when it holds an odd number of flops and no
 inverter on the way makes up for it. The lengths below are those counted and
-simulated on the routed netlists of release 1.0 at both levels.
+simulated on the routed netlists of release 1.1 at both levels.
 
 ===========  ========  ===================================  ==============
 chains       clock     flops                                output
@@ -234,8 +238,8 @@ chains       clock     flops                                output
                        to u_tile_e3 and back
 8 to 15      clk       2,376 or 2,380, through u_tile_w0    as shifted in
                        to u_tile_w3 and back
-16 to 18     clk       1,600                                as shifted in
-19           clk       1,601                                inverted
+16           clk       1,664                                as shifted in
+17 to 19     clk       1,665                                inverted
 20           apb_pclk  40                                   as shifted in
 ===========  ========  ===================================  ==============
 
@@ -268,17 +272,21 @@ beyond these figures.
 ==========  =====  ===============  =====================  ==================
 level       share  VDD / VSS drop   workload power at TT   run
 ==========  =====  ===============  =====================  ==================
-sdfec_tile  0.5%   0.43% / 0.44%    23.6 mW                release 1.0
-sdfec_top   2.5%   3.08% / 2.71%    383.9 mW, tiles and    release 1.0
+sdfec_tile  0.5%   0.43% / 0.44%    23.6 mW                release 1.1
+sdfec_top   2.5%   2.11% / 1.90%    335.6 mW, tiles and    release 1.1
                                     SRAMs included
 ==========  =====  ===============  =====================  ==================
 
-Sign-off of release 1.0 fed the top at 1,076 VDD and 1,159 VSS points along
+Sign-off of release 1.1 fed the top at 1,076 VDD and 1,159 VSS points along
 its M9 straps under those pads, as they fall on the strip as built. The worst
-drop lies in the 3 um gaps between the center's SRAM columns, whose rails
-only the M5 pair in the gap feeds.
+drop lies at the SRAMs' own pins, u_window.gen_bank[7] on VDD and
+gen_bank[4] on VSS. Each SRAM counts at its own view's power at the
+workload, 6.6 mW; release 1.0 added the specification's 3 mW a SRAM to that,
+and its 383.9 mW and 3.08% VDD are not comparable with these figures. The
+gaps between the SRAM columns, where release 1.0 dropped most, now carry the
+grid straps that the regular pitch missed.
 
-Twelve instances take about 4.6 W at the workload of release 1.0. The SRAMs'
+Twelve instances take about 4.0 W at the workload of release 1.1. The SRAMs'
 share is an estimate, since their model gives only what its Liberty states.
 Inside the block, the top's M7 straps meet each tile's M6 supply straps (22
 VDD and 23 VSS, 0.288 um wide, every 5.4 um a rail), which are the tile's
@@ -297,10 +305,10 @@ the outline, which keeps chip cells out of it.
 Around each instance the chip needs:
 
 * Signal channels north and south of the center span (x 312 to 507 um in
-  release 1.0) for the 258 ``din`` pins and the 205 other pins, which are
+  release 1.1) for the 258 ``din`` pins and the 205 other pins, which are
   reached on M5 from outside the outline.
 * The clock and reset sources of the Clocks and Resets sections, with
-  ``clk`` entering at x 313.500 um on the south edge in release 1.0.
+  ``clk`` entering at x 313.500 um on the south edge in release 1.1.
 * Bumps over the instance at the pitch given under Power.
 * Clearance from the east and west edges for anything but VDD and VSS on the
   block's own M1, M2 and M8 pitch, since its rails and mesh end there.
@@ -315,76 +323,62 @@ layout merge must bring the real SRAM's layout.
 Sign-off status
 ---------------
 
-The tile is signed off and the top is not. The table is taken from the
-sign-off reports of release 1.0, and is updated with each sign-off run.
+The tile is signed off. The top's sign-off is OPEN: every check passes but
+the die-area goal, which the pending list carries with the outline. The
+table is taken from the sign-off reports of release 1.1, and is updated with
+each sign-off run.
 
-==========  =============  ===========================  ==========================================
-level       run            sign-off                     misses
-==========  =============  ===========================  ==========================================
-sdfec_tile  release 1.0    PASS, 29 checks, setup       none
+==========  =============  =============================  ==========================================
+level       run            sign-off                       misses
+==========  =============  =============================  ==========================================
+sdfec_tile  release 1.1    PASS, 28 checks, setup         none
             (repeats tile  +26.5 ps, hold +0.6 ps,
             run H2, ECO    drop 0.43% / 0.44%
             variant)
-sdfec_top   release 1.0    FAIL, 24 checks passed,      hold -13.0 ps (func and shift FF, 23
-                           DRC 0, LVS pass, router 0,   endpoints, the worst ``din_llr`` into the
-                           setup +9.6 ps, clock-pin     feeder), drop 3.08% VDD and 2.71% VSS
-                           slew 52.6 ps                 against 2.5%, port skew 43.6 ps at SS
-                                                        against 41.65 ps (2 of 742 port
-                                                        registers), die area 101,903 against
-                                                        92,500 um2, and the electrical and record
-                                                        checks (below)
-==========  =============  ===========================  ==========================================
+sdfec_top   release 1.1    OPEN, 28 checks passed,        die area 101,903 against 92,500 um2
+                           DRC 0, LVS pass, router 0,     (pending, with the outline)
+                           setup +2.5 ps, hold +4.8 ps,
+                           port skew 23.9 ps, clock-pin
+                           slew 55.1 ps, drop 2.11% /
+                           1.90%
+==========  =============  =============================  ==========================================
 
-The electrical and record checks of release 1.0 failed with no limit missed,
-and both have since been put right (the stale row removed, the figures
-recorded again).
-Every slew and load capacitance is within its limit (worst slew 0.3175 ns at
-SS against 0.32 ns), so the pending row kept for the slew misses of top runs
-21e and 22 now covers nothing and the check asks for it to be removed. The
-record check fails because the recorded setup and hold figures are still
-those of top run 21e (-8.3 and -29.8 ps), and release 1.0 differs from both
-by more than the 16.7 ps allowed. Port skew at TT (36.3 ps) and FF
-(32.5 ps) and hold at TT (+3.8 ps) are met.
+The lock check has nothing to compare in a clone without the locked limits
+beside it, so both levels count it as not applicable there; ``signoff lock``
+on the project passes. Setup is met at every corner (+2.5 ps at func SS,
++128.7 at TT, +195.0 at FF) and hold too (+4.8 ps at func and shift FF,
++13.0 at TT, +23.7 at SS). No pin exceeds its slew limit (worst 0.311 ns
+against 0.32 ns). Port skew is 23.9 ps at SS and 23.6 ps at FF against
+41.65 ps.
 
-The project's own checks on release 1.0 miss these further limits.
+The project's own checks on release 1.1 pass but for the outline:
 
 =============================  ====================================  ==================
-check                          release 1.0                           limit
+check                          release 1.1                           limit
 =============================  ====================================  ==================
-flat timing, func SS setup     -12.0 ps (din into                    0
-                               ``u_window.bank_write_enable[7]``)
-flat timing, func FF hold      -15.7 ps (THS -2,302 ps)              0
-flat timing, shift FF hold     -1.4 ps                               0
-clock skew across the          124.8 ps at SS, 114.7 ps at FF        100 ps
+flat timing, func SS setup     +5.3 ps                               0
+flat timing, func FF hold      +3.1 ps                               0
+flat timing, shift             met                                   0
+clock skew across the          95.0 ps at SS, 84.1 ps at FF          100 ps
 hierarchy
-channel nets off their track   1,426 of 8,308                        0
-starting utilization of the    24.79%                                52%
+channel nets off their track   0 of 8,308                            0
+hold buffers                   7.17% of the top's cell area          under 8%
+SLVT share                     4.52%                                 at most 25%
+starting utilization of the    25.31% (fails)                        52%
 center span
-aspect ratio                   6.58:1                                5.5 to 6.5
-hold buffers                   9.23% of the top's cell area (5,457   under 8%
-                               buffers)
+aspect ratio                   6.58:1 (fails)                        5.5 to 6.5
 =============================  ====================================  ==================
 
-In the skew figures the center's registers average 666.0 ps at SS and the
-tiles' 685.9 to 722.9 ps, and ``u_tile_w0`` sits 41.0 ps after the center,
-over the 30 ps that the check marks between neighbours. Idle power passes,
-at 14.7% of workload for the top's own cells (6.05 of 41.04 mW) and 6.1% for
-the whole block. The scan shift of all 37 chain paths, the four-state reset, the
-window loop (37 cycles against 38) and the lane monitors pass as well.
+Idle power passes, at 12.6% of workload for the top's own cells and 5.7%
+for the whole block. The scan shift of all 37 chain paths, the four-state
+reset, the window loop (37 cycles against 38), the lane monitors and the
+power sources pass as well.
 
-The power-sources check failed in release 1.0 without comparing anything:
-it wrote its log into ``build/checks``, which a clean build does not have
-yet. Run again on the same build once the folder existed, it passed, so the
-committed feed points that sign-off used are those of the strip of release
-1.0. The check now makes the folder first.
-
-Two of the sign-off misses reach the chip directly. Until they are closed,
-``din_llr`` must stay stable for 13.0 ps after the block's mean ``clk``
-arrival at FF rather than 0 (TT and SS meet the 0 ps budget). The port skew
-miss means that at SS 2 of the 742 registers on port paths, the worst a
-bank read enable of the window, are clocked up to 43.6 ps after the mean
-that the budgets count from. ``din_row_start`` meets its 330 ps budget at
-SS, with 9.6 ps to spare.
+No sign-off miss reaches the chip any more. In release 1.0 ``din_llr`` had
+to stay stable for 13.0 ps after the block's mean ``clk`` arrival at FF and
+2 port registers were clocked up to 43.6 ps after the mean; in release 1.1
+every port path meets its budget from the mean arrival above, and every din
+port ends at a register under its pin.
 
 The hand-off views themselves have not been through a chip-level flow.
 There is no Liberty model of ``sdfec_top``, so the chip times the block from
@@ -406,7 +400,7 @@ pin it faces on the neighbouring tile.
 Mirroring keeps every y, so facing pins meet on one track on both sides of
 the strip. A tile's outer pins face the next tile's inner pins, and its inner
 pins face the outer pins of the tile nearer the center, or the center's lane
-registers at position 0. In the tile of release 1.0, for example,
+registers at position 0. In the tile of release 1.1, for example,
 ``inner_rd_data[128]`` (lane 1, bit 0) is on M4 track 16 at y 0.780 um and
 faces ``outer_rd_data[128]`` of the tile nearer the center, and ``clk`` is on
 M4 track 4 at y 0.204 um, at x 0.100 um in an east tile and x 73.448 um in a

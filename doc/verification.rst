@@ -10,10 +10,12 @@ netlists, the four-state behaviour after reset, the window loop of at most 38
 cycles on which the schedule depends, the lane protocol at the tiles' ports,
 and the layout, timing and power targets that sign-off does not judge.
 
-The results below come from release 1.0, one ``make signoff`` on a clean
-clone (runs/, release record): its tile, which repeats the ECO variant of tile
-run H2 figure for figure (SIGNOFF PASS), its top (SIGNOFF FAIL), and the own
-checks on the same databases, unless a row names another run.
+The results below come from release 1.1, one ``make signoff`` on a clean
+clone (runs/, release 1.1 record): its tile, which repeats the ECO variant of
+tile run H2 in timing, drop and layout (SIGNOFF PASS; its bench, which runs
+through the top, gives 513 cycles of row latency), its top (SIGNOFF OPEN, the die
+area alone open), and the own checks on the same databases, unless a row
+names another run.
 
 Testbench
 ---------
@@ -72,12 +74,12 @@ are those of its own sign-off, in which the top's bench runs with the tile's
 RTL or netlists in all eight places.
 
 =========================  ===========  ==========================  ======================
-figure                     sign-off     tile, release 1.0           top, release 1.0
+figure                     sign-off     tile, release 1.1           top, release 1.1
                            bar
 =========================  ===========  ==========================  ======================
 tests on the RTL           all          12 of 12                    12 of 12
 tests on the netlists      all          24 of 24                    24 of 24
-lines covered              90%          404 of 404                  888 of 888
+lines covered              90%          404 of 404                  893 of 893
 branches covered           90%          101 of 101                  257 of 257
 mutants caught             26 of 30     29 of 30, 1 more proved     30 of 30
                                         equivalent
@@ -85,11 +87,9 @@ control mutants caught     14 of 20     14 of 20                    18 of 20, 1 
 decoded bits per cycle     63.9         64.0                        64.0
 =========================  ===========  ==========================  ======================
 
-Every function group passes in both sign-offs. The top of release 1.0 fails
-on its drop, hold at FF, port skew and die area, which stand in
-signoff/pending, and on its electrical and record checks, which failed on a
-stale pending row and on figures recorded from top run 21e. Both have since
-been put right.
+Every function group passes in both sign-offs. The top of release 1.1 fails
+only its die-area goal, which stands in signoff/pending with the outline;
+release 1.0's top had also failed on its drop, hold at FF and port skew.
 
 The model's self-check (``python3 model/check_model.py``) passes on the
 committed cases with no failure. Among other things it confirms that dout
@@ -119,22 +119,20 @@ simulation checks.
        from each level's floorplan and must equal the committed files.
      - ``power-sources-check-fault`` drops the top's last M9 feed point. The
        check fails on the top, as it should.
-     - Failed in release 1.0 because it wrote its log into a folder that a
-       clean clone does not have yet; with the folder made, it passed on the
-       same build for both levels, and the Makefile now makes the folder
-       first. It had failed on the top's earlier sources, written from top
-       run 11's shorter strip.
+     - Passes on release 1.1 for both levels. It failed in release 1.0
+       because it wrote its log into a folder that a clean clone does not
+       have yet, and the Makefile now makes the folder first.
    * - ``scan-shift``
      - Every scan chain of the routed netlists is traced and shifted in
        Icarus (Scan shift below).
      - ``scan-shift-fault`` plants three faults on a copy of the tile
        netlist. Each was caught on the placed tile's netlist.
-     - Passes on release 1.0, with 37 of 37 paths shifting exactly.
+     - Passes on release 1.1, with 37 of 37 paths shifting exactly.
    * - ``xprop``
      - Four-state reset of the RTL at both levels (Four-state reset below)
      - ``xprop-fault`` removes the reset of dout_valid. Caught on the RTL of
        the first pass, with 50 unknown samples.
-     - Passes on release 1.0, with no unknown control output at either
+     - Passes on release 1.1, with no unknown control output at either
        level.
    * - ``window-loop``
      - The loop from a decode's first SRAM read to its last write-back at
@@ -142,13 +140,13 @@ simulation checks.
      - ``window-loop-fault`` takes every write 2 cycles late, and adds a
        register on the write-back hop. Both were caught on the RTL of the
        first pass.
-     - Passes on release 1.0, 37 cycles at most over 2,073 decodes. It has not been run on a netlist.
+     - Passes on release 1.1, 37 cycles at most over 2,073 decodes. It has not been run on a netlist.
    * - ``lane-monitors``
      - The lane protocol at the ports of all eight tiles during the bench's
        twelve tests (Lane monitors below)
      - ``lane-monitors-fault`` holds the tile's ``read_valid[1]`` at 1
        (mutant 26). All 12 tests fail with it, on the tile RTL as signed off.
-     - Passes on release 1.0, 12 of 12 tests. Of the netlists,
+     - Passes on release 1.1, 12 of 12 tests. Of the netlists,
        only tile run H's final netlist has been run (48 of 48 runs pass).
    * - ``layout-checks``
      - Starting utilization (52%), SLVT share (at most 25%), hold buffers
@@ -158,11 +156,12 @@ simulation checks.
      - ``layout-faults`` plants a fault for each check. All were caught, the
        hold-buffer fault again after the hold fix's buffers were counted too.
      - The tile passes all four of its checks (utilization 51.96%, SLVT
-       1.15%, hold buffers 4.03%). The top of release 1.0 fails four, all in
-       signoff/pending: utilization 24.79% of the center span, aspect
-       6.58:1, hold buffers 9.23% of its cell area (5,457) and 1,426 of 8,308
-       channel nets off their track. Its SLVT share (5.13%), wires over the
-       tiles and clock-pin slew pass.
+       1.15%, hold buffers 4.03%). The top of release 1.1 fails two, both in
+       signoff/pending: utilization 25.31% of the center span and aspect
+       6.58:1. Its hold buffers (7.17% of its cell area), channel nets
+       (8,308 of 8,308 straight), SLVT share (4.52%), wires over the tiles
+       and clock-pin slew pass. Release 1.0 had also failed on hold buffers
+       (9.23%) and on 1,426 channel nets off their track.
    * - ``flat-timing``
      - Setup and hold of the whole strip, the top's netlist with each tile
        linked to the tile's netlist and parasitics, in func and shift at SS
@@ -170,18 +169,16 @@ simulation checks.
      - ``flat-timing-fault`` removes ``u_tile_e2`` from the top netlist, and
        sets clk to 600 ps. Both were caught on inputs from before the final
        databases.
-     - Fails on release 1.0: func SS setup -12.0 ps, func FF hold -15.7
-       ps, shift FF hold -1.4 ps (top run 21e: -49.9, -22.7 and -10.6 ps).
-       Passes on top run 31 after the ECO stage's clock trims: func SS setup
-       +5.3 ps, func FF hold +3.1 ps, shift met.
+     - Passes on release 1.1: func SS setup +5.3 ps, func FF hold +3.1
+       ps, shift met. Release 1.0 had failed with -12.0, -15.7 and -1.4 ps
+       (shift FF hold).
    * - ``skew``
      - The spread of clk's arrival over every register clock pin of the
        strip, at most 100 ps at SS and at FF
      - ``skew-fault`` puts eight delay cells before ``u_tile_e1/clk``.
        Caught on inputs from before the final databases.
-     - Fails on release 1.0: 124.8 ps at SS and 114.7 ps at FF. Passes on
-       top run 31 after the ECO stage's clock trims: 95.0 ps at SS and 84.1
-       ps at FF.
+     - Passes on release 1.1: 95.0 ps at SS and 84.1 ps at FF. Release
+       1.0 had failed with 124.8 and 114.7 ps.
    * - ``idle-power``
      - Power over the idle test's window, from a second sign-off power run,
        at most 15% of the workload power, for each level and for the whole
@@ -189,10 +186,11 @@ simulation checks.
      - ``idle-power-fault`` gives a level that idles at 20%, and a block
        whose top passes at 10% while its tiles idle at 30%. Both fail, as
        they should.
-     - Passes on release 1.0: the tile at 4.3% (1.01 of 23.62 mW), the
-       top's own cells at 14.7% (6.05 of 41.04 mW) and the whole block at
-       6.1% (14.13 of 230.02 mW). Top run 21e's top had idled at 21.0%,
-       before the clock pads went behind their gates.
+     - Passes on release 1.1: the tile at 4.3% (1.01 of 23.63 mW), the
+       top's own cells at 12.6% (5.12 of 40.66 mW) and the whole block at
+       5.7% (13.19 of 229.72 mW). Release 1.0 gave 14.7% and 6.1%, and
+       top run 21e's top had idled at 21.0%, before the clock pads went
+       behind their gates.
    * - ``handoff``
      - GDS, LEF, Liberty, netlists, SPEF, mode SDCs and the tile pin map of
        both levels, written to ``build/handoff`` and read back
@@ -200,7 +198,7 @@ simulation checks.
      - ``handoff-fault`` drops a pin from the pin map, gives the SS Liberty
        as the FF one, and the top's GDS as the tile's. All three were caught
        on the views of tile run G and top run 10.
-     - Passes on release 1.0, 23 checks.
+     - Passes on release 1.1, 23 checks.
 
 The faults of the scan, layout, flat-timing, skew and handoff checks were
 last run on the netlists and databases of their time, before the final ones,
@@ -633,6 +631,8 @@ tile, release 1.0 (the same mutants caught and missed)         29 of 30  14 of 2
 top, release 1.0 (the same mutants caught and missed)          30 of 30  18 of 20
 top, din input registers, before ``flush_c``                   28 of 30  18 of 20
 top, din input registers, with ``flush_c``                     30 of 30  18 of 20
+tile, release 1.1 (the same mutants caught and missed)         29 of 30    14 of 20
+top, release 1.1                                               30 of 30    18 of 20
 =============================================================  ========  ========
 
 The tile's RTL has not changed since the RTL freeze, so its draw stands. The

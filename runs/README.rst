@@ -118,14 +118,19 @@ top 31      clock tree                 +17.7        0             repaired  not 
 top 31      global route               -0.4         -0.4          +6.3      0               --
 top 31      detailed route             -29.6        -119.4        -8.5      --              0
 top 31      ECO variant, sign-off      +2.5         0             +4.0      --              0      5,975
-top 31      ECO with clock trims,      +2.5         0             +4.8      --              0      5,975
+top 31      ECO with clock trims,      +2.5         0             +4.8      --              0      5,974
             sign-off
 top 32      global route               +11.6        0             +8.5      0               --
 tile H2     ECO variant, sign-off      +26.5        0             +0.6      --              0      5,102
+1.1 tile    sign-off                   +26.5        0             +0.6      --              0      5,102
+1.1 top     detailed route             -29.6        -119.4        -8.5      --              0
+1.1 top     ECO stage, sign-off        +2.5         0             +4.8      --              0      5,974
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
-hold margin of 12 ps; tile H2 is signed off. Tops 11 to 14 are the two-row
+hold margin of 12 ps; tile H2 is signed off. The rows 1.1 tile and 1.1 top
+are release 1.1, one make signoff on a clean clone (release 1.1 record), whose
+top repeats top run 31 with the clock trims. Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between
@@ -220,3 +225,6 @@ Records
 * sdfec_top_tile_tree.rst: the routed spokes against their estimate, one
   tree over the tile pins, hold on the channel nets, the channel stage's
   guides, and top run 31.
+* release_1_0.rst and release_1_1.rst: the two releases, each one make
+  signoff on a clean clone, with their timelines, summary lines and
+  before-and-after tables.
