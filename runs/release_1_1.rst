@@ -14,9 +14,9 @@ Timeline
 --------
 
 The run took two working sessions in the same clone. The first ``make
-signoff`` started at 21:16 on 26 December and was stopped with the session
-at 01:23 on 27 December, in the third iteration of the top's detailed route;
-the machine ran that route at about two thirds of top run 31's speed. The
+signoff`` started at 21:16 on 26 December and was stopped at the end of that
+session, early on 27 December, in the third iteration of the top's detailed
+route; the machine ran that route at about two thirds of top run 31's speed. The
 second ``make signoff`` started at 01:43 in the same clone and build folder.
 Every stage that the first had finished was up to date, so it signed the
 tile off again beside the top's flow and started the top's detailed route
@@ -30,7 +30,7 @@ step                                   threads      time
 tile to GDS and through the ECO stage  8            1 h 25 min (first run)
 tile sign-off, beside the top's flow   8            18 min (second run, 01:43 to 02:01)
 top synthesis to global route          6            40 min (first run)
-top detailed route, stopped            8            2 h 02 min (first run)
+top detailed route, stopped            8            about 2 h from 23:21 (first run)
 top detailed route (0 violations)      8            4 h 05 min (second run, 01:43 to 05:48)
 top fill, final report, ECO stage      6 and 4      17 min (05:48 to 06:05)
 top sign-off                           8            39 min (06:06 to 06:45)

@@ -24,7 +24,7 @@ current release and runs/release_1_0.rst the one before it.
 Release 1.1 is one `make signoff` on a clean clone of commit 67e8231 with an
 empty build folder, then `make handoff` and `make layout-pictures` on the same
 build, run on 26 and 27 December 2026. The run took two working sessions: the
-first `make signoff` (21:16 to 01:23) was stopped in the top's detailed route,
+first `make signoff` (from 21:16) was stopped in the top's detailed route,
 and a second one in the same clone (from 01:43) found every earlier stage up
 to date, routed the top afresh from its saved global route and ended at
 07:04 on 27 December (5 h 22 min).
