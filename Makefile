@@ -17,9 +17,12 @@ all: tile-place
 # DFFHQx4 has no scan twin.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_WORK ?= build/sdfec_tile
+# The tile's flow runs alone on the machine (release 1.1 left 7 of 15 cores idle at 8), and its
+# detailed route repeats exactly only at the same count.
+TILE_CORES ?= 14
 TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/sdfec_tile/config.mk WORK_HOME=$(TILE_WORK) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
+  NUM_CORES=$(TILE_CORES) DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_WORK)/results/asap7/sdfec_tile/base
 # the tile as signed off: the ECO stage's variant of its routed database (mk/eco.mk)
 TILE_FINAL = $(TILE_WORK)/results/asap7/sdfec_tile/eco

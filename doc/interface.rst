@@ -105,11 +105,16 @@ Transfers
 ~~~~~~~~~
 
 An APB-side register (CTRL, SCALE, STATUS, ID) answers in the access phase
-with no wait state. A core-side register (ROWS, CORRECTIONS, FAILED) is read by
-a snapshot request that crosses to clk and back, so its transfer has wait
-states, about 4 apb_pclk cycles. Core-side registers are read-only. The three
-counters are captured in one clk cycle, so a read of each after the other can
-still be from different snapshots.
+with no wait state. The core-side registers (ROWS, CORRECTIONS, FAILED) are
+read-only and come from one snapshot of all three counters, captured in one clk
+cycle. A read of ROWS takes a new snapshot by a request that crosses to clk and
+back, so its transfer has wait states, about 4 apb_pclk cycles. A read of
+CORRECTIONS or FAILED takes no snapshot: it returns the value of the last ROWS
+snapshot with no wait state. To read a consistent set, read ROWS first and then
+the other two. For example, corrections per row over an interval is the
+difference of two CORRECTIONS reads divided by the difference of the ROWS reads
+taken just before them. After a core reset, CORRECTIONS and FAILED read 0 until
+the first ROWS read.
 
 A write to CTRL or SCALE updates the APB copy at once, ends with no wait state
 and then sends the whole configuration (enable, stream_start, both scales and

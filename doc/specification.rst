@@ -335,8 +335,8 @@ Configuration and counters
 The registers sit on apb_pclk. The APB side keeps the configuration (enable,
 stream_start, the two scale factors) and sends all of it to the core in one
 four-phase handshake, after every write to it and after either reset ends. The
-core side keeps the counters and takes a snapshot of them for a read. The
-scheduler samples the scale factors, pass and bypass at each decode's start, so
+core side keeps the counters and takes a snapshot of all three for a read of
+ROWS, which CORRECTIONS and FAILED then return with no wait. The scheduler samples the scale factors, pass and bypass at each decode's start, so
 a change never splits a decode.
 
 Clocks, resets and modes

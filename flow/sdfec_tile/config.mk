@@ -56,6 +56,11 @@ export SCAN_IN_PORT = inner_scan_in
 export SCAN_OUT_PORT = outer_scan_out
 export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = flow/sdfec_tile/global_place.tcl
+# Spare groups: 32 of 12 cells are about 1% of the routed tile's 36,875 cells (release 1.1),
+# and a group lies within SPARE_COVER (um) of every placeable point before legalization moves
+# it, which leaves room under the 25 um that a metal-only fix can reach.
+export SPARE_GROUPS = 32
+export SPARE_COVER = 22
 export POST_DETAIL_PLACE_TCL = flow/sdfec_tile/detail_place.tcl
 
 # Clock tree
@@ -79,6 +84,6 @@ $(STAGES)/1_1_yosys_canonicalize.rtlil: flow/sdfec_tile/config.mk $(SOURCE_LIST)
 $(STAGES)/1_2_yosys.v: flow/common/synth.tcl
 $(STAGES)/2_1_floorplan.odb: flow/sdfec_tile/floorplan.tcl flow/common/scan_swap.tcl flow/common/procs.tcl
 $(STAGES)/2_4_floorplan_pdn.odb: flow/sdfec_tile/pdn.tcl flow/sdfec_tile/pins.tcl
-$(STAGES)/3_3_place_gp.odb: flow/sdfec_tile/global_place.tcl flow/common/scan_stitch.tcl
+$(STAGES)/3_3_place_gp.odb: flow/sdfec_tile/global_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 $(STAGES)/3_5_place_dp.odb: flow/sdfec_tile/detail_place.tcl
 $(STAGES)/4_1_cts.odb: flow/sdfec_tile/pre_cts.tcl flow/sdfec_tile/post_cts.tcl

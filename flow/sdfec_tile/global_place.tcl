@@ -11,6 +11,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     [untie [port_net $block $name]] [expr {([$die xMin] + [$die xMax]) / 2}] $y
 }
 
+# Spare groups, added after the chains so that none joins one
+source flow/common/spares.tcl
+spare_insert [spare_core_region] $::env(SPARE_GROUPS) $::env(SPARE_COVER)
+
 global_connect
 estimate_parasitics -placement
 report_setup 3_3_place_gp

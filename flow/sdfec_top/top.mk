@@ -18,12 +18,24 @@ TOP_XP_CELLS := $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*xp[0-9]*\)_ASAP7_7
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef | sort -u))
 TOP_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) SDF* ICG* DFFHQx4*
 
+# The base layout is built from release 1.1's RTL: rtl/ with the counter change of
+# eco/counter_snapshot.patch taken out. The metal-only ECO brings it to rtl/.
+TOP_BASE_REGISTERS = $(TOP_WORK)/base_rtl/sdfec_registers.sv
+TOP_BASE_RTL = rtl/common/sdfec_pkg.sv $(filter-out %/sdfec_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+  $(filter-out %/sdfec_registers.sv,$(sort $(wildcard rtl/top/*.sv))) $(TOP_BASE_REGISTERS)
+
+$(TOP_BASE_REGISTERS): rtl/top/sdfec_registers.sv eco/counter_snapshot.patch
+	mkdir -p $(dir $@)
+	patch -s -R -o $@.new rtl/top/sdfec_registers.sv < eco/counter_snapshot.patch
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/sdfec_top/config.mk WORK_HOME=$(TOP_WORK) \
-	NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TOP_VIEWS) \
+	NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TOP_VIEWS) TOP_RTL="$(TOP_BASE_RTL)" \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_SYNTH_INPUTS = $(wildcard rtl/common/*.sv rtl/top/*.sv) flow/sdfec_top/sdfec_top.sdc flow/sdfec_top/config.mk
+TOP_SYNTH_INPUTS = $(filter $(TOP_BASE_RTL),$(wildcard rtl/common/*.sv rtl/top/*.sv)) $(TOP_BASE_REGISTERS) \
+  flow/sdfec_top/sdfec_top.sdc flow/sdfec_top/config.mk
 
 # tile views for the top, from the tile as signed off (the ECO stage's variant of its routed
 # database); TILE_STAGE=3_place or 4_cts lets the top start before the tile is routed.
@@ -71,7 +83,7 @@ top-views: $(TOP_TILE_VIEWS)
 
 # flow stages
 .PHONY: top-synth top-floorplan top-place top-cts top-grt
-top-synth: $(TOP_TILE_VIEWS)
+top-synth: $(TOP_TILE_VIEWS) $(TOP_BASE_REGISTERS)
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -86,9 +98,10 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
-# Detailed route at 8 threads, as top run 21 was routed; global route stays at
-# TOP_CORES, so a clean build repeats them exactly.
-TOP_ROUTE_CORES ?= 8
+# Detailed route at 14 threads, since nothing else runs beside it (release 1.1 routed at 8 in
+# 4 h 05 min, 6.7 cores busy); global route stays at TOP_CORES, so a clean build repeats them
+# exactly.
+TOP_ROUTE_CORES ?= 14
 
 .PHONY: top-route top-final
 top-route: top-grt
