@@ -29,6 +29,15 @@ $(TOP_BASE_REGISTERS): rtl/top/sdfec_registers.sv eco/counter_snapshot.patch
 	patch -s -R -o $@.new rtl/top/sdfec_registers.sv < eco/counter_snapshot.patch
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# The base's design file for sign-off: design.json with that RTL, and without the bench run of
+# the one-snapshot counter reads, which release 1.1's registers do not make.
+TOP_BASE_DESIGN = $(dir $(TOP_BASE_REGISTERS))design.json
+$(TOP_BASE_DESIGN): design.json $(TOP_BASE_REGISTERS)
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] if name == "rtl/top/sdfec_registers.sv" else name for name in design["files"]]; \
+	  design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if run != "+test=counter_snapshot"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(TOP_BASE_REGISTERS) $@
+
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/sdfec_top/config.mk WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TOP_VIEWS) TOP_RTL="$(TOP_BASE_RTL)" \
