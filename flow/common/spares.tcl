@@ -6,7 +6,7 @@
 # role, master: the commonest drive and flavour of each function in release 1.1's routed
 # netlists (doc/integration.rst, Spare cells). The kit has no MUX2, so AO22 with an inverter
 # stands in for one.
-set spare_masters {
+set ::spare_masters {
   inv0 INVx1_ASAP7_75t_R
   inv1 INVx1_ASAP7_75t_R
   buf0 BUFx2_ASAP7_75t_L
@@ -19,7 +19,7 @@ set spare_masters {
   flop0 SDFHx1_ASAP7_75t_L
   flop1 SDFHx1_ASAP7_75t_L
 }
-set spare_tie TIELOx1_ASAP7_75t_L
+set ::spare_tie TIELOx1_ASAP7_75t_L
 
 # Placeable sample points of a region (um): row centres every fourth row, one a micron along,
 # outside macros with their halo and outside placement blockages. A point on a row piece
@@ -167,7 +167,6 @@ proc spare_centres {region count cover samples} {
 
 # Cells of one group side by side from its centre, four to a row
 proc spare_group {name centre} {
-  global spare_masters spare_tie
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -177,7 +176,7 @@ proc spare_group {name centre} {
   set x [expr {round($x * $dbu) / $site_width * $site_width}]
   set y [expr {round($y * $dbu) / $row_height * $row_height}]
 
-  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${name}_tie]
+  set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] ${name}_tie]
   set net [odb::dbNet_create $block ${name}_tie]
   foreach iterm [$tie getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT"} {
@@ -185,7 +184,7 @@ proc spare_group {name centre} {
     }
   }
   set cells [list $tie]
-  foreach {role master} $spare_masters {
+  foreach {role master} $::spare_masters {
     set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT"} {
