@@ -39,8 +39,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=gapped", "+test=scales", "+test=flush", "+test=reset_core",
-                 "+test=reset_apb", "+test=reset_both", "+test=handshake", "+test=core_reset_apb", "+test=start_clear", "+test=disabled"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=gapped", "+test=scales", "+test=flush", "+test=reset_core,reset_both",
+                 "+test=reset_apb", "+test=handshake", "+test=core_reset_apb", "+test=start_clear", "+test=disabled",
+                 "+test=counter_snapshot"]
   },
   "spec": "doc/specification.rst",
   "model": "model/sdfec_model.py",

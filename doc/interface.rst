@@ -96,9 +96,10 @@ offset   register     side  reset     fields
 0x00C    ID           APB   constant  0x5DFE_C000 + PATTERNS (read-only)
 0x010    ROWS         core  0         rows sent on dout (read-only, wraps)
 0x014    CORRECTIONS  core  0         sum of dout_corrections of rows sent,
-                                      15s left out (read-only, wraps)
-0x018    FAILED       core  0         rows sent with a count of 15
+                                      15s left out, at the last ROWS read
                                       (read-only, wraps)
+0x018    FAILED       core  0         rows sent with a count of 15, at the
+                                      last ROWS read (read-only, wraps)
 =======  ===========  ====  ========  =======================================
 
 Transfers
@@ -113,8 +114,8 @@ CORRECTIONS or FAILED takes no snapshot: it returns the value of the last ROWS
 snapshot with no wait state. To read a consistent set, read ROWS first and then
 the other two. For example, corrections per row over an interval is the
 difference of two CORRECTIONS reads divided by the difference of the ROWS reads
-taken just before them. After a core reset, CORRECTIONS and FAILED read 0 until
-the first ROWS read.
+taken just before them. After a core reset or an APB reset, CORRECTIONS and
+FAILED read 0 until the first ROWS read.
 
 A write to CTRL or SCALE updates the APB copy at once, ends with no wait state
 and then sends the whole configuration (enable, stream_start, both scales and

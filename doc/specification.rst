@@ -173,15 +173,15 @@ The block is built with 8 (see Sizes from the first synthesis).
 Least reliable positions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each position p has a value r_p and a magnitude |r_p| of 0 to 7. The search
-keeps the L + 1 positions with the smallest key (|r_p|, a_p), where a_p is the
+Each position p has a value r_p and a magnitude ``|r_p|`` of 0 to 7. The search
+keeps the L + 1 positions with the smallest key (``|r_p|``, a_p), where a_p is the
 arrival number, so of two equal magnitudes the earlier arrival is less
 reliable. The first L are the least reliable positions LRP_0 to LRP_(L-1), and
 the magnitude of the last one is m_next, the (L+1)th smallest magnitude.
 
 The search also forms the hard-decision syndromes S1 = y(alpha) and
 S3 = y(alpha^3) over positions 0 to 254, the overall parity of y over all 256
-positions, and keeps |r_255| and the row (the row store).
+positions, and keeps ``|r_255|`` and the row (the row store).
 
 Test patterns
 ~~~~~~~~~~~~~
@@ -205,7 +205,7 @@ S1 = 0, S3 != 0               the pattern fails
 The candidate of a pattern that does not fail is y with the pattern's flips and
 the algebraic errors applied to positions 0 to 254, and position 255 set to the
 XOR of positions 0 to 254. Its flip set F is the set of positions where the
-candidate differs from y, and its metric is
+candidate differs from y, and its metric is::
 
     M = sum over p in F of w_p, where w_p = |r_p| if p is one of the L least
     reliable positions or p = 255, and w_p = m_next otherwise.
@@ -336,8 +336,9 @@ The registers sit on apb_pclk. The APB side keeps the configuration (enable,
 stream_start, the two scale factors) and sends all of it to the core in one
 four-phase handshake, after every write to it and after either reset ends. The
 core side keeps the counters and takes a snapshot of all three for a read of
-ROWS, which CORRECTIONS and FAILED then return with no wait. The scheduler samples the scale factors, pass and bypass at each decode's start, so
-a change never splits a decode.
+ROWS, which CORRECTIONS and FAILED then return with no wait. The scheduler
+samples the scale factors, pass and bypass at each decode's start, so a change
+never splits a decode.
 
 Clocks, resets and modes
 ------------------------

@@ -23,7 +23,10 @@ Testbench
 Each test is a ``+test=NAME`` run of the bench. It sends rows from the case
 files in ``tests/cases``, which ``model/make_cases.py`` writes from the
 reference model, compares every row on dout with the model, and ends with
-BENCH PASS or BENCH FAIL.
+BENCH PASS or BENCH FAIL. The sign-off allows twelve runs, so ``reset_core``
+and ``reset_both`` share one (``+test=reset_core,reset_both``). Each test of
+such a run starts from its own power-on reset and draws the same random
+numbers as it would alone.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +70,21 @@ BENCH PASS or BENCH FAIL.
    * - ``disabled``
      - Enable cleared and the core reset, 2,000 rows sent and none decoded,
        then enable set again
+   * - ``counter_snapshot``
+     - The 1,000 rows of ``counter_snapshot`` at full rate and scales (2, 0),
+       a noisy stream in which six rows leave with a count of 15. In six
+       rounds while rows leave, ROWS must lie between the rows on dout
+       before and after its read, and CORRECTIONS and FAILED must then read
+       the model's sums over that many rows with no wait state, also when
+       read again later. After a core reset the first 500 rows are sent
+       again, and both must read 0 until ROWS is read, although rows with
+       corrections and failures have left.
 
-Every test passes at both levels on the RTL, and on the synthesized and the
-final netlist from three random starts and from all ones. The tile's figures
-are those of its own sign-off, in which the top's bench runs with the tile's
-RTL or netlists in all eight places.
+Every test of release 1.1 passes at both levels on the RTL, and on the
+synthesized and the final netlist from three random starts and from all ones.
+``counter_snapshot`` came later and has run on the top's RTL alone (bench run
+B12 below). The tile's figures are those of its own sign-off, in which the
+top's bench runs with the tile's RTL or netlists in all eight places.
 
 =========================  ===========  ==========================  ======================
 figure                     sign-off     tile, release 1.1           top, release 1.1
@@ -93,7 +106,68 @@ release 1.0's top had also failed on its drop, hold at FF and port skew.
 
 The model's self-check (``python3 model/check_model.py``) passes on the
 committed cases with no failure. Among other things it confirms that dout
-carries the decisions of each bit's last decode.
+carries the decisions of each bit's last decode, and that the model's counter
+registers follow Hollyhock-SDFEC interface specification (Transfers): after
+a ROWS read, CORRECTIONS and FAILED hold its snapshot, and after a core reset
+they read 0 until the next ROWS read.
+
+Bench run B12
+~~~~~~~~~~~~~
+
+Bench run B12 checked the RTL with the one-snapshot counter reads (a ROWS
+read takes the snapshot that CORRECTIONS and FAILED then return) and the bench
+with ``counter_snapshot``, on 27 December 2026. It is ``signoff run
+signoff/sdfec_top.toml --only design,bench,coverage,mutants -j 4``, so it
+judged the top's design file, its twelve runs on the RTL, coverage and
+mutants, and nothing else. Gate simulation was not run, because no netlist of
+this RTL has been built. The tile's function checks were not run either, and
+the tile's design file does not list ``counter_snapshot``.
+
+=========================  ===========  ===================================
+figure                     sign-off     top, bench run B12
+                           bar
+=========================  ===========  ===================================
+runs on the RTL            all          12 of 12, with 13 tests
+lines covered              90%          898 of 898
+branches covered           90%          264 of 264
+mutants caught             26 of 30     30 of 30
+control mutants caught     14 of 20     18 of 20, 1 set aside
+simulation time, all runs  40 s         3.9 s
+=========================  ===========  ===================================
+
+Before the new test, the twelve runs of release 1.1's bench took 4.1 s of
+simulation on the same RTL, in a run of the design and bench checks alone.
+``counter_snapshot`` takes 0.6 s of the 3.9 s of bench run B12. The
+difference between the two totals is the load of the machine, which other
+runs shared at the time.
+The draw is that of release 1.1, with survivors 93 and 105 and mutant 97 set
+aside (Survivors at the top below). It put no mutant into the new counter
+logic, so five were planted in copies of ``sdfec_registers.sv`` and run
+through the same twelve runs outside the sign-off.
+
+=============================================  ===============================
+planted change                                 result
+=============================================  ===============================
+CORRECTIONS and FAILED read the snapshot even  ``counter_snapshot`` fails:
+when none was taken since the core reset       2,287 and 6 read after the core
+                                               reset, before ROWS
+the held snapshot not cleared by a core reset  ``counter_snapshot`` fails, as
+                                               above
+the held snapshot never marked as taken        every run fails, CORRECTIONS
+                                               reads 0
+FAILED returns the snapshot of CORRECTIONS     every run fails
+the held snapshot not cleared by an APB reset  every run passes
+=============================================  ===============================
+
+The last change shows only after an APB reset alone, after which the RTL reads
+0 from CORRECTIONS and FAILED until the next ROWS read. Hollyhock-SDFEC
+interface specification does not say what they read then, so the bench does
+not test it.
+
+With release 1.1's registers (``eco/counter_snapshot.patch`` reversed), the
+same bench passes every run but ``counter_snapshot``, which fails with 39
+errors, the first ``read of CORRECTIONS after the power-on reset takes 3 wait
+states``.
 
 Own checks
 ----------
@@ -633,6 +707,7 @@ top, din input registers, before ``flush_c``                   28 of 30  18 of 2
 top, din input registers, with ``flush_c``                     30 of 30  18 of 20
 tile, release 1.1 (the same mutants caught and missed)         29 of 30    14 of 20
 top, release 1.1                                               30 of 30    18 of 20
+top, bench run B12 (the same mutants caught and missed)        30 of 30  18 of 20
 =============================================================  ========  ========
 
 The tile's RTL has not changed since the RTL freeze, so its draw stands. The

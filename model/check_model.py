@@ -286,6 +286,35 @@ def check_final_decisions(rng):
                f" ({changed} bits changed by second(q + d) after second(q))")
 
 
+# the counter registers against their rules, written apart from the model's class
+def check_counter_registers(rng):
+    counts = [int(c) for c in rng.choice([0, 1, 2, 5, 8, model.COUNT_FAILED], 400)]
+    registers = model.CounterRegisters()
+    right = registers.read_corrections() == 0 and registers.read_failed() == 0
+    rows = corrections = failed = 0
+    held = None
+    for index, count in enumerate(counts):
+        registers.leave(count)
+        rows += 1
+        if count == model.COUNT_FAILED:
+            failed += 1
+        else:
+            corrections += count
+        if index % 29 == 3:
+            right &= registers.read_rows() == rows
+            held = (corrections, failed)
+        read = (registers.read_corrections(), registers.read_failed())
+        right &= read == (held or (0, 0))
+
+    # a core reset clears the snapshot as well as the counts
+    registers.core_reset()
+    registers.leave(4)
+    right &= registers.read_corrections() == 0 and registers.read_failed() == 0
+    right &= registers.read_rows() == 1 and registers.read_corrections() == 4
+    expect(right and failed > 0, f"counter registers over {len(counts)} rows: CORRECTIONS and FAILED"
+           " hold the last ROWS snapshot and read 0 after a core reset")
+
+
 def check_cases():
     started = time.time()
     built = make_cases.build_cases()
@@ -333,6 +362,7 @@ def main():
     check_tile(rng)
     check_clean(rng)
     check_final_decisions(rng)
+    check_counter_registers(rng)
     check_cases()
     print(f"{len(FAILURES)} failures, {time.time() - started:.1f} s")
     return 1 if FAILURES else 0

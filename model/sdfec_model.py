@@ -4,7 +4,8 @@ We model the extended BCH(256,239) component code, the zipper encoder and a
 quantized BPSK channel, then decode the stream the way the block does: every
 row twice, in slot order, against a window of the last 256 real halves. The
 tile arithmetic lives in decode_row, which the tile testbench imports on its
-own. Only the standard library and NumPy are used.
+own, and CounterRegisters gives what reads of the three counters return. Only
+the standard library and NumPy are used.
 """
 
 import numpy as np
@@ -361,3 +362,32 @@ def counters(counts, start=(0, 0, 0)):
             corrections += count
     mask = 0xFFFFFFFF
     return rows & mask, corrections & mask, failed & mask
+
+
+class CounterRegisters:
+    """ROWS, CORRECTIONS and FAILED as APB reads return them.
+
+    A ROWS read takes a snapshot of all three counters, and CORRECTIONS and
+    FAILED return the last snapshot until the next ROWS read. After a core
+    reset they read 0 until a ROWS read has taken a snapshot.
+    """
+
+    def __init__(self):
+        self.core_reset()
+
+    def core_reset(self):
+        self.counts = []
+        self.snapshot = None
+
+    def leave(self, count):
+        self.counts.append(count)
+
+    def read_rows(self):
+        self.snapshot = counters(self.counts)
+        return self.snapshot[0]
+
+    def read_corrections(self):
+        return 0 if self.snapshot is None else self.snapshot[1]
+
+    def read_failed(self):
+        return 0 if self.snapshot is None else self.snapshot[2]

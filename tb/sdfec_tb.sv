@@ -1,4 +1,4 @@
-// Self-checking testbench of sdfec_top, one test a run (+test=NAME)
+// Self-checking testbench of sdfec_top, one test a run (+test=NAME) or several (+test=NAME,NAME)
 module sdfec_tb;
 
   // register map
@@ -24,6 +24,10 @@ module sdfec_tb;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int POLL_LIMIT = 400;
   localparam int THROUGHPUT_WINDOW = 1500;
+  localparam logic [31:0] COUNTER_SCALE = 32'h02;
+  localparam int COUNTER_ROWS = 1000;
+  localparam int COUNTER_RESENT = 500;
+  localparam int COUNTER_ROUNDS = 6;
   localparam real APB_PERIOD_NS = 10.0;
 
   // ports
@@ -230,6 +234,7 @@ module sdfec_tb;
   int seen_count = 0;
   int differing_count = 0;
   int unsigned rows_total = 0;
+  int unsigned rows_begun = 0;
   int unsigned corrections_total = 0;
   int unsigned failed_total = 0;
   int reset_edges = 0;
@@ -304,6 +309,7 @@ module sdfec_tb;
         fail($sformatf("row %0d: second beat missing", seen_count));
       end else begin
         fail($sformatf("row %0d: dout_row_start on the second beat", seen_count));
+        rows_begun++;
         half_open = 1'b1;
         half_bits = dout_bits;
         half_corrections = dout_corrections;
@@ -311,6 +317,7 @@ module sdfec_tb;
     end else if (dout_valid) begin
       if (!dout_row_start) fail("dout beat without dout_row_start outside a row");
       else begin
+        rows_begun++;
         half_open = 1'b1;
         half_bits = dout_bits;
         half_corrections = dout_corrections;
@@ -319,6 +326,7 @@ module sdfec_tb;
 
     if (!rst_n) begin
       rows_total = 0;
+      rows_begun = 0;
       corrections_total = 0;
       failed_total = 0;
     end
@@ -532,6 +540,73 @@ module sdfec_tb;
                        expected_counters[index][31:0]));
     end
     $display("counters: ROWS %0d, CORRECTIONS %0d, FAILED %0d", data[0], data[1], data[2]);
+  endtask
+
+  // counter snapshots
+  // Line R of snapshots.hex holds what ROWS, CORRECTIONS and FAILED read by
+  // the model once a ROWS read has found R rows.
+  logic [96:0] expected_snapshots [MAX_ROWS];
+  int snapshot_lines = 0;
+
+  task automatic load_snapshots(input string name, input int rows_out);
+    string path;
+    path = {case_root, "/", name, "/snapshots.hex"};
+    for (int row = 0; row < MAX_ROWS; row++) expected_snapshots[row] = {1'b1, 96'b0};
+    $readmemh(path, expected_snapshots);
+    for (int row = 0; row <= rows_out; row++)
+      if (expected_snapshots[row][96] || expected_snapshots[row][95:64] !== 32'(row))
+        fatal($sformatf("%s: line %0d does not hold ROWS %0d", path, row, row));
+    if (!expected_snapshots[rows_out + 1][96])
+      fatal($sformatf("%s holds more than %0d lines", path, rows_out + 1));
+    snapshot_lines = rows_out + 1;
+  endtask
+
+  // The snapshot is taken while the read waits, so ROWS lies between the rows
+  // complete on dout before the read and the rows begun when it ends.
+  task automatic read_rows_snapshot(output int rows);
+    logic [31:0] data;
+    bit slave_error;
+    int waits;
+    int unsigned complete;
+    complete = rows_total;
+    apb_read(ROWS_ADDR, data, slave_error, waits);
+    if (slave_error) fail("read of ROWS ends with pslverr");
+    if (waits == 0) fail("read of ROWS takes no wait state");
+    if (data < complete || data > rows_begun)
+      fail($sformatf("ROWS reads %0d, dout carried %0d to %0d rows during the read", data,
+                     complete, rows_begun));
+    $display("ROWS %0d after %0d wait states, dout carried %0d to %0d rows", data, waits, complete,
+             rows_begun);
+    rows = int'(data);
+  endtask
+
+  // CORRECTIONS and FAILED with no wait state, from the snapshot of a ROWS
+  // read that found the given rows; -1 stands for no ROWS read since the core
+  // reset, when both read 0.
+  task automatic check_held_counters(input int rows, input string when);
+    logic [31:0] data;
+    logic [31:0] expected [2];
+    bit slave_error;
+    int waits;
+    logic [11:0] addresses [2] = '{CORRECTIONS_ADDR, FAILED_ADDR};
+    string names [2] = '{"CORRECTIONS", "FAILED"};
+    if (rows >= snapshot_lines) begin
+      fail($sformatf("ROWS %0d is past the %0d lines of snapshots.hex", rows, snapshot_lines));
+      return;
+    end
+    if (rows < 0) expected = '{32'h0, 32'h0};
+    else expected = '{expected_snapshots[rows][63:32], expected_snapshots[rows][31:0]};
+
+    for (int index = 0; index < 2; index++) begin
+      apb_read(addresses[index], data, slave_error, waits);
+      if (slave_error) fail($sformatf("read of %s %s ends with pslverr", names[index], when));
+      if (waits != 0)
+        fail($sformatf("read of %s %s takes %0d wait states", names[index], when, waits));
+      if (data !== expected[index])
+        fail($sformatf("%s reads %0d %s, the model gives %0d", names[index], data, when,
+                       expected[index]));
+    end
+    $display("%s: CORRECTIONS %0d, FAILED %0d by the model", when, expected[0], expected[1]);
   endtask
 
   // din driver
@@ -1167,38 +1242,79 @@ module sdfec_tb;
     check_counters(1'b0);
   endtask
 
-  // main
-  initial begin
-    int seed;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    prng_state = 32'h9e37_79b9 ^ 32'(seed);
-    if (prng_state == 0) prng_state = 32'h1;
+  task automatic test_counter_snapshot();
+    int rows;
+    int unsigned earlier;
 
-    wait (period_ns > 0.0);
-    reset_cycles = (40000 + int'(period_ns * 1000.0) - 1) / int'(period_ns * 1000.0);
-    if (reset_cycles < 48) reset_cycles = 48;
-    $display("test %s, clk period %0.3f ns, core reset %0d cycles, seed %0d",
-             test_name, period_ns, reset_cycles, seed);
+    write_scale(COUNTER_SCALE);
+    wait_ready();
+    load_case("counter_snapshot", COUNTER_ROWS, COUNTER_ROWS - 250, 1'b0);
+    load_snapshots("counter_snapshot", COUNTER_ROWS - 250);
+    check_held_counters(-1, "after the power-on reset");
 
-    case (test_name)
-      "workload": watchdog_cycles = 8000;
-      "idle": watchdog_cycles = 6000;
-      "gapped": watchdog_cycles = 8000;
-      "scales": watchdog_cycles = 10000;
-      "flush": watchdog_cycles = 16000;
-      "reset_core", "reset_both", "start_clear": watchdog_cycles = 8000;
-      "reset_apb": watchdog_cycles = 6000;
-      "handshake": watchdog_cycles = 40000;
-      "core_reset_apb": watchdog_cycles = 6000;
-      "disabled": watchdog_cycles = 10000;
-      default: fatal($sformatf("unknown test '%s'", test_name));
+    // rounds of ROWS, CORRECTIONS and FAILED while rows leave
+    fork
+      send_full_rate(0, COUNTER_ROWS);
+      begin
+        wait (seen_count >= 10);
+        for (int round = 0; round < COUNTER_ROUNDS; round++) begin
+          earlier = rows_total;
+          read_rows_snapshot(rows);
+          check_held_counters(rows, $sformatf("at ROWS %0d", rows));
+          if (round % 3 == 1) begin
+            repeat (random_range(1, 3)) @(posedge apb_pclk);
+            check_held_counters(rows, $sformatf("at ROWS %0d, read again", rows));
+          end
+          if (rows_begun <= earlier) fail("no row left on dout during a round of counter reads");
+          repeat (random_range(0, 2)) @(posedge apb_pclk);
+        end
+      end
+    join
+    wait_cycles(64);
+    check_all_rows("counter_snapshot");
+    check_counters(1'b0);
+
+    // The same rows again after a core reset. CORRECTIONS and FAILED must
+    // read 0 although rows with both have left, until ROWS is read.
+    core_reset_pulse();
+    wait_ready();
+    expect_rows(COUNTER_RESENT - 250);
+    fork
+      send_full_rate(0, COUNTER_RESENT);
+      begin
+        wait (seen_count >= 70);
+        if (corrections_total == 0 || failed_total == 0)
+          fail("no correction or no failed row on dout before the reads after the core reset");
+        check_held_counters(-1, "before the first ROWS read after the core reset");
+        earlier = rows_total;
+        read_rows_snapshot(rows);
+        check_held_counters(rows, $sformatf("at ROWS %0d after the core reset", rows));
+        if (rows_begun <= earlier) fail("no row left on dout during the ROWS read after the core reset");
+      end
+    join
+    wait_cycles(64);
+    check_all_rows("counter_snapshot after the core reset");
+  endtask
+
+  function automatic int watchdog_of(input string name);
+    case (name)
+      "workload": return 8000;
+      "idle": return 6000;
+      "gapped": return 8000;
+      "scales": return 10000;
+      "flush": return 16000;
+      "reset_core", "reset_both", "start_clear": return 8000;
+      "reset_apb": return 6000;
+      "handshake": return 40000;
+      "core_reset_apb": return 6000;
+      "disabled": return 10000;
+      "counter_snapshot": return 8000;
+      default: return 0;
     endcase
+  endfunction
 
-    start_up();
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "idle": test_idle();
       "gapped": test_gapped();
@@ -1211,8 +1327,52 @@ module sdfec_tb;
       "core_reset_apb": test_core_reset_apb();
       "start_clear": test_start_clear();
       "disabled": test_disabled();
+      "counter_snapshot": test_counter_snapshot();
       default: ;
     endcase
+  endtask
+
+  // main
+  // The sign-off allows twelve runs, so a run may hold several tests. Each
+  // starts from its own power-on reset with the seed's first random number, as
+  // it would alone.
+  initial begin
+    int seed;
+    int cycles;
+    string tests [$];
+    int from;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    wait (period_ns > 0.0);
+    reset_cycles = (40000 + int'(period_ns * 1000.0) - 1) / int'(period_ns * 1000.0);
+    if (reset_cycles < 48) reset_cycles = 48;
+    $display("test %s, clk period %0.3f ns, core reset %0d cycles, seed %0d",
+             test_name, period_ns, reset_cycles, seed);
+
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+    end
+    cycles = 0;
+    foreach (tests[index]) begin
+      if (watchdog_of(tests[index]) == 0) fatal($sformatf("unknown test '%s'", tests[index]));
+      cycles += watchdog_of(tests[index]);
+    end
+    watchdog_cycles = cycles;
+
+    foreach (tests[index]) begin
+      prng_state = 32'h9e37_79b9 ^ 32'(seed);
+      if (prng_state == 0) prng_state = 32'h1;
+      if (tests.size() > 1) $display("test %s of run %s", tests[index], test_name);
+      if (index > 0) wait_reset_edge();
+      start_up();
+      run_test(tests[index]);
+    end
 
     finish_run();
   end
