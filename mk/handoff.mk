@@ -128,3 +128,69 @@ handoff-fault: handoff-views
 	$(call handoff_expect,corner,--lib-FF $(HANDOFF_TILE)/sdfec_tile_SS.lib,FF is sdfec_tile_slow)
 	$(call handoff_expect,gds,--gds sdfec_tile=$(HANDOFF_TOP)/sdfec_top.gds,sdfec_tile GDS has top cells sdfec_top)
 	@echo "handoff check failed on all three planted faults, as it should"
+
+# Tile Liberty against the tile's own timing
+# Each corner's view is compared arc by arc with the routed tile timed in OpenSTA on sign-off's
+# extraction of that corner, one corner a session as the view writer times it.
+LIBERTY_TILE_RESULTS ?= $(HANDOFF_TILE_RESULTS)
+LIBERTY_SIGNOFF ?= build/signoff/sdfec_tile
+LIBERTY_VIEWS ?= $(HANDOFF_TILE)
+LIBERTY_WORK ?= build/h_liberty
+LIBERTY_THREADS ?= 1
+LIBERTY_CORNERS = SS FF
+LIBERTY_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(LIBERTY_THREADS)
+liberty_inputs = $(LIBERTY_TILE_RESULTS)/6_final.odb $(LIBERTY_TILE_RESULTS)/6_final.sdc \
+  $(LIBERTY_SIGNOFF)/parasitics/$(1).spef $(LIBERTY_VIEWS)/sdfec_tile_$(1).lib
+
+.PHONY: handoff-liberty handoff-liberty-fault handoff-liberty-inputs
+.SECONDARY: $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_WORK)/sdfec_tile_$(corner)_inputs.txt)
+
+# The inputs are listed rather than made prerequisites, since their own rules would rebuild
+# the tile. The list is rewritten only when a file changes, and the tile is then timed again.
+handoff-liberty-inputs:
+
+$(LIBERTY_WORK)/sdfec_tile_%_inputs.txt: handoff-liberty-inputs
+	@mkdir -p $(@D)
+	@for source in $(call liberty_inputs,$*); do \
+	  test -f $$source || { echo "FAIL handoff-liberty $*: $$source is missing"; exit 1; }; \
+	done
+	@stat -c '%n %s %Y' $(call liberty_inputs,$*) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(LIBERTY_WORK)/sdfec_tile_%_timing.csv: $(LIBERTY_WORK)/sdfec_tile_%_inputs.txt scripts/handoff/liberty_compare.tcl \
+  $(TILE_TIMING_SCRIPT)
+	VIEW_CORNER=$* TILE_DB=$(LIBERTY_TILE_RESULTS)/6_final.odb TILE_SDC=$(LIBERTY_TILE_RESULTS)/6_final.sdc \
+	  TILE_SPEF=$(LIBERTY_SIGNOFF)/parasitics/$*.spef LIBERTY=$(LIBERTY_VIEWS)/sdfec_tile_$*.lib STA_OUT=$@ \
+	  $(LIBERTY_OPENROAD) scripts/handoff/liberty_compare.tcl > $(LIBERTY_WORK)/sdfec_tile_$*_timing.log 2>&1 || \
+	  { tail -n 20 $(LIBERTY_WORK)/sdfec_tile_$*_timing.log; rm -f $@; exit 1; }
+
+# Both corners are compared before the target fails on either.
+handoff-liberty: $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_WORK)/sdfec_tile_$(corner)_timing.csv)
+	@status=0; for corner in $(LIBERTY_CORNERS); do \
+	  $(HANDOFF_PYTHON) scripts/handoff/liberty_compare.py --corner $$corner \
+	    --liberty $(LIBERTY_VIEWS)/sdfec_tile_$$corner.lib --timing $(LIBERTY_WORK)/sdfec_tile_$${corner}_timing.csv \
+	    --report $(LIBERTY_WORK)/sdfec_tile_$${corner}_report.txt --arcs $(LIBERTY_WORK)/sdfec_tile_$${corner}_arcs.csv \
+	    || status=1; \
+	  echo; \
+	done; exit $$status
+
+# Planted fault: the late clock-to-output rise of outer_rst, within tolerance in the view as
+# written, is moved by 20 ps in a copy, and the check must fail on it with no known cause.
+LIBERTY_FAULT_PIN = outer_rst
+LIBERTY_FAULT_PS = 20
+LIBERTY_FAULTS = $(LIBERTY_WORK)/faults
+
+handoff-liberty-fault: $(LIBERTY_WORK)/sdfec_tile_SS_timing.csv
+	@mkdir -p $(LIBERTY_FAULTS)
+	@$(HANDOFF_PYTHON) scripts/handoff/liberty_compare.py --corner SS --liberty $(LIBERTY_VIEWS)/sdfec_tile_SS.lib \
+	  --timing $< --arcs $(LIBERTY_FAULTS)/as_written_arcs.csv > $(LIBERTY_FAULTS)/as_written.log 2>&1 || true
+	@grep -q '^clock_to_output,max,$(LIBERTY_FAULT_PIN),clk,rise,.*,0,,' $(LIBERTY_FAULTS)/as_written_arcs.csv || \
+	  { echo "FAIL $@: the arc to be moved is not within tolerance in the view as written"; exit 1; }
+	$(HANDOFF_PYTHON) scripts/handoff/liberty_compare.py --liberty $(LIBERTY_VIEWS)/sdfec_tile_SS.lib \
+	  --perturb $(LIBERTY_FAULT_PIN) clk cell_rise $(LIBERTY_FAULT_PS) --out $(LIBERTY_FAULTS)/sdfec_tile_SS.lib
+	@if $(HANDOFF_PYTHON) scripts/handoff/liberty_compare.py --corner SS --liberty $(LIBERTY_FAULTS)/sdfec_tile_SS.lib \
+	  --timing $< > $(LIBERTY_FAULTS)/moved.log 2>&1; then \
+	  cat $(LIBERTY_FAULTS)/moved.log; echo "FAIL $@: the check passed on the moved arc"; exit 1; fi
+	@grep '^off clock_to_output max $(LIBERTY_FAULT_PIN) from clk rise: .*no known cause' $(LIBERTY_FAULTS)/moved.log || \
+	  { tail -n 20 $(LIBERTY_FAULTS)/moved.log; echo "FAIL $@: the check failed, but not on the moved arc"; exit 1; }
+	@echo "handoff-liberty check failed on the arc moved by $(LIBERTY_FAULT_PS) ps, as it should"
