@@ -87,6 +87,117 @@ three faults (a pin dropped from the pin map, the SS file given as the FF
 one, the top's GDS given as the tile's) and passes only when the check fails
 on each.
 
+Tile timing views against the tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's SS and FF Liberty files are timing models that OpenSTA's
+``write_timing_model`` builds from the routed tile, one corner a session, on the
+tile's SDC without its driving cells and on the flow's own extraction. Each
+input has a setup and a hold value against ``clk``, each output a
+clock-to-output table over its load, and each scan return buffer a
+combinational arc from ``outer_scan_in[c]`` to ``inner_scan_out[c]``. The
+``clk`` pin carries the earliest and latest register arrivals. Every value
+holds the tile's own clock tree, so the views are read with propagated clocks,
+as sign-off reads them.
+
+``make handoff-liberty`` times the routed tile again in OpenSTA, one corner a
+session with the writer's SDC and libraries but on the parasitics that
+sign-off extracted for that corner, and compares every arc of each view with
+it. Setup and hold are compared with the tile as its own sign-off times it,
+with its 5% derates and 3 fF port loads, because the top applies no derate to
+a check arc. Delay arcs are compared without derates on either side, because
+the top derates them by the same 5% as its own cells. The top's hold analysis
+takes the early arrival of a delay arc from the same single value, so each
+delay arc is compared twice, with the tile's latest and with its earliest
+arrival. Each output is timed at the view's own load index nearest the tile's
+condition (the port wire and the SDC's 3 fF), which is 2.88 fF for 1,920 of
+the 2,034 clock-to-output arcs and 5.76 or 11.52 fF for the long port wires.
+The clock and every input are at 0 ps slew, as the writer times them.
+
+An arc is off when the view differs from the tile by more than 5 ps or 2% of
+the tile's value, whichever is larger, and the check passes only when no arc
+is off and none is missing on either side. For each arc off, the script looks
+for a cause in a second timing of the tile (without derates and port loads,
+with an ideal clock, with the SDC's driving cell on ``clk``, or on the late
+path) and names the first that accounts for it within the same tolerance. A
+named cause never passes an arc. The top times the tile from the view, so an
+arc off by a known amount is as wrong there as any other, and a cause that
+fits one arc by chance would hide a real error. A cause that would move a
+whole kind of arc alike, such as the clock driver, is named only when it fits
+every arc of that kind that is off. ``make handoff-liberty-fault`` moves the
+late clock-to-output rise of ``outer_rst`` by 20 ps in a copy of the SS view
+and passes only when the check fails on that arc with no known cause. The
+target first makes sure that the arc is within tolerance in the view as
+written.
+
+The release 1.1 tile fails the check at both corners, with 6,050 of its 8,120
+arcs off and a cause named for each. The differences below are the view's
+value less the tile's, and an arc is one input or output edge.
+
+===========================  =====  ============  =====  ============  =====  ===========================
+arcs                         count  SS worst      off    FF worst      off    cause
+                                    (ps)                 (ps)
+===========================  =====  ============  =====  ============  =====  ===========================
+input setup                  2,006  -19.0         2,006  -11.6         2,006  derates set aside
+input hold                   2,008  -19.7         2,008  -12.0         2,008  derates set aside
+clock to output, late        2,034  -2.6          0      -2.2          0
+clock to output, early       2,034  +23.6         2,034  +13.4         2,034  late arrival only
+feedthrough, late            16     -1.8          0      -1.7          0
+feedthrough, early           18     -1.6          2      -1.6          2      no arc for the scan enable
+clock tree                   4      0.0           0      0.0           0
+===========================  =====  ============  =====  ============  =====  ===========================
+
+The views are exactly the tile timed the writer's way. Every setup and hold
+value equals the tile timed without derates and port loads to within 0.001 ps.
+The derated values follow from those by the derates alone, so the port loads
+move no input path, and the whole difference is the 5% derate on the data path
+and on the tile's clock tree behind the pin. Setup and hold are both
+optimistic for the top. At SS a setup value asks 7.9 to 19.0 ps less than the
+tile needs (5.1 to 11.6 ps at FF) and a hold value 12.4 to 19.7 ps less (7.9
+to 12.0 ps at FF). The worst is ``inner_scan_in[0]``, whose path into the scan
+input of its first register takes 132 ps at SS without derates, against 248 ps
+of clock tree to that register. The early side of every clock-to-output arc
+lies 10.2 to 23.6 ps after the tile's earliest arrival at SS (6.0 to 13.4 ps
+at FF), since the view holds the late arrival only and the tile's early
+analysis uses the low end of the libraries' pin capacitance ranges. The top's
+hold at every receiver of a tile output is optimistic by as much. The late
+clock-to-output and feedthrough arcs and the clock-tree arcs agree within 2.6
+ps. The view has no arc at all from ``inner_scan_en`` to ``outer_scan_en``,
+because the flow's SDC false-paths the late one and the writer keeps late
+paths only. Its early path takes 1,177 to 1,240 ps at SS.
+
+The flat timing check reads the tiles from their netlists and sign-off's
+parasitics, so it does not share these errors. On release 1.1 it met hold by
++3.1 ps at func FF.
+
+The check compares no transition table and no pin capacitance, times each
+output at one load only, and times no slew but 0 ps. In the hand-off SPEF
+of the release 1.1 top, a tile-to-tile channel net comes to about 1.4 fF with
+the port wire and the far pin (index 1.44 fF), and a write-back lane into the
+center to about 14 fF (between the 11.52 and 23.04 fF indexes). The top's
+clock-pin slew reaches 55.1 ps at TT. None of these conditions was timed, and
+the typical view was not compared.
+
+The run takes the folders as make variables, by default those of the build.
+
+========================  ============================================  ==============================
+variable                  content                                       default
+========================  ============================================  ==============================
+``LIBERTY_TILE_RESULTS``  the routed tile, ``6_final.odb`` and          the tile as handed off
+                          ``6_final.sdc``
+``LIBERTY_SIGNOFF``       sign-off's report folder of the tile, whose   ``build/signoff/sdfec_tile``
+                          ``parasitics/SS.spef`` and ``FF.spef`` are
+                          read
+``LIBERTY_VIEWS``         the folder of ``sdfec_tile_SS.lib`` and       ``build/handoff/sdfec_tile``
+                          ``sdfec_tile_FF.lib``
+``LIBERTY_WORK``          the check's own output                        ``build/h_liberty``
+========================  ============================================  ==============================
+
+With ``make -j2`` the two corners run side by side, one thread each, and the
+release 1.1 tile took 10 min 53 s. ``sdfec_tile_SS_report.txt`` in the output
+folder lists every arc off with its cause, and ``sdfec_tile_SS_arcs.csv``
+holds every arc compared, with the FF files beside them.
+
 Outline and pins
 ----------------
 
