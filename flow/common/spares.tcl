@@ -193,7 +193,14 @@ proc spare_group {name centre} {
     }
     lappend cells $inst
   }
+  # global_connect skips dont_touch cells, so their supply pins are joined here.
   foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type in {POWER GROUND}} {
+        $iterm connect [spare_supply $type]
+      }
+    }
     if {![string match SDF* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
@@ -229,6 +236,15 @@ proc spare_insert {region count cover} {
   }
   puts [format "Spares: %d groups, %d cells, every one of %d placeable points within %.1f um of a group centre" \
     [llength $centres] $cells [llength $samples] $worst]
+}
+
+proc spare_supply {type} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq $type && [$net isSpecial]} {
+      return $net
+    }
+  }
+  utl::error FLW 813 "spares: the block has no $type net"
 }
 
 proc spare_core_region {} {

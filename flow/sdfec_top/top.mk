@@ -26,7 +26,7 @@ TOP_BASE_RTL = rtl/common/sdfec_pkg.sv $(filter-out %/sdfec_pkg.sv,$(sort $(wild
 
 $(TOP_BASE_REGISTERS): rtl/top/sdfec_registers.sv eco/counter_snapshot.patch
 	mkdir -p $(dir $@)
-	patch -s -R -o $@.new rtl/top/sdfec_registers.sv < eco/counter_snapshot.patch
+	patch -s -R -o - rtl/top/sdfec_registers.sv < eco/counter_snapshot.patch > $@.new
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # The base's design file for sign-off: design.json with that RTL, and without the bench run of
