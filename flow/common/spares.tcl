@@ -187,7 +187,7 @@ proc spare_group {name centre} {
   foreach {role master} $::spare_masters {
     set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_$role]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT"} {
+      if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getIoType] eq "INPUT"} {
         $iterm connect $net
       }
     }

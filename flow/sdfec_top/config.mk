@@ -93,9 +93,10 @@ export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/input_place.tcl
 export TOP_INPUT_REACH = 6.0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
-# Spare groups in the center span: 30 of 12 cells are about 1% of the routed top's 36,314
-# cells (release 1.1). The gaps between SRAM columns are too narrow for a group, so groups
-# added along the SRAM row's edges bring every gap within SPARE_COVER (um) of one.
+# Spare groups in the center span: a lattice of 30 groups of 12 cells is about 1% of the routed
+# top's 36,314 cells (release 1.1). The gaps between SRAM columns are too narrow for a group, so
+# groups added along the SRAM row's edges bring every gap within SPARE_COVER (um) of one (six
+# more in base run B1).
 export SPARE_GROUPS = 30
 export SPARE_COVER = 22
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_place.tcl
