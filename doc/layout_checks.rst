@@ -20,15 +20,15 @@ level, and the floorplans (``2_1_floorplan.odb``) for utilization.
 target                          what it runs
 ==============================  ==============================================
 ``layout-checks``               every check below, and fails if any failed
-``layout-checks-tile``          the four checks of the tile
-``layout-checks-top``           the six checks of the top
+``layout-checks-tile``          the five checks of the tile
+``layout-checks-top``           the eight checks of the top
 ``layout-faults``               every planted fault, each expected to fail
 ==============================  ==============================================
 
 A single check runs as ``make layout-utilization-tile`` (or ``-top``),
 ``layout-slvt-tile``, ``layout-hold-tile``, ``layout-clock-slew-tile``,
-``layout-channels`` and ``layout-over-tiles``. The databases can be named on
-the command line, for example ``make layout-channels
+``layout-spares-tile``, ``layout-channels`` and ``layout-over-tiles``. The
+databases can be named on the command line, for example ``make layout-channels
 LAYOUT_TOP_DB=build/sdfec_top/results/asap7/sdfec_top/base/5_1_grt.odb``. The
 variables are ``LAYOUT_TILE_DB``, ``LAYOUT_TOP_DB``, ``LAYOUT_TILE_FLOORPLAN``
 and ``LAYOUT_TOP_FLOORPLAN``.
@@ -138,6 +138,108 @@ that can reach a clock pin and holds every clock pin to it as well as to
 Liberty. It reads that value from the file itself, because the timer's
 ``report_check_types`` leaves out ``-clock_path`` limits, and it fails on a
 value it cannot read.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only fixes. The flow adds
+them after global placement, on a lattice over the tile's core and over the
+top's center span, and legalization then moves them with the other cells. A
+group holds twelve cells named ``spare_gNN_ROLE``, one of each role
+``inv0``, ``inv1``, ``buf0``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+``ao22``, ``xor2``, ``flop0``, ``flop1`` and ``tie``. The tie cell
+``spare_gNN_tie`` is a ``TIELOx1`` and drives the group's net of the same
+name. The check reads the final database of a level (``make
+layout-spares-tile`` or ``layout-spares-top``) and judges the following.
+
+==============  ==============================================================
+item            rule
+==============  ==============================================================
+reach           every placeable point within 25 um of a group
+share           spares are 0.75% to 1.5% of the level's standard cells
+legality        every spare on a row's site grid, in the row's orientation,
+                and overlapping no cell
+placement       every spare outside macro halos and placement blockages, in
+                the tile inside the core, and at the top inside the center
+                span, so that none is in a channel, over a tile or in the
+                clock band under the tiles and channels
+dont_touch      set on every gate and tie cell, never on a flop
+ties            every input of an unused spare on its group's tie net
+scan            a used flop has SI and QN on a scan chain, CLK on a clock net
+                and SE on the scan enable
+names           ``spare_gNN_ROLE`` with a known role, one cell of every role
+                in each group
+==============  ==============================================================
+
+A placeable point lies on a row, outside every macro with its halo and
+outside every hard placement blockage, and inside the region (the whole core
+of the tile, and at the top the span between ``center_x0`` and ``center_x1``
+of the strip geometry that the database records). The flow leaves no halo on
+the macro instances, so the check takes ``MACRO_PLACE_HALO`` (1 um) from the
+top's settings. Points are taken on the centre line of every row, at most
+1 um apart and at both ends of every free piece of the row. Each group stands
+at the centroid of its cells' centres, and the distance from a point is to the
+nearest centroid. The line gives the farthest point and its nearest group, and
+also the farthest cell of any group from its own centroid. A table of every
+group's centroid, cells and spread is written beside the database copy
+(``spares_tile.groups.txt``).
+
+The 25 um is the reach of a metal-only fix. The flow places the groups within
+22 um (``SPARE_COVER``) before legalization, which leaves 3 um for
+legalization to move them. The share is about 1% of the cells, and the window
+reaches further above than below because the top adds groups along its SRAM
+row to bring the gaps between SRAM columns within reach.
+
+A spare counts as used once one of its outputs drives anything. An unused one
+must have every input on its tie net, the clock pin of a flop included, so an
+unused flop is on no scan chain. A used flop must have SI driven, through
+buffers or inverters at most, by a flop, a tile's scan output or a port, and
+QN must reach an SI, a tile's scan input or a port. Its CLK and SE must be on
+nets that clock and enable flops of the level's own netlist.
+
+The check fails on a database that was not legalized, since the reach is
+meant after legalization. Every fault is written to the list beside the copy,
+and the line counts them by item.
+
+``make layout-fault-spares`` takes group ``spare_g00`` out of a copy of the
+top and expects the reach to fail. It first runs the check on the copy as it
+is and stops if that copy is already out of reach. The group stands at the
+south-west corner of the center span, which it leaves about 40 um from the
+next group. The tile is not used for this fault because one group less still
+leaves its core within reach. Without ``spare_g00`` the routed tile's
+south-west corner lies 24.9 um from ``spare_g04``.
+
+The check was run on the databases of the base built with spares: the tile's
+routed database (the ECO variant) and, since the top had not been routed yet,
+the top's global placement (``3_3_place_gp.odb``) and its legalized placement
+(``3_5_place_dp.odb``). Each run took 5 to 9 s.
+
+==================  ======  ===================  ===================  ======  ==================
+database            groups  spare cells          farthest point       spread  result
+==================  ======  ===================  ===================  ======  ==================
+tile, routed        32      384, 1.04% of        12.31 um at (1.08,   2.64    FAIL, 64 ties
+                            36,986 cells, 1.02%  89.78), ``g20``
+                            of cell area
+top, global         36      432, 1.45% of        21.01 um at          2.28    FAIL, 72 ties,
+placement                   29,857 cells, 1.22%  (340.74, 64.94),             159 legality,
+                            of cell area         ``g15``                      5 placement
+top, placed         36      432, 1.44% of        20.89 um, as above   2.45    FAIL, 72 ties
+                            30,095 cells, 1.21%
+                            of cell area
+==================  ======  ===================  ===================  ======  ==================
+
+No database passes yet, because the clock pin of every spare flop is left
+unconnected instead of on the group's tie net (two flops in each group). With
+those pins tied on a copy of the routed tile, the tile passes. The tile's
+farthest point is on the west edge of its core. The top's lies in the 0.9 um
+gap between the second and third SRAM from the west, near the SRAMs'
+mid-height. In the global placement five cells of ``spare_g14`` lie in the
+halo of the westmost SRAM, since a group is laid out eastwards from its place,
+and legalization moves them out. The top's share will fall once the clock
+tree and repair add their cells (release 1.1's routed top had 36,314). The
+planted fault was caught on the top's placed database. Without
+``spare_g00``, 932 of 69,688 points lie over 25 um from a group, the farthest
+39.6 um away at the span's south-west corner.
 
 Results
 -------

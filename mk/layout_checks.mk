@@ -29,16 +29,16 @@ define layout_copy
 endef
 
 .PHONY: layout-checks layout-checks-tile layout-checks-top
-layout-checks-tile: layout-utilization-tile layout-slvt-tile layout-hold-tile layout-clock-slew-tile
+layout-checks-tile: layout-utilization-tile layout-slvt-tile layout-hold-tile layout-clock-slew-tile layout-spares-tile
 layout-checks-top: layout-utilization-top layout-aspect-top layout-slvt-top layout-hold-top layout-channels layout-over-tiles \
-  layout-clock-slew-top
+  layout-clock-slew-top layout-spares-top
 
 # Every check runs, and the target fails at the end if any of them failed.
 layout-checks:
 	@failed=0; \
 	for check in layout-utilization-tile layout-utilization-top layout-aspect-top layout-slvt-tile layout-slvt-top \
 	  layout-hold-tile layout-hold-top layout-channels layout-over-tiles layout-clock-slew-tile \
-	  layout-clock-slew-top; do \
+	  layout-clock-slew-top layout-spares-tile layout-spares-top; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "layout checks: $$failed failed"; \
@@ -100,6 +100,14 @@ layout-clock-slew-tile layout-clock-slew-top: layout-clock-slew-%:
 	  --settings $(LAYOUT_DIR)/settings/$*/objects/asap7/$(call layout_level,$*)/base/vars.tcl
 
 
+# Spare cell groups, on the final databases
+.PHONY: layout-spares-tile layout-spares-top
+layout-spares-tile layout-spares-top: layout-spares-%:
+	$(call layout_copy,$(LAYOUT_$(call layout_upper,$*)_DB),spares_$*,$(call layout_level,$*) spare cells)
+	@LEVEL=$(call layout_level,$*) DB=$(LAYOUT_DIR)/copies/spares_$*.odb SOURCE=$(LAYOUT_$(call layout_upper,$*)_DB) \
+	  HALO="$(LAYOUT_HALO)" $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/spare_cells.tcl
+
+
 # Planted faults: each makes a faulty copy and expects its check to fail for that fault
 # $(call layout_expect,COMMAND,TEXT[,FAULTS]) runs a check, shows its line, and passes only when
 # the check fails with TEXT in its line or in the list of faults that it wrote.
@@ -118,11 +126,11 @@ layout_fault = @mkdir -p $(LAYOUT_FAULTS) && rm -f $(LAYOUT_FAULTS)/$(1).faults.
   { echo "FAIL the fault script tests/faults/layout_$(2).tcl stopped, log $(LAYOUT_FAULTS)/$(1).log"; exit 1; }
 
 .PHONY: layout-faults layout-fault-utilization layout-fault-aspect layout-fault-slvt layout-fault-hold layout-fault-channels \
-  layout-fault-channel-jog layout-fault-over-tiles layout-fault-clock-slew
+  layout-fault-channel-jog layout-fault-over-tiles layout-fault-clock-slew layout-fault-spares
 layout-faults:
 	@failed=0; \
 	for fault in layout-fault-utilization layout-fault-aspect layout-fault-slvt layout-fault-hold layout-fault-channels \
-	  layout-fault-channel-jog layout-fault-over-tiles layout-fault-clock-slew; do \
+	  layout-fault-channel-jog layout-fault-over-tiles layout-fault-clock-slew layout-fault-spares; do \
 	  $(MAKE) --no-print-directory $$fault || failed=$$((failed + 1)); \
 	done; \
 	echo "layout faults: $$failed not caught"; \
@@ -193,3 +201,34 @@ layout-fault-clock-slew:
 	  --db $(LAYOUT_DIR)/copies/fault_clock_slew.odb --sdc $(LAYOUT_FAULTS)/clock_slew.sdc \
 	  --out $(LAYOUT_FAULTS)/clock_slew --openroad $(OPENROAD) \
 	  --settings $(LAYOUT_DIR)/settings/tile/objects/asap7/sdfec_tile/base/vars.tcl,limits slew to 5 ps)
+
+# One spare group taken out of a copy of the top. The copy must be within reach before, so that
+# the failure is the fault's. Group spare_g00 stands in the south-west corner of the center span,
+# and without it the corner lies about 40 um from a group. In the tile one group less stays
+# within reach (24.9 um at its south-west corner without spare_g00 on the routed tile), so the
+# tile cannot carry this fault. The group's dont_touch is cleared first, since odb keeps a cell on a dont_touch net.
+LAYOUT_SPARES_FAULT_GROUP ?= spare_g00
+layout_spares_drop = read_db $$::env(IN); set block [ord::get_db_block]; set removed 0; \
+  set net [$$block findNet $$::env(GROUP)_tie]; if {$$net ne "NULL"} {$$net setDoNotTouch 0}; \
+  foreach inst [$$block getInsts] {if {[string match $$::env(GROUP)_* [$$inst getName]]} \
+  {$$inst setDoNotTouch 0; odb::dbInst_destroy $$inst; incr removed}}; \
+  if {$$net ne "NULL"} {odb::dbNet_destroy $$net}; puts "$$removed cells of $$::env(GROUP) taken out"; \
+  if {$$removed == 0} {exit 1}; write_db $$::env(OUT)
+
+layout-fault-spares:
+	$(call layout_copy,$(LAYOUT_TOP_DB),fault_spares,sdfec_top spare cells)
+	@mkdir -p $(LAYOUT_FAULTS)
+	@rm -f $(LAYOUT_DIR)/copies/fault_spares.faults.txt $(LAYOUT_FAULTS)/fault_spares.faults.txt
+	@LEVEL=sdfec_top DB=$(LAYOUT_DIR)/copies/fault_spares.odb SOURCE=$(LAYOUT_TOP_DB) HALO="$(LAYOUT_HALO)" \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/spare_cells.tcl > $(LAYOUT_FAULTS)/fault_spares_before.log 2>&1; \
+	test -f $(LAYOUT_DIR)/copies/fault_spares.faults.txt && \
+	  ! grep -q 'placeable points lie over' $(LAYOUT_DIR)/copies/fault_spares.faults.txt || \
+	  { echo "FAIL $@: the copy is not within reach before the fault ($$(tail -n 1 $(LAYOUT_FAULTS)/fault_spares_before.log))"; \
+	    exit 1; }
+	@printf '%s\n' '$(layout_spares_drop)' | GROUP=$(LAYOUT_SPARES_FAULT_GROUP) \
+	  IN=$(LAYOUT_DIR)/copies/fault_spares.odb OUT=$(LAYOUT_FAULTS)/fault_spares.odb \
+	  $(LAYOUT_OPENROAD) /dev/stdin > $(LAYOUT_FAULTS)/fault_spares.log 2>&1 || \
+	  { echo "FAIL $@: $(LAYOUT_SPARES_FAULT_GROUP) could not be taken out, log $(LAYOUT_FAULTS)/fault_spares.log"; exit 1; }
+	$(call layout_expect,LEVEL=sdfec_top DB=$(LAYOUT_FAULTS)/fault_spares.odb HALO="$(LAYOUT_HALO)" \
+	  $(LAYOUT_OPENROAD) $(LAYOUT_SCRIPTS)/spare_cells.tcl,placeable points lie over 25 um,\
+	  $(LAYOUT_FAULTS)/fault_spares.faults.txt)
