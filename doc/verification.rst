@@ -78,13 +78,16 @@ numbers as it would alone.
        the model's sums over that many rows with no wait state, also when
        read again later. After a core reset the first 500 rows are sent
        again, and both must read 0 until ROWS is read, although rows with
-       corrections and failures have left.
+       corrections and failures have left. Once those rows are out, an APB
+       reset alone follows, and both must read 0 again until the next ROWS
+       read and the model's sums after it, with a correction and a failed
+       row in the snapshot held before the reset.
 
 Every test of release 1.1 passes at both levels on the RTL, and on the
 synthesized and the final netlist from three random starts and from all ones.
-``counter_snapshot`` came later and has run on the top's RTL alone (bench run
-B12 below). The tile's figures are those of its own sign-off, in which the
-top's bench runs with the tile's RTL or netlists in all eight places.
+``counter_snapshot`` came later and has run on the top's RTL alone (bench runs
+B12 and B13 below). The tile's figures are those of its own sign-off, in which
+the top's bench runs with the tile's RTL or netlists in all eight places.
 
 =========================  ===========  ==========================  ======================
 figure                     sign-off     tile, release 1.1           top, release 1.1
@@ -109,64 +112,79 @@ committed cases with no failure. Among other things it confirms that dout
 carries the decisions of each bit's last decode, and that the model's counter
 registers follow Hollyhock-SDFEC interface specification (Transfers): after
 a ROWS read, CORRECTIONS and FAILED hold its snapshot, and after a core reset
-they read 0 until the next ROWS read.
+or an APB reset they read 0 until the next ROWS read. An APB reset leaves the
+counters running.
 
-Bench run B12
+Bench run B13
 ~~~~~~~~~~~~~
 
-Bench run B12 checked the RTL with the one-snapshot counter reads (a ROWS
+Bench run B13 checked the RTL with the one-snapshot counter reads (a ROWS
 read takes the snapshot that CORRECTIONS and FAILED then return) and the bench
-with ``counter_snapshot``, on 27 December 2026. It is ``signoff run
-signoff/sdfec_top.toml --only design,bench,coverage,mutants -j 4``, so it
-judged the top's design file, its twelve runs on the RTL, coverage and
-mutants, and nothing else. Gate simulation was not run, because no netlist of
-this RTL has been built. The tile's function checks were not run either, and
-the tile's design file does not list ``counter_snapshot``.
+whose ``counter_snapshot`` ends with an APB reset alone, on 27 December 2026.
+It is ``signoff run signoff/sdfec_top.toml --only design,bench,coverage,mutants
+-j 3``, so it judged the top's design file, its twelve runs on the RTL,
+coverage and mutants, and nothing else. Gate simulation was not run. The
+tile's function checks were not run either, and the tile's design file does
+not list ``counter_snapshot``. Bench run B12 was the same run on the same RTL
+(at ``-j 4``), with the bench before the APB reset was added.
 
-=========================  ===========  ===================================
-figure                     sign-off     top, bench run B12
+=========================  ===========  =========================  =========================
+figure                     sign-off     top, bench run B12         top, bench run B13
                            bar
-=========================  ===========  ===================================
-runs on the RTL            all          12 of 12, with 13 tests
-lines covered              90%          898 of 898
-branches covered           90%          264 of 264
-mutants caught             26 of 30     30 of 30
-control mutants caught     14 of 20     18 of 20, 1 set aside
-simulation time, all runs  40 s         3.9 s
-=========================  ===========  ===================================
+=========================  ===========  =========================  =========================
+runs on the RTL            all          12 of 12, with 13 tests    12 of 12, with 13 tests
+lines covered              90%          898 of 898                 898 of 898
+branches covered           90%          264 of 264                 264 of 264
+mutants caught             26 of 30     30 of 30                   30 of 30
+control mutants caught     14 of 20     18 of 20, 1 set aside      18 of 20, 1 set aside
+simulation time, all runs  40 s         3.9 s                      4.6 s
+=========================  ===========  =========================  =========================
 
-Before the new test, the twelve runs of release 1.1's bench took 4.1 s of
-simulation on the same RTL, in a run of the design and bench checks alone.
-``counter_snapshot`` takes 0.6 s of the 3.9 s of bench run B12. The
-difference between the two totals is the load of the machine, which other
-runs shared at the time.
+``counter_snapshot`` took 0.4 s of the 4.6 s of bench run B13 and 0.6 s of
+the 3.9 s of bench run B12. The totals follow the load of the machine, which
+other runs shared both times. Before the test was added, the twelve runs of
+release 1.1's bench took 4.1 s on the same RTL, in a run of the design and
+bench checks alone.
+
 The draw is that of release 1.1, with survivors 93 and 105 and mutant 97 set
-aside (Survivors at the top below). It put no mutant into the new counter
-logic, so five were planted in copies of ``sdfec_registers.sv`` and run
-through the same twelve runs outside the sign-off.
+aside (Survivors at the top below). It puts no mutant into the new counter
+logic (the valid flag and the request on ROWS alone), so changes were planted
+in copies of ``sdfec_registers.sv`` and run through the twelve runs outside
+the sign-off. The first five were run with the bench of bench run B12 and not
+again since. The last two were run with the bench of bench run B13, in a
+Verilator build made with the options of ``make lane-monitors``.
 
 =============================================  ===============================
 planted change                                 result
 =============================================  ===============================
-CORRECTIONS and FAILED read the snapshot even  ``counter_snapshot`` fails:
+CORRECTIONS and FAILED read the snapshot even  B12: ``counter_snapshot`` fails,
 when none was taken since the core reset       2,287 and 6 read after the core
                                                reset, before ROWS
-the held snapshot not cleared by a core reset  ``counter_snapshot`` fails, as
-                                               above
-the held snapshot never marked as taken        every run fails, CORRECTIONS
-                                               reads 0
-FAILED returns the snapshot of CORRECTIONS     every run fails
-the held snapshot not cleared by an APB reset  every run passes
+the held snapshot not cleared by a core reset  B12: ``counter_snapshot`` fails,
+                                               as above
+the held snapshot never marked as taken        B12: every run fails,
+                                               CORRECTIONS reads 0
+FAILED returns the snapshot of CORRECTIONS     B12: every run fails
+the held snapshot not cleared by an APB reset  B12: every run passes
+the valid flag cleared through a synchronizer  B13: ``counter_snapshot`` fails,
+of the core reset that the APB reset does not  362 and 1 read after the APB
+reset                                          reset, before ROWS, and every
+                                               other run passes
+``apb_rst`` taken out of the clear of the      B13: every run passes
+valid flag
 =============================================  ===============================
 
-The last change shows only after an APB reset alone, after which the RTL reads
-0 from CORRECTIONS and FAILED until the next ROWS read. Hollyhock-SDFEC
-interface specification does not say what they read then, so the bench does
-not test it.
+The last change cannot be caught at the ports. The synchronizer that gives
+STATUS.core_in_reset is reset to 1 by ``apb_rst``, so the valid flag is
+cleared on the second apb_pclk edge of every APB reset in any case, and no
+counter read completes without pslverr between those edges. The change
+above it leaves the flag set through an APB reset, and the bench now catches
+it.
 
 With release 1.1's registers (``eco/counter_snapshot.patch`` reversed), the
-same bench passes every run but ``counter_snapshot``, which fails with 39
-errors, the first ``read of CORRECTIONS after the power-on reset takes 3 wait
+bench of bench run B13 passes every run but ``counter_snapshot``, which fails
+with 45 errors in the same Verilator build (39 with the bench of bench run
+B12), the first ``read of CORRECTIONS after the power-on reset takes 3 wait
 states``.
 
 Own checks
@@ -207,7 +225,8 @@ simulation checks.
      - ``xprop-fault`` removes the reset of dout_valid. Caught on the RTL of
        the first pass, with 50 unknown samples.
      - Passes on release 1.1, with no unknown control output at either
-       level.
+       level, and on the RTL of bench run B13 with the reads of CORRECTIONS
+       and FAILED.
    * - ``window-loop``
      - The loop from a decode's first SRAM read to its last write-back at
        every tile position, at most 38 cycles (Window loop below)
@@ -397,9 +416,13 @@ inputs. rst_n is held for 49 clk cycles and apb_presetn for 4 apb_pclk cycles.
 The core outputs are judged from the second clk edge of the reset, since the
 reset synchronizer asserts at once and the output registers take the
 synchronous reset on the next edge. The APB outputs are judged from the second
-apb_pclk edge. The bench then polls STATUS until ready, reads a counter (a
-snapshot handshake), writes SCALE, sends 40 rows of the workload case at full
-rate and starts a flush, so that the rows leave on dout. The tile gets
+apb_pclk edge. The bench then polls STATUS until ready and reads CORRECTIONS
+and FAILED, then ROWS (a snapshot handshake) and the two again. The snapshot
+registers have no reset, so the first two reads show that the valid flag alone
+keeps them from the read data. It then writes SCALE, sends 40 rows of the
+workload case at full rate and starts a flush, so that the rows leave on dout,
+and reads ROWS, CORRECTIONS and FAILED once more. Each read of CORRECTIONS and
+FAILED must complete without pslverr, or the check fails. The tile gets
 inner_rst for 49 cycles, the core reset's minimum, which its own reset follows
 along the chain. Its outputs are judged from the third edge, since inner_rst
 passes one register before it reaches the tile's logic. Six decodes then run on
@@ -421,19 +444,39 @@ Every value keeps its four states. The one difference is that an ``if`` or a
 where the RTL would take the ``else`` arm, so the check errs on the
 pessimistic side.
 
-On the RTL of top run 21e:
+The top's figures below come from the RTL of top run 21e, with one ROWS read
+after reset and none of CORRECTIONS and FAILED, and from the RTL of bench run
+B13 with the reads above (``make xprop`` on 27 December 2026). The tile's RTL
+is the same in both. The B13 run took 156 s, of which the top took 150 s (28 s
+in Yosys, 78 s in Icarus's compiler and 44 s of simulation).
 
-==========  =====================================================  =========
-level       samples after reset                                    unknown
-==========  =====================================================  =========
-sdfec_top   1,023 clk and 84 apb_pclk, 40 rows sent on dout        0
-sdfec_tile  139 clk, with 42 lane samples under a qualifier        0
-==========  =====================================================  =========
+==========  ===============  ============================================  =======
+level       RTL              samples after reset                           unknown
+==========  ===============  ============================================  =======
+sdfec_top   top run 21e      1,023 clk and 84 apb_pclk, 40 rows sent on    0
+                             dout
+sdfec_top   bench run B13    1,239 clk and 102 apb_pclk, 40 rows sent on   0
+                             dout, 6 reads of CORRECTIONS and FAILED
+sdfec_tile  both             139 clk, with 42 lane samples under a         0
+                             qualifier
+==========  ===============  ============================================  =======
 
 The planted fault ``tests/faults/xprop_dout_valid_reset.sed`` removes the
 reset of dout_valid from a copy of the output stage (``make xprop-fault``).
 dout_valid then stays unknown through the whole core reset, and the check
-fails.
+fails. Two more faults were planted in copies of ``sdfec_registers.sv`` for
+the new reads and run through ``scripts/xprop.py --fault`` on the top alone.
+They have no make target.
+
+==========================================  ==================================
+planted change                              result
+==========================================  ==================================
+the CORRECTIONS snapshot register is never  fails, apb_prdata unknown in both
+loaded                                      reads of CORRECTIONS after a ROWS
+                                            read
+the snapshot's valid flag has no reset      fails, apb_prdata unknown in both
+                                            reads before the first ROWS read
+==========================================  ==================================
 
 Window loop
 -----------
@@ -708,6 +751,7 @@ top, din input registers, with ``flush_c``                     30 of 30  18 of 2
 tile, release 1.1 (the same mutants caught and missed)         29 of 30    14 of 20
 top, release 1.1                                               30 of 30    18 of 20
 top, bench run B12 (the same mutants caught and missed)        30 of 30  18 of 20
+top, bench run B13 (the same mutants caught and missed)        30 of 30  18 of 20
 =============================================================  ========  ========
 
 The tile's RTL has not changed since the RTL freeze, so its draw stands. The

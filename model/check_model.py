@@ -306,13 +306,21 @@ def check_counter_registers(rng):
         read = (registers.read_corrections(), registers.read_failed())
         right &= read == (held or (0, 0))
 
+    # an APB reset clears the snapshot and leaves the counts
+    blind = held is None or 0 in held
+    registers.apb_reset()
+    registers.leave(5)
+    right &= registers.read_corrections() == 0 and registers.read_failed() == 0
+    right &= registers.read_rows() == rows + 1
+    right &= (registers.read_corrections(), registers.read_failed()) == (corrections + 5, failed)
+
     # a core reset clears the snapshot as well as the counts
     registers.core_reset()
     registers.leave(4)
     right &= registers.read_corrections() == 0 and registers.read_failed() == 0
     right &= registers.read_rows() == 1 and registers.read_corrections() == 4
-    expect(right and failed > 0, f"counter registers over {len(counts)} rows: CORRECTIONS and FAILED"
-           " hold the last ROWS snapshot and read 0 after a core reset")
+    expect(right and not blind, f"counter registers over {len(counts)} rows: CORRECTIONS and FAILED"
+           " hold the last ROWS snapshot and read 0 after an APB reset or a core reset")
 
 
 def check_cases():

@@ -369,7 +369,8 @@ class CounterRegisters:
 
     A ROWS read takes a snapshot of all three counters, and CORRECTIONS and
     FAILED return the last snapshot until the next ROWS read. After a core
-    reset they read 0 until a ROWS read has taken a snapshot.
+    reset or an APB reset they read 0 until a ROWS read has taken a snapshot.
+    An APB reset leaves the counters themselves running.
     """
 
     def __init__(self):
@@ -377,6 +378,9 @@ class CounterRegisters:
 
     def core_reset(self):
         self.counts = []
+        self.snapshot = None
+
+    def apb_reset(self):
         self.snapshot = None
 
     def leave(self, count):

@@ -1244,6 +1244,7 @@ module sdfec_tb;
 
   task automatic test_counter_snapshot();
     int rows;
+    int held;
     int unsigned earlier;
 
     write_scale(COUNTER_SCALE);
@@ -1294,6 +1295,21 @@ module sdfec_tb;
     join
     wait_cycles(64);
     check_all_rows("counter_snapshot after the core reset");
+
+    // An APB reset alone, with the snapshot of that ROWS read held and more
+    // rows on dout since. The counters run on, but CORRECTIONS and FAILED must
+    // read 0 until ROWS is read again. The APB reset also restores the default
+    // scales, so no row is sent after it.
+    held = rows;
+    if (expected_snapshots[held][63:32] == 0 || expected_snapshots[held][31:0] == 0)
+      fail($sformatf("the snapshot at ROWS %0d holds no correction or no failed row", held));
+    apb_reset_pulse();
+    wait_ready();
+    check_held_counters(-1, "before the first ROWS read after the APB reset");
+    read_rows_snapshot(rows);
+    if (rows == held) fail($sformatf("ROWS reads %0d after the APB reset, as before it", rows));
+    check_held_counters(rows, $sformatf("at ROWS %0d after the APB reset", rows));
+    check_counters(1'b0);
   endtask
 
   function automatic int watchdog_of(input string name);

@@ -16,6 +16,8 @@ module xprop_top_tb;
   localparam logic [11:0] SCALE_ADDR = 12'h004;
   localparam logic [11:0] STATUS_ADDR = 12'h008;
   localparam logic [11:0] ROWS_ADDR = 12'h010;
+  localparam logic [11:0] CORRECTIONS_ADDR = 12'h014;
+  localparam logic [11:0] FAILED_ADDR = 12'h018;
 
   // Every input starts unknown, and data inputs stay unknown whenever their
   // qualifier is low.
@@ -121,6 +123,8 @@ module xprop_top_tb;
   end
 
   // APB master
+  bit transfer_error;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] data, output logic [31:0] read_data);
     int waits;
@@ -143,6 +147,7 @@ module xprop_top_tb;
       waits++;
     end
     read_data = apb_prdata;
+    transfer_error = apb_pready !== 1'b1 || apb_pslverr !== 1'b0;
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -151,6 +156,22 @@ module xprop_top_tb;
     apb_pwdata = 'x;
     apb_pstrb = 'x;
     apb_pprot = 'x;
+  endtask
+
+  // CORRECTIONS and FAILED, which must complete without pslverr so that
+  // the monitor sees their read data
+  int counter_reads = 0;
+  int counter_errors = 0;
+
+  task automatic read_held_counters(input string when);
+    logic [31:0] corrections;
+    logic [31:0] failed;
+    apb_transfer(1'b0, CORRECTIONS_ADDR, 'x, corrections);
+    if (transfer_error) counter_errors++;
+    apb_transfer(1'b0, FAILED_ADDR, 'x, failed);
+    if (transfer_error) counter_errors++;
+    counter_reads += 2;
+    $display("%s: CORRECTIONS %h, FAILED %h", when, corrections, failed);
   endtask
 
   // case rows, as the signoff testbench reads them
@@ -203,8 +224,12 @@ module xprop_top_tb;
     ready = status[2] === 1'b1;
     if (!ready) $display("ERROR: STATUS.ready does not rise (0x%h)", status);
 
-    // a counter read, a configuration write and rows at full rate
+    // Counter reads, a configuration write and rows at full rate. The
+    // snapshot registers have no reset, so CORRECTIONS and FAILED are read
+    // before the first ROWS read too, when only the valid flag holds them back.
+    read_held_counters("before ROWS");
     apb_transfer(1'b0, ROWS_ADDR, 'x, data);
+    read_held_counters("after ROWS");
     apb_transfer(1'b1, SCALE_ADDR, 32'h86, data);
     for (int beat = 0; beat < 2 * ROWS; beat++) begin
       @(posedge clk);
@@ -229,11 +254,16 @@ module xprop_top_tb;
     end while (status[3] !== 1'b0 && polls < POLL_LIMIT);
     apb_transfer(1'b0, ROWS_ADDR, 'x, data);
     $display("rows sent: %0d of %0d", data, ROWS);
+    read_held_counters("after the rows");
     if (status[3] !== 1'b0) $display("ERROR: the flush does not end");
+    if (counter_errors > 0)
+      $display("ERROR: %0d of %0d reads of CORRECTIONS and FAILED end with pslverr or no pready",
+               counter_errors, counter_reads);
 
-    $display("XPROP sdfec_top: %0d clk and %0d apb_pclk samples after reset, %0d unknown",
-             core_samples, apb_samples, unknown);
-    if (unknown == 0 && ready && status[3] === 1'b0 && data === 32'(ROWS)) $display("XPROP PASS");
+    $display("XPROP sdfec_top: %0d clk and %0d apb_pclk samples after reset, %0d reads of CORRECTIONS and FAILED, %0d unknown",
+             core_samples, apb_samples, counter_reads, unknown);
+    if (unknown == 0 && ready && status[3] === 1'b0 && data === 32'(ROWS) && counter_errors == 0)
+      $display("XPROP PASS");
     else $display("XPROP FAIL");
     $finish;
   end
