@@ -148,8 +148,8 @@ top's center span, and legalization then moves them with the other cells. A
 group holds twelve cells named ``spare_gNN_ROLE``, one of each role
 ``inv0``, ``inv1``, ``buf0``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
 ``ao22``, ``xor2``, ``flop0``, ``flop1`` and ``tie``. The tie cell
-``spare_gNN_tie`` is a ``TIELOx1`` and drives the group's net of the same
-name. The check reads the final database of a level (``make
+``spare_gNN_tie`` is a ``TIELOx1`` and drives the group's net
+``spare_gNN_low``. The check reads the final database of a level (``make
 layout-spares-tile`` or ``layout-spares-top``) and judges the following.
 
 ==============  ==============================================================

@@ -257,17 +257,21 @@ if {$level eq "sdfec_tile"} {
 }
 
 # Scan: every flop an SDFH, and each chain traced from its input port to its output port
+# An unused spare flop drives nothing and stays off the chains; a used one is counted.
 set flops {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_g* [$inst getName]] && [string match SDFH* $master] && [[$inst findITerm QN] getNet] eq "NULL"} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     lappend flops $inst
   } elseif {[regexp {^(DFF|SDFL|ASYNC)} $master]} {
     lappend plain [$inst getName]
   }
 }
-expect {[llength $plain] == 0 && [llength $flops] > 0} "[llength $flops] flops, all SDFH" \
+expect {[llength $plain] == 0 && [llength $flops] > 0} "[llength $flops] flops, all SDFH, and $spare_flops unused spare flops" \
   "[llength $plain] flops are not SDFH: [lrange $plain 0 4]"
 
 proc next_stage {net out_port} {

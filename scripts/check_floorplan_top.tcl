@@ -295,17 +295,21 @@ expect {$bars > 0 && $fed == $bars && $upright} \
   "all $bars SRAM supply bars meet the grid" "$fed of $bars SRAM supply bars meet the grid[expr {$upright ? "" : ", and bars are only checked on upright SRAMs"}]"
 
 # scan: every flop but the reset synchronizers is an SDFH on one of the top's or the tiles' chains
+# An unused spare flop drives nothing and stays off the chains; a used one is counted.
 set flops {}
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_g* [$inst getName]] && [string match SDFH* $master] && [[$inst findITerm QN] getNet] eq "NULL"} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     lappend flops $inst
   } elseif {[regexp {^(DFF|SDFL|ASYNC)} $master] && ![string match DFFASRHQN* $master]} {
     lappend plain [$inst getName]
   }
 }
-expect {[llength $plain] == 0} "[llength $flops] flops, all SDFH but the reset synchronizers" \
+expect {[llength $plain] == 0} "[llength $flops] flops, all SDFH but the reset synchronizers, and $spare_flops unused spare flops" \
   "[llength $plain] flops are not SDFH: [lrange $plain 0 4]"
 
 proc clock_source {iterm} {

@@ -1,5 +1,6 @@
 # Spare cell groups on a lattice over a level's placeable area
 # Each group holds the cells of spare_masters with every input on the group's own tie-low net
+# (spare_gNN_low, driven by spare_gNN_tie)
 # and every output free. Gates and ties are dont_touch. Flops stay free, since a dont_touch flop
 # stops the tree builder, and their tied clock pins keep them off every clock tree.
 
@@ -177,7 +178,7 @@ proc spare_group {name centre} {
   set y [expr {round($y * $dbu) / $row_height * $row_height}]
 
   set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] ${name}_tie]
-  set net [odb::dbNet_create $block ${name}_tie]
+  set net [odb::dbNet_create $block ${name}_low]
   foreach iterm [$tie getITerms] {
     if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "OUTPUT"} {
       $iterm connect $net

@@ -336,9 +336,9 @@ foreach group [lsort [dict keys $groups]] {
   }
 
   # Tie net of the group
-  set tie_net [$block findNet ${group}_tie]
+  set tie_net [$block findNet ${group}_low]
   if {$tie_net eq "NULL"} {
-    fault ties "$group has no net ${group}_tie"
+    fault ties "$group has no net ${group}_low"
   } elseif {[dict exists $present tie]} {
     set tie [$block findInst ${group}_tie]
     set driven 0
@@ -348,7 +348,7 @@ foreach group [lsort [dict keys $groups]] {
       }
     }
     if {!$driven} {
-      fault ties "${group}_tie does not drive the net ${group}_tie"
+      fault ties "${group}_tie does not drive the net ${group}_low"
     }
   }
 
@@ -423,9 +423,9 @@ foreach group [lsort [dict keys $groups]] {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         if {$net eq "NULL"} {
-          fault ties "$name/$pin is unconnected, not on ${group}_tie"
+          fault ties "$name/$pin is unconnected, not on ${group}_low"
         } elseif {$tie_net eq "NULL" || $net ne $tie_net} {
-          fault ties "$name/$pin is on [$net getName], not on ${group}_tie"
+          fault ties "$name/$pin is on [$net getName], not on ${group}_low"
         }
       }
       continue
