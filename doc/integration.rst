@@ -431,6 +431,50 @@ margins hold the scan loop-back and tie cells of ``u_tile_e3`` and
 cell is empty in the GDS and its 16 instances carry nothing. The chip's
 layout merge must bring the real SRAM's layout.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a late fix in metal alone. A group
+holds twelve cells next to each other, every input on the group's own tie-low
+net and every output free. The mix follows the commonest cells of release
+1.1's routed netlists, at the drive and flavour that each function uses most.
+
+=========  ===================  =====  ==========================================
+role       cell                 count  why
+=========  ===================  =====  ==========================================
+inv0/1     INVx1 (RVT)          2      the commonest gate at both levels, and the
+                                       inverter of a MUX2 built from AO22
+buf0       BUFx2 (LVT)          1      the commonest buffer at both levels
+nand2      NAND2x1 (RVT)        1      the only NAND2 drive the flow allows
+nor2       NOR2x1 (RVT)         1      the only NOR2 drive the flow allows
+aoi21      AOI21x1 (RVT)        1      AND-OR-invert, with oai21 the complex
+oai21      OAI21x1 (RVT)        1      gates of most patches
+ao22       AO22x1 (RVT)         1      a MUX2 with an inverter; the kit has no
+                                       MUX2 and synthesis builds muxes from AO22
+                                       and OA22
+xor2       XOR2x2 (RVT)         1      the tile's parity and syndrome logic
+                                       (XNOR2x2 and XOR2x2)
+flop0/1    SDFHx1 (LVT)         2      the register of both levels after the
+                                       scan swap
+tie        TIELOx1 (LVT)        1      drives every input of the group
+=========  ===================  =====  ==========================================
+
+Cells are named ``spare_gNN_ROLE`` and the tie net ``spare_gNN_low``. The
+gates and the tie cell are dont_touch. The flops are not, since a dont_touch
+flop stops the clock tree builder, but their clock pins are tied low, so no
+tree reaches them. Groups are placed after global placement and after the scan
+chains are stitched, so no spare flop is on a chain until a fix uses it.
+
+The groups stand on a lattice over the tile's core and over the top's center
+span, so that every placeable point lies within 25 um of a group. The tile has
+32 groups (384 cells). The top has 30 groups on its lattice and six more along
+the edges of the SRAM row, whose gaps between SRAM columns are too narrow for
+a group (36 groups, 432 cells). None stands in a channel, over a tile or in the
+clock band. In base run B1 the tile's farthest placeable point lay 12.3 um
+from a group and the spares were 1.04% of its 36,986 cells and 1.02% of its
+cell area. ``make layout-spares-tile`` and ``layout-spares-top`` check all of
+this on the final databases (Hollyhock-SDFEC layout checks, Spare cells).
+
 Sign-off status
 ---------------
 
