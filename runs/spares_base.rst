@@ -1,0 +1,71 @@
+Spare cells: the first base runs
+================================
+
+The base of release 1.2 is release 1.1's RTL with spare groups in both levels
+(doc/integration.rst, Spare cells). We built it twice on 27 December 2026.
+Base run B1 ran in a clean clone of 498f54d with later fixes pulled in as
+they were found, and the tile of base run B2 in a clean clone of 294ed12,
+which holds every fix. Both ran beside other work on the machine (a load of
+10 to 22 on 15 cores), so their run times are upper bounds.
+
+Base run B1
+-----------
+
+The tile went through its flow at 14 threads. Its global route met setup by
++10.1 ps, against +10.0 ps in release 1.1, with 36,986 cells (384 of them
+spares). The detailed route took 51 min 12 s to 0 violations and 367,418 vias
+(release 1.1: 52 min 36 s at 8 threads, 365,109 vias). Under that load the
+router kept 8.3 cores busy on average, so the extra threads gained little.
+
+The tile's sign-off then found four faults of the first spare script, each
+fixed in flow/common/spares.tcl or the floorplan checks before base run B2:
+
+- global_connect skips dont_touch cells, so the supply pins of 320 spare
+  gates were on no net (640 pins, the grid check). The script now joins them
+  at insertion.
+- The flops' clock pins are CLOCK pins, which the script did not tie (64
+  pins, found by the spare-cell check). They are now on the tie net too.
+- The tie cell and its net were both named spare_gNN_tie. A netlist with a
+  net and a cell of one name cannot be read, so every netlist check stopped.
+  The net is now spare_gNN_low.
+- The floorplan checks counted the spare flops as flops missing from the
+  chains (4,757 of 4,821 stitched). They now count unused spare flops apart.
+
+To keep the top going we joined the supply pins and tied the clock pins of
+base run B1's routed tile by a scratch script, in place. The supply pins are
+joined by the rails, but the clock ties then had no wires, and sign-off read
+32 open nets. A reroute of those 32 nets on the routed tile was stopped after
+30 minutes, with 449 violations still in its second iteration. Base run B1's
+tile is therefore not signed off, and its views served the top only.
+
+The top placed as release 1.1 did (setup +16.2 ps after detailed placement),
+with 36 spare groups. Its global route had no overflow, and setup after repair
+was -1.7 ps against +2.4 ps in release 1.1, with hold met by +6.9 ps and 121
+hold buffers kept by the hold fix. Its detailed route at 14 threads finished
+the first iteration in 37 min 48 s with 40,486 violations (release 1.1: 48 min
+03 s at 8 threads, 36,854). We stopped it there. Its spare nets had the name
+clash above, and its end, about 14:10 at that pace, lay past the time we had
+for the run.
+
+Base run B2
+-----------
+
+The tile of base run B2 ran the whole flow in a clean clone with the fixed
+script. Its global route met setup by +10.3 ps.
+
+==========================  ===============  ===============  ===============
+figure                      release 1.1      base run B1      base run B2
+                            tile             tile             tile
+==========================  ===============  ===============  ===============
+spare groups, cells         none             32, 384          32, 384
+setup after global route    +10.0 ps         +10.1 ps         +10.3 ps
+detailed route              52 min 36 s      51 min 12 s      see below
+                            at 8 threads     at 14 threads
+router violations           0                0
+==========================  ===============  ===============  ===============
+
+Not run
+-------
+
+The top of base run B2, the base's sign-off at the top, the metal-only change
+and its sign-off are not run yet.

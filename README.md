@@ -19,6 +19,39 @@ doc/design_review.rst (the review table). runs/ holds the run table and the
 records of each run that decided something; runs/release_1_1.rst is the
 current release and runs/release_1_0.rst the one before it.
 
+## Release 1.2, in progress
+
+Release 1.2 brings spare cells into both levels and one late functional fix
+made in metal alone. It is not built yet, so every figure below the heading
+Release 1.1 is still that release's, of the RTL before the fix.
+
+- rtl/ holds the fix: a ROWS read takes the snapshot of all three counters,
+  and CORRECTIONS and FAILED return that snapshot at once, with no wait state,
+  and read 0 after either reset until the first ROWS read (Hollyhock-SDFEC
+  interface specification, Transfers). The bench's counter_snapshot run checks
+  it and fails on release 1.1's registers (bench runs B12 and B13 in
+  doc/verification.rst). The tile's RTL is unchanged.
+- The base layout of release 1.2 is built from release 1.1's RTL, which is
+  rtl/ with eco/counter_snapshot.patch taken out (flow/sdfec_top/top.mk writes
+  it into the build folder). Release 1.1 itself stays buildable from its
+  commit, 67e8231.
+- Both levels get spare groups after global placement (flow/common/spares.tcl;
+  doc/integration.rst, Spare cells), checked by `make layout-spares-tile` and
+  `layout-spares-top`.
+- signoff/sdfec_top_base.toml signs off the base, and signoff/sdfec_top.toml
+  the released top, the base with the fix, under `[frozen]` with base_layers,
+  pins and outline kept. The metal-only ECO stage that builds it is not in
+  the repository yet.
+- `make handoff-liberty` compares the tile's SS and FF Liberty arc by arc
+  with the tile's own timing. Release 1.1's tile fails it: its views are up
+  to 19.7 ps optimistic on setup and hold and 23.6 ps on the early clock to
+  output (signoff/pending, and doc/integration.rst, Tile timing views against
+  the tile).
+- The tile's flow and the top's detailed route run at 14 threads (8 in
+  release 1.1, whose top route took 4 h 05 min of the release's 7 h 27 min).
+
+runs/spares_base.rst records the first base runs with spares.
+
 ## Release 1.1
 
 Release 1.1 is one `make signoff` on a clean clone of commit 67e8231 with an
