@@ -125,12 +125,22 @@ tile H2     ECO variant, sign-off      +26.5        0             +0.6      --  
 1.1 tile    sign-off                   +26.5        0             +0.6      --              0      5,102
 1.1 top     detailed route             -29.6        -119.4        -8.5      --              0
 1.1 top     ECO stage, sign-off        +2.5         0             +4.8      --              0      5,974
+tile B1     global route               +10.1        0             not run   0               --
+tile B1     detailed route             --           --            --        --              0
+top B1      detailed placement         +16.2        0             not run   not run         --
+top B1      global route               -1.7         --            +6.9      0               --
+top B1      detailed route (stopped)   --           --            --        --              --
+tile B2     global route               +10.3        0             not run   0               --
+tile B2     detailed route             --           --            --        --              0
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
 hold margin of 12 ps; tile H2 is signed off. The rows 1.1 tile and 1.1 top
 are release 1.1, one make signoff on a clean clone (release 1.1 record), whose
-top repeats top run 31 with the clock trims. Tops 11 to 14 are the two-row
+top repeats top run 31 with the clock trims. Base runs B1 and B2 carry the
+spare groups of release 1.2 on release 1.1's RTL (spare cells record); top B1's
+route was stopped after its first iteration, with 40,486 router violations
+left. Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between
@@ -225,6 +235,9 @@ Records
 * sdfec_top_tile_tree.rst: the routed spokes against their estimate, one
   tree over the tile pins, hold on the channel nets, the channel stage's
   guides, and top run 31.
+* spares_base.rst: the first base runs with spare groups at both levels,
+  the faults that the tile's sign-off found in the spare script, and the
+  14-thread routes.
 * release_1_0.rst and release_1_1.rst: the two releases, each one make
   signoff on a clean clone, with their timelines, summary lines and
   before-and-after tables.

@@ -51,7 +51,12 @@ Base run B2
 -----------
 
 The tile of base run B2 ran the whole flow in a clean clone with the fixed
-script. Its global route met setup by +10.3 ps.
+script, from 11:42 to 13:00. Its global route met setup by +10.3 ps, its
+detailed route took 43 min 58 s at 14 threads to 0 violations (10.4 cores
+busy on average), and the ECO stage made 87 Vt swaps. The spare-cell check
+passes on its final database: 32 groups, 384 cells, 1.04% of 36,957 cells
+and 1.02% of the cell area, every one of 32,266 placeable points within
+12.31 um of a group.
 
 ==========================  ===============  ===============  ===============
 figure                      release 1.1      base run B1      base run B2
@@ -59,9 +64,12 @@ figure                      release 1.1      base run B1      base run B2
 ==========================  ===============  ===============  ===============
 spare groups, cells         none             32, 384          32, 384
 setup after global route    +10.0 ps         +10.1 ps         +10.3 ps
-detailed route              52 min 36 s      51 min 12 s      see below
-                            at 8 threads     at 14 threads
-router violations           0                0
+detailed route              52 min 36 s      51 min 12 s      43 min 58 s
+                            at 8 threads     at 14 threads    at 14 threads
+router violations, vias     0, 365,109       0, 367,418       0, 367,425
+ECO Vt swaps                144              62               87
+farthest placeable point    --               12.31 um         12.31 um
+from a spare group
 ==========================  ===============  ===============  ===============
 
 Not run
