@@ -11,7 +11,7 @@ sdfec_tile,excepted_endpoints,0
 sdfec_tile,exceptions,2
 sdfec_tile,hold_slack_ns,0.000563
 sdfec_tile,period_ns,0.833
-sdfec_tile,power_mw,23.623
+sdfec_tile,power_mw,24.2711
 sdfec_tile,setup_slack_ns,0.026518
 sdfec_tile,synth_cells,31384
 sdfec_tile,timed_endpoints,21142

@@ -72,8 +72,16 @@ farthest placeable point    --               12.31 um         12.31 um
 from a spare group
 ==========================  ===============  ===============  ===============
 
+Its sign-off (``make signoff-tile`` in that clone, 13:00 to 13:25) passed 27
+checks and failed only the record check, on workload power: 24.271 mW against
+23.623 mW recorded, 2.7% up with the spares and the other swaps. We recorded
+the new figure (``signoff run --only power,record --record``, runs/signoff.csv),
+so the tile's next sign-off compares with it. Setup is met by +29.8 ps and
+hold by +4.8 ps (release 1.1: +26.5 and +0.6 ps).
+
 Not run
 -------
 
 The top of base run B2, the base's sign-off at the top, the metal-only change
-and its sign-off are not run yet.
+and its sign-off are not run yet. The tile was not signed off again after the
+record, and its own checks other than the spare-cell check were not run.

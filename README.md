@@ -50,7 +50,10 @@ Release 1.1 is still that release's, of the RTL before the fix.
 - The tile's flow and the top's detailed route run at 14 threads (8 in
   release 1.1, whose top route took 4 h 05 min of the release's 7 h 27 min).
 
-runs/spares_base.rst records the first base runs with spares.
+runs/spares_base.rst records the first base runs with spares. The tile of
+base run B2 (a clean clone of 294ed12) passed 27 sign-off checks and failed
+only the record check, on workload power (24.27 mW with the spares against
+23.62 mW recorded), which is recorded anew. No top with spares is routed yet.
 
 ## Release 1.1
 
