@@ -110,8 +110,8 @@ name = ["inner_scan_out*", "outer_scan_out*"]
 output_ns = [-0.025, 0.300]
 load_ff = 3.0
 
-# The scan enable is held in both sign-off modes. In the flow it is free, and its 200 ps leave the
-# buffer tree to every SE pin about 550 ps at 833 ps.
+# The scan enable is held at 0 in func and timed against clk in shift. In the flow it is free, and
+# its 200 ps leave the buffer tree to every SE pin about 550 ps at 833 ps.
 [[timing.port]]
 name = ["inner_scan_en"]
 input_ns = [0.025, 0.200]

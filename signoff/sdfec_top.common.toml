@@ -49,6 +49,12 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# The scan enable is held at 0 in func; in shift it keeps the scan ports' budget against both clocks.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["din_*"]
 modes = ["shift"]

@@ -1,6 +1,7 @@
 # Decoder tile constraints, in ps and fF
 # Sign-off sets SIGNOFF_MODE to func or shift. The flow runs without it and times func with
 # the scan enable left free, so that repair also sees the hold of the shift paths.
+# The views for the top are written from the flow's mode without its false path (below).
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
@@ -24,11 +25,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Scan enable
-# Held at 0 in func and at 1 in shift, so that each mode times only its own paths.
+# Held at 0 in func. In shift it is an input of clk like the scan data, so that its setup and
+# hold at every SE pin, at the clock gates' test enables and through to outer_scan_en are timed.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports inner_scan_en]
-} elseif {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports inner_scan_en]
 }
 
 # Drivers and loads
@@ -77,9 +77,10 @@ set_input_delay {*}$outside -min 25 [get_ports inner_scan_en]
 set_output_delay {*}$outside -max 200 [get_ports outer_scan_en]
 set_output_delay {*}$outside -min -25 [get_ports outer_scan_en]
 
-# The enable changes only at the shift period, which sign-off's shift mode times. At 833 ps its
-# path to the clock gates, whose clocks run 150 ps ahead of the registers, held up the flow's
-# repair, so the flow keeps only its hold checks. Sign-off never reads this mode.
+# The enable changes only while clk runs at the shift period, and sign-off's shift mode times its
+# setup and hold there. At 833 ps its path to the clock gates, whose clocks run 150 ps ahead of
+# the registers, held up the flow's repair, so the flow keeps only its hold checks. Sign-off
+# never reads this mode, and the views leave this line out.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports inner_scan_en]
 }

@@ -2,7 +2,8 @@
 #
 # The flow reads this file with no mode set and gets func timing with scan_en
 # left free, so that shift paths see hold repair too. Sign-off sets
-# SIGNOFF_MODE to func or shift, and scan_en is then held by case analysis.
+# SIGNOFF_MODE to func or shift. scan_en is held at 0 by case analysis in func,
+# and is an input of both clocks in shift.
 
 set sdfec_mode flow
 if {[info exists ::SIGNOFF_MODE]} {
@@ -26,9 +27,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$sdfec_mode eq "func"} {
   # scan shift is off in functional operation
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdfec_mode eq "shift"} {
-  # scan_en stays high for the whole shift
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -61,11 +59,9 @@ foreach tile [get_cells -filter {ref_name == sdfec_tile} u_tile_*] {
 }
 set_case_analysis 0 [get_pins $lane_3]
 # Each tile passes the scan enable on to the next, and its view gives that arc
-# no function, so the mode's constant is set again at every outer_scan_en.
+# a delay but no function, so func's constant is set again at every outer_scan_en.
 if {$sdfec_mode eq "func"} {
   set_case_analysis 0 [get_pins u_tile_*/outer_scan_en]
-} elseif {$sdfec_mode eq "shift"} {
-  set_case_analysis 1 [get_pins u_tile_*/outer_scan_en]
 }
 
 # port budgets, from the mean clock arrival at the registers
@@ -111,12 +107,20 @@ set_input_delay {*}$apb_edge -max 2000 [get_ports {scan_in[20]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$apb_edge -max 2000 [get_ports {scan_out[20]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[20]}]
-if {$sdfec_mode eq "flow"} {
+# The enable changes only while both clocks run at the shift period. In shift it keeps the scan
+# ports' 2,000 ps outside against each clock, and its path through up to three tiles' feedthroughs
+# to every SE pin and clock gate is timed, setup and hold, in the rest.
+if {$sdfec_mode eq "shift"} {
+  set_input_delay {*}$core_edge -max 2000 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+  set_input_delay {*}$apb_edge -max 2000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
+} elseif {$sdfec_mode eq "flow"} {
   set_input_delay {*}$core_edge -max 330 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-  # The enable changes only while both clocks run at the shift period, and sign-off's shift mode
-  # times it there. At 833 ps its path through the four tiles' feedthroughs missed by 650 ps and
-  # held up every repair, so the flow keeps only its hold checks. Sign-off never reads this mode.
+  # At 833 ps the enable's path through the four tiles' feedthroughs missed by 650 ps and held
+  # up every repair, so the flow keeps only its hold checks; sign-off's shift mode times its
+  # setup at the shift period. Sign-off never reads this mode.
   set_false_path -setup -from [get_ports scan_en]
 }
 

@@ -12,16 +12,12 @@ source [file dirname [info script]]/tile_timing.tcl
 tile_read_liberty [dict get {slow SS typical TT fast FF} $::env(VIEW_CORNER)]
 read_db $::env(TILE_DB)
 
-# Driving cells come out of the tile's SDC: write_timing_model would count
-# the clock port's driver into every arc.
-set sdc_in [open $::env(TILE_SDC)]
 set sdc_out [open $out.sdc w]
-foreach line [split [read $sdc_in] \n] {
+foreach line [tile_view_commands $::env(TILE_SDC)] {
   if {![string match "set_driving_cell*" [string trim $line]]} {
     puts $sdc_out $line
   }
 }
-close $sdc_in
 close $sdc_out
 read_sdc $out.sdc
 

@@ -6,18 +6,17 @@ tile_read_liberty $corner
 read_db $::env(TILE_DB)
 
 # Constraints
-# As the view writer reads them, without driving cells. Port delays come out too, since every
-# arc is timed from a port at 0 ps, and the port loads are kept for the tile's own timing.
-set sdc_in [open $::env(TILE_SDC)]
-set sdc_text [string map {"\\\n" " "} [read $sdc_in]]
-close $sdc_in
-if {[string first "-waveform" $sdc_text] >= 0} {
+# As the view writer reads them (tile_view_commands), without driving cells. Port delays come
+# out too, since every arc is timed from a port at 0 ps, and the port loads are kept for the
+# tile's own timing.
+set sdc_lines [tile_view_commands $::env(TILE_SDC)]
+if {[string first "-waveform" [join $sdc_lines \n]] >= 0} {
   error "$::env(TILE_SDC) sets a clock waveform; fall edges are taken at half the period"
 }
 set sdc_out [open $::env(STA_OUT).sdc w]
 set clock_driver ""
 set sdc_loads [dict create]
-foreach line [split $sdc_text \n] {
+foreach line $sdc_lines {
   set command ""
   regexp {^\s*(\S+)} $line -> command
   if {$command eq "set_driving_cell" && [string match "*get_ports {clk}*" $line]} {
