@@ -157,7 +157,8 @@ them. The APB side keeps its copy and resends it.
 An APB reset alone returns the configuration copy to its reset values and
 sends them to the core once the reset ends, so the core takes the default
 configuration within about 10 apb_pclk cycles. Decoding goes on meanwhile
-with the old configuration. A transfer in progress is abandoned.
+with the old configuration, and STATUS shows the core's state throughout. A
+transfer in progress is abandoned.
 
 Both resets together act as a power-on reset.
 

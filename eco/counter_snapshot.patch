@@ -1,5 +1,4 @@
 diff --git a/rtl/top/sdfec_registers.sv b/rtl/top/sdfec_registers.sv
-index 4d334b4..3abb22f 100644
 --- a/rtl/top/sdfec_registers.sv
 +++ b/rtl/top/sdfec_registers.sv
 @@ -1,8 +1,9 @@
@@ -14,7 +13,7 @@ index 4d334b4..3abb22f 100644
  module sdfec_registers
    import sdfec_pkg::*;
  (
-@@ -82,21 +83,23 @@ module sdfec_registers
+@@ -88,21 +89,23 @@
    logic is_scale;
    logic is_status;
    logic is_id;
@@ -41,7 +40,7 @@ index 4d334b4..3abb22f 100644
  
    // configuration copy
    logic       copy_enable;
-@@ -198,6 +201,7 @@ module sdfec_registers
+@@ -204,6 +207,7 @@
    logic [31:0] snapshot_rows;
    logic [31:0] snapshot_corrections;
    logic [31:0] snapshot_failed;
@@ -49,7 +48,7 @@ index 4d334b4..3abb22f 100644
  
    assign snapshot_done = snapshot_state == REQUEST && snapshot_ack_seen;
  
-@@ -208,7 +212,7 @@ module sdfec_registers
+@@ -214,7 +218,7 @@
      end else begin
        case (snapshot_state)
          IDLE: begin
@@ -58,7 +57,7 @@ index 4d334b4..3abb22f 100644
              snapshot_state <= REQUEST;
              snapshot_req <= 1'b1;
            end
-@@ -228,6 +232,16 @@ module sdfec_registers
+@@ -234,6 +238,16 @@
      end
    end
  
@@ -75,7 +74,7 @@ index 4d334b4..3abb22f 100644
    // read data and response
    logic [31:0] read_data;
  
-@@ -240,16 +254,16 @@ module sdfec_registers
+@@ -246,16 +260,16 @@
                                     send_pending || config_state != IDLE, core_in_reset};
        ADDRESS_ID: read_data = ID_VALUE;
        ADDRESS_ROWS: read_data = snapshot_rows;

@@ -61,8 +61,14 @@ module sdfec_registers
   logic config_ack;
   logic snapshot_ack;
 
-  sdfec_sync2 #(.RESET_VALUE(1'b1)) u_sync_core_reset (
-    .clk(apb_pclk), .rst(apb_rst), .d(core_rst), .q(core_in_reset)
+  // The core's reset, ready and flushing are carried over with no reset of their own, so that
+  // after an APB reset alone they show the core's state from the first cycle. At power-on both
+  // resets are held together for at least four apb_pclk cycles, in which core_in_reset becomes
+  // 1; it then holds launch back until the core is seen out of reset, whichever reset ends first.
+  // An APB reset alone drops config_req and snapshot_req, and the core's acknowledges fall within
+  // those four cycles, so the acknowledge synchronizers' reset value 0 is then also the truth.
+  sdfec_sync2 u_sync_core_reset (
+    .clk(apb_pclk), .rst(1'b0), .d(core_rst), .q(core_in_reset)
   );
   sdfec_sync2 u_sync_config_ack (
     .clk(apb_pclk), .rst(apb_rst), .d(config_ack), .q(config_ack_seen)
@@ -71,10 +77,10 @@ module sdfec_registers
     .clk(apb_pclk), .rst(apb_rst), .d(snapshot_ack), .q(snapshot_ack_seen)
   );
   sdfec_sync2 u_sync_ready (
-    .clk(apb_pclk), .rst(apb_rst), .d(ready), .q(ready_seen)
+    .clk(apb_pclk), .rst(1'b0), .d(ready), .q(ready_seen)
   );
   sdfec_sync2 u_sync_flushing (
-    .clk(apb_pclk), .rst(apb_rst), .d(flushing), .q(flushing_seen)
+    .clk(apb_pclk), .rst(1'b0), .d(flushing), .q(flushing_seen)
   );
 
   // transfer decode

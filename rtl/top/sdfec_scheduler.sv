@@ -84,6 +84,7 @@ module sdfec_scheduler
   logic [3:0] drain_count;
   logic       second_due;
   logic       second_young;
+  logic [7:0] last_taken;
   logic [7:0] last_row;
 
   // tiles leave reset one after another along the chain
@@ -206,13 +207,18 @@ module sdfec_scheduler
 
   always_ff @(posedge clk) begin
     zero_start <= next_zero_start;
-    if (state == FLUSH_WAIT) begin
-      last_row <= row_count - 8'd1;
+    if (take_row) begin
+      last_taken <= row_count;
     end
     if (even_decision) begin
       second_young <= !row_wrapped && row_count < 8'(SECOND_LAG + LONGEST_DELAY);
     end
   end
+
+  // The stream's last row so far: the one waiting for its even slot, else the last one taken.
+  // Phantom rows are not counted, so during a flush it stays the last row of the stream being
+  // flushed from the flush's first cycle on.
+  assign last_row = pending ? row_count : last_taken;
 
   // history line; an empty odd record takes the row count, so nothing toggles while idle
   logic entry_valid;
