@@ -18,8 +18,9 @@ TOP_XP_CELLS := $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*xp[0-9]*\)_ASAP7_7
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef | sort -u))
 TOP_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) SDF* ICG* DFFHQx4*
 
-# The base layout is built from release 1.1's RTL: rtl/ with the counter change of
-# eco/counter_snapshot.patch taken out. The metal-only ECO brings it to rtl/.
+# The base layout is built from rtl/ with the counter change of eco/counter_snapshot.patch taken
+# out: release 1.1's RTL with the mends of the APB-side synchronizers and of the flush's last
+# row. The metal-only ECO brings it to rtl/.
 TOP_BASE_REGISTERS = $(TOP_WORK)/base_rtl/sdfec_registers.sv
 TOP_BASE_RTL = rtl/common/sdfec_pkg.sv $(filter-out %/sdfec_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
   $(filter-out %/sdfec_registers.sv,$(sort $(wildcard rtl/top/*.sv))) $(TOP_BASE_REGISTERS)
