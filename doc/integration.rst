@@ -285,8 +285,8 @@ may change no earlier than that same arrival.
 In release 1.1 every ``din`` port lands in a register at the north edge,
 standing under its pin, before any logic. The budgets are those of release
 1.0, but the block's share of a ``din`` path is now a short wire into a
-register, and a row leaves 513 cycles after it arrived at full rate rather
-than 511 in release 1.0 (doc/interface.rst).
+register, and the registers add one cycle of row latency (Hollyhock-SDFEC
+interface specification, Output).
 
 ========================================  =====  ========  =============  ============
 ports                                     mode   clock     input max/min  output

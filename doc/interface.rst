@@ -68,12 +68,12 @@ negative LLR. dout_corrections holds the same value on both beats: the number
 of positions that the row's second decode changed (0 to 8), 15 if that decode
 found no codeword, and 0 if it was bypassed. Rows leave in the order they came.
 
-A row leaves when the row 250 places after it is taken, or during a flush. At
-full rate its first output beat comes 513 clk cycles after the edge that
-samples its first input beat: 500 cycles for the 250 rows behind it and 13 of
-pipeline (the bench's workload run, every row alike). Before the input
-registers it was 511 cycles. They add one cycle, and the row's first decode,
-which starts only on an even slot of the schedule, then waits one cycle more.
+A row leaves when the row 250 places after it is taken, or during a flush.
+The receiver samples a row's first output beat 11 or 12 clk edges after the
+edge that samples the second beat of the row 250 places after it, since the
+row's first decode waits 0 or 1 cycle for an even slot. At full rate that is
+512 or 513 cycles after the edge that samples the row's own first beat, the
+same for every row while the input stays at full rate.
 Rows of a stream that stops wait in the window until input resumes or a flush
 is run.
 
@@ -81,14 +81,16 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Writes use apb_pstrb; a write to
-a read-only field is ignored. An address that is not listed ends with
+a read-only field is ignored. Bits outside the listed fields read 0 and ignore
+writes. An address that is not listed ends with
 apb_pslverr and reads 0.
 
 =======  ===========  ====  ========  =======================================
 offset   register     side  reset     fields
 =======  ===========  ====  ========  =======================================
 0x000    CTRL         APB   0x3       [0] enable, [1] stream_start,
-                                      [2] flush (write 1 to start, reads 0)
+                                      [2] flush (write 1 to start, runs
+                                      whatever enable is, reads 0)
 0x004    SCALE        APB   0x86      [3:0] first-decode scale,
                                       [7:4] second-decode scale, in eighths
 0x008    STATUS       APB   see text  [0] core_in_reset, [1] config_busy,
@@ -119,8 +121,9 @@ FAILED read 0 until the first ROWS read.
 
 A write to CTRL or SCALE updates the APB copy at once, ends with no wait state
 and then sends the whole configuration (enable, stream_start, both scales and
-a flush request) to the core in one four-phase handshake. STATUS.config_busy is
-1 while a handshake is in flight. A write during a handshake is sent by
+a flush request) to the core in one four-phase handshake. STATUS.config_busy
+reads 1 from the end of a CTRL or SCALE write until the core holds that
+configuration, and once it reads 0, ready and flushing reflect it. A write during a handshake is sent by
 another handshake right after it, so the last value written always reaches
 the core.
 
@@ -129,8 +132,8 @@ Core reset and APB
 
 STATUS.core_in_reset is the core's reset seen through two apb_pclk flops. While
 it is 1, a transfer to a core-side register ends at once with apb_pslverr and
-reads 0, and a write to CTRL or SCALE updates only the APB copy. A core-side
-read that is waiting when the flag rises also ends with apb_pslverr.
+reads 0, and a write to CTRL or SCALE updates only the APB copy. A flush
+written then is dropped. A core-side read that is waiting when the flag rises also ends with apb_pslverr.
 
 After either reset ends, the APB side sends the whole configuration in one
 handshake. Until it has arrived, the core's own copy is the reset value, with
@@ -202,7 +205,9 @@ of a beat), valid, start, scale[3:0], pass and bypass. pass is 1 for a second
 decode and bypass makes the tile return its input. scale, pass and bypass are
 read with start. A write-back lane carries 128 data bits, decision[15:0] (the
 decisions of the beat's real tile), valid, start and corrections[3:0], which is
-valid with start.
+valid with start. Position i of a beat is data bits 4i + 3 to 4i of its lane,
+and decision bit i is position i of the real tile (position 16 + i of the
+beat).
 
 ===================================================  ===  =====  =========
 port                                                 dir  edge   bits

@@ -71,8 +71,9 @@ swaps are bit for bit those of top run 31 after the clock trims.
 
 - The tile signs off: SIGNOFF PASS, 28 checks, on the same layout as
   release 1.0 with the same timing, drop and layout figures. Its bench runs
-  through the top, whose din registers add two cycles, so its row latency is
-  513 cycles and its workload power 23.63 mW (23.62 mW in release 1.0). Its
+  through the top, so its row latency is the top's (Hollyhock-SDFEC
+  interface specification, Output) and its workload power 23.63 mW
+  (23.62 mW in release 1.0). Its
   lock check has nothing to compare in a clone that has no locked limits
   beside it; `signoff lock` on the project passes.
 - The top: SIGNOFF OPEN, 28 checks passing, and the die area the only open
@@ -86,9 +87,9 @@ swaps are bit for bit those of top run 31 after the clock trims.
 Since release 1.0 the RTL changed in one place and the top's flow in several
 (runs/, din input registers record and tile tree record):
 
-- Every din port lands in a register at the north edge before any logic
-  (doc/interface.rst): the row latency is 513 clk cycles at full rate, 511
-  in release 1.0.
+- Every din port lands in a register at the north edge before any logic.
+  The registers add one cycle of row latency, which is 512 or 513 clk
+  cycles at full rate (Hollyhock-SDFEC interface specification, Output).
 - The clock trunk counts the tiles' registers through a table of the routed
   tile's register arrivals, and the tiles' clk pins hang on one tree in the
   band with the same buffers and wire to each tile at every level.
@@ -114,7 +115,7 @@ give its commit.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | release 1.1 |
 | mutants caught | 26 of 30, 14 of 20 in control | tile 29 of 30, 14 of 20; top 30 of 30, 18 of 20 | release 1.1 |
 | scan shift, four-state reset, window loop, lane monitors | own checks pass | pass, pass, pass (37 of at most 38 cycles), pass (12 tests, 8 tiles) | release 1.1 |
-| din latency | no target | a row leaves 513 clk cycles after it arrived, at full rate (511 in release 1.0) | release 1.1, bench |
+| din latency | no target | a row's first output beat is sampled 512 or 513 clk cycles after its own first input beat at full rate, by the stream's phase against the even slots (interface specification, Output) | release 1.1, bench |
 | tile setup / hold, all modes, SS and FF | not negative | +26.5 ps / +0.6 ps (output hold) | release 1.1 |
 | tile static drop | at most 0.5% | 0.43% VDD, 0.44% VSS | release 1.1 |
 | tile DRC, LVS, router | clean | 0, pass, 0 | release 1.1 |
