@@ -36,12 +36,14 @@ scan-placed-netlists:
 
 # Planted faults on a copy of the tile netlist: one scan flop made a falling-edge
 # flop, which only the simulation sees, one flop's SE tied low, which the scan
-# enable check sees, and two SI pins swapped, which the chain count sees.
+# enable check sees, two SI pins swapped, which the chain trace sees, and a spare
+# flop put to use off the chains, which the chain count sees too.
 SCAN_FAULTS = $(SIMULATION_DIR)/faults/scan
-SCAN_FAULT_MODES = edge se swap
+SCAN_FAULT_MODES = edge se swap spare
 scan_fault_edge = counted [0-9]+ flops .*simulated [0-9]+ cycles
 scan_fault_se = does not follow inner_scan_en
-scan_fault_swap = scan flops on no chain
+scan_fault_swap = scan flops on no chain|chain .* ends on .*, not outer_scan_out
+scan_fault_spare = scan flops on no chain, spare_g
 
 scan-shift-fault:
 	@mkdir -p $(SCAN_FAULTS)
@@ -54,8 +56,9 @@ scan-shift-fault:
 	done
 	@grep -qE "$(scan_fault_edge)" $(SCAN_FAULTS)/edge.log || { echo "edge fault: no short chain"; exit 1; }
 	@grep -q "$(scan_fault_se)" $(SCAN_FAULTS)/se.log || { echo "se fault: not found"; exit 1; }
-	@grep -q "$(scan_fault_swap)" $(SCAN_FAULTS)/swap.log || { echo "swap fault: not found"; exit 1; }
-	@echo "scan-shift failed on all three planted faults, as it should"
+	@grep -qE "$(scan_fault_swap)" $(SCAN_FAULTS)/swap.log || { echo "swap fault: not found"; exit 1; }
+	@grep -q "$(scan_fault_spare)" $(SCAN_FAULTS)/spare.log || { echo "spare fault: not found"; exit 1; }
+	@echo "scan-shift failed on all four planted faults, as it should"
 
 # Four-state reset
 XPROP_OUT ?= $(SIMULATION_DIR)/xprop

@@ -21,6 +21,7 @@ MARGIN = 100
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+SPARE_FLOP = re.compile(r"^spare_g\d+_flop\d+$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -212,6 +213,19 @@ def trace_chain(module, start, end, arcs, terminals, members=None):
 # an even count of inverters), and at the top every tile's inner_scan_en too, where
 # a tile's outer_scan_en counts as a copy of its inner_scan_en.
 
+# A spare flop whose output drives nothing is left out of the chains and of the
+# enable check. Once a metal change puts it to use, it must be on a chain.
+def unused_spares(module):
+    unused = set()
+    for name, cell, pins in module.instances:
+        if not SCAN_FLOP.match(cell) or not SPARE_FLOP.match(name):
+            continue
+        outputs = pins.get("QN", []) + pins.get("Q", [])
+        if all(inst == name for net in outputs for inst, _, _ in module.loads.get(net, [])):
+            unused.add(name)
+    return unused
+
+
 def check_scan_enable(module, port, tile_ports=None):
     sources = {}
     for name, cell, pins in module.instances:
@@ -234,7 +248,10 @@ def check_scan_enable(module, port, tile_ports=None):
         return False
 
     checked = 0
+    spares = unused_spares(module)
     for name, cell, pins in module.instances:
+        if name in spares:
+            continue
         pin = "SE" if SCAN_FLOP.match(cell) or cell.startswith("ICG") else None
         if cell == "sdfec_tile":
             pin = "inner_scan_en"
@@ -252,7 +269,7 @@ def check_scan_enable(module, port, tile_ports=None):
 
 def check_members(module, members):
     flops = {name for name, cell, _ in module.instances if SCAN_FLOP.match(cell)}
-    left = sorted(flops - members)
+    left = sorted(flops - members - unused_spares(module))
     if left:
         raise Failure(f"{module.name}: {len(left)} scan flops on no chain, {left[0]} first")
     return len(flops)
