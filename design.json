@@ -39,7 +39,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=gapped", "+test=scales", "+test=flush", "+test=reset_core,reset_both",
+    "plusargs": ["+test=workload", "+test=idle", "+test=gapped", "+test=scales", "+test=flush,flush_final", "+test=reset_core,reset_both",
                  "+test=reset_apb", "+test=handshake", "+test=core_reset_apb", "+test=start_clear", "+test=disabled",
                  "+test=counter_snapshot"]
   },

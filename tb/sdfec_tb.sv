@@ -28,6 +28,11 @@ module sdfec_tb;
   localparam int COUNTER_ROWS = 1000;
   localparam int COUNTER_RESENT = 500;
   localparam int COUNTER_ROUNDS = 6;
+  localparam int RESET_APB_ROWS = 1100;
+  localparam logic [31:0] FINAL_SCALE = 32'h04;
+  localparam int FINAL_LINES = 16384;
+  localparam int FINAL_STREAMS = 64;
+  localparam int FINAL_EXTRA_ROWS = 40;
   localparam real APB_PERIOD_NS = 10.0;
 
   // ports
@@ -563,29 +568,29 @@ module sdfec_tb;
 
   // The snapshot is taken while the read waits, so ROWS lies between the rows
   // complete on dout before the read and the rows begun when it ends.
-  task automatic read_rows_snapshot(output int rows);
+  task automatic read_rows_snapshot(output int rows, input string when = "");
     logic [31:0] data;
     bit slave_error;
     int waits;
     int unsigned complete;
     complete = rows_total;
     apb_read(ROWS_ADDR, data, slave_error, waits);
-    if (slave_error) fail("read of ROWS ends with pslverr");
-    if (waits == 0) fail("read of ROWS takes no wait state");
+    if (slave_error) fail($sformatf("read of ROWS%s ends with pslverr", when));
+    if (waits == 0) fail($sformatf("read of ROWS%s takes no wait state", when));
     if (data < complete || data > rows_begun)
-      fail($sformatf("ROWS reads %0d, dout carried %0d to %0d rows during the read", data,
+      fail($sformatf("ROWS reads %0d%s, dout carried %0d to %0d rows during the read", data, when,
                      complete, rows_begun));
     $display("ROWS %0d after %0d wait states, dout carried %0d to %0d rows", data, waits, complete,
              rows_begun);
     rows = int'(data);
   endtask
 
-  // CORRECTIONS and FAILED with no wait state, from the snapshot of a ROWS
-  // read that found the given rows; -1 stands for no ROWS read since the core
-  // reset, when both read 0.
-  task automatic check_held_counters(input int rows, input string when);
+  // CORRECTIONS (index 0) or FAILED (index 1) with no wait state, from the
+  // snapshot of a ROWS read that found the given rows; -1 stands for no ROWS
+  // read since the last reset, when both read 0.
+  task automatic check_held_counter(input int index, input int rows, input string when);
     logic [31:0] data;
-    logic [31:0] expected [2];
+    logic [31:0] expected;
     bit slave_error;
     int waits;
     logic [11:0] addresses [2] = '{CORRECTIONS_ADDR, FAILED_ADDR};
@@ -594,19 +599,28 @@ module sdfec_tb;
       fail($sformatf("ROWS %0d is past the %0d lines of snapshots.hex", rows, snapshot_lines));
       return;
     end
-    if (rows < 0) expected = '{32'h0, 32'h0};
-    else expected = '{expected_snapshots[rows][63:32], expected_snapshots[rows][31:0]};
+    if (rows < 0) expected = 32'h0;
+    else if (index == 0) expected = expected_snapshots[rows][63:32];
+    else expected = expected_snapshots[rows][31:0];
 
-    for (int index = 0; index < 2; index++) begin
-      apb_read(addresses[index], data, slave_error, waits);
-      if (slave_error) fail($sformatf("read of %s %s ends with pslverr", names[index], when));
-      if (waits != 0)
-        fail($sformatf("read of %s %s takes %0d wait states", names[index], when, waits));
-      if (data !== expected[index])
-        fail($sformatf("%s reads %0d %s, the model gives %0d", names[index], data, when,
-                       expected[index]));
+    apb_read(addresses[index], data, slave_error, waits);
+    if (slave_error) fail($sformatf("read of %s %s ends with pslverr", names[index], when));
+    if (waits != 0)
+      fail($sformatf("read of %s %s takes %0d wait states", names[index], when, waits));
+    if (data !== expected)
+      fail($sformatf("%s reads %0d %s, the model gives %0d", names[index], data, when, expected));
+  endtask
+
+  task automatic check_held_counters(input int rows, input string when);
+    if (rows >= snapshot_lines) begin
+      fail($sformatf("ROWS %0d is past the %0d lines of snapshots.hex", rows, snapshot_lines));
+      return;
     end
-    $display("%s: CORRECTIONS %0d, FAILED %0d by the model", when, expected[0], expected[1]);
+    check_held_counter(0, rows, when);
+    check_held_counter(1, rows, when);
+    if (rows < 0) $display("%s: CORRECTIONS 0, FAILED 0 by the model", when);
+    else $display("%s: CORRECTIONS %0d, FAILED %0d by the model", when,
+                  expected_snapshots[rows][63:32], expected_snapshots[rows][31:0]);
   endtask
 
   // din driver
@@ -1034,6 +1048,120 @@ module sdfec_tb;
     end
   endtask
 
+  // streams of several lengths from one din file, for the flush_final test
+  logic [132:0] stream_rows [FINAL_LINES];
+  logic [32:0] stream_index [FINAL_STREAMS];
+
+  task automatic load_streams(input string name);
+    string folder;
+    int lines;
+    folder = {case_root, "/", name};
+    for (int row = 0; row < MAX_ROWS; row++) din_rows[row] = {1'b1, 512'b0};
+    for (int line = 0; line < FINAL_LINES; line++) stream_rows[line] = {1'b1, 132'b0};
+    for (int index = 0; index < FINAL_STREAMS; index++) stream_index[index] = {1'b1, 32'b0};
+    $readmemh({folder, "/din.hex"}, din_rows);
+    $readmemh({folder, "/dout.hex"}, stream_rows);
+    $readmemh({folder, "/streams.hex"}, stream_index);
+
+    lines = 0;
+    while (lines < MAX_ROWS && !din_rows[lines][512]) lines++;
+    din_count = lines;
+    lines = 0;
+    while (lines < FINAL_STREAMS && !stream_index[lines][32]) lines++;
+    if (din_count == 0 || lines == 0) fatal($sformatf("%s holds no rows or no streams", folder));
+    $display("case %s: %0d rows in, %0d streams", name, din_count, lines);
+  endtask
+
+  // The kept rows against the model's stream of as many rows
+  task automatic check_stream(input string name);
+    int offset = -1;
+    int rows;
+    int differing = 0;
+    logic [131:0] expected;
+    rows = seen_count;
+    for (int index = 0; index < FINAL_STREAMS && !stream_index[index][32]; index++)
+      if (int'(stream_index[index][31:16]) == rows) offset = int'(stream_index[index][15:0]);
+    if (offset < 0) begin
+      fail($sformatf("%s: %0d rows on dout, a length the case does not hold", name, rows));
+      return;
+    end
+
+    for (int row = 0; row < rows; row++) begin
+      expected = stream_rows[offset + row][131:0];
+      if (stream_rows[offset + row][132]) fatal($sformatf("%s: dout.hex ends inside a stream", name));
+      if (kept_rows[row] !== expected) begin
+        differing++;
+        fail($sformatf("%s of %0d rows, row %0d differs: got count %0d bits %h, expected count %0d bits %h",
+                       name, rows, row, kept_rows[row][131:128], kept_rows[row][127:0],
+                       expected[131:128], expected[127:0]));
+      end
+    end
+    $display("%s: stream of %0d rows, %0d of them differ", name, rows, differing);
+  endtask
+
+  // Stream A is flushed once its input has stopped, and stream B by a write
+  // after flush_row of its rows have been sent at full rate. The 80 idle
+  // cycles let every decode of A write back before its flush arrives, so that
+  // flush has no decode in flight whatever the stream before.
+  task automatic final_attempt(input int a_rows, input int flush_row);
+    int rows_sent = 0;
+
+    load_streams("flush_final_a");
+    expect_rows(0);
+    keep_rows = 1'b1;
+    send_full_rate(0, a_rows);
+    wait_cycles(80);
+    write_register(CTRL_ADDR, ctrl_value | 32'h4, "CTRL");
+    wait_flush_done();
+    wait_cycles(64);
+    keep_rows = 1'b0;
+    if (seen_count != a_rows) fail($sformatf("%0d rows on dout from %0d of A", seen_count, a_rows));
+    check_stream("flush_final_a");
+
+    load_streams("flush_final_b");
+    wait_ready();
+    expect_rows(0);
+    keep_rows = 1'b1;
+    fork
+      begin
+        for (int beat = 0; beat < 2 * (flush_row + FINAL_EXTRA_ROWS); beat++) begin
+          @(posedge clk);
+          #0.1;
+          put_case_beat(beat);
+          if (beat[0]) rows_sent++;
+        end
+        @(posedge clk);
+        #0.1;
+        put_idle(1'b0);
+      end
+      begin
+        wait (rows_sent >= flush_row);
+        write_register(CTRL_ADDR, ctrl_value | 32'h4, "CTRL");
+      end
+    join
+    wait_flush_done();
+    read_expect(CTRL_ADDR, ctrl_value, "CTRL after a flush");
+    wait_cycles(64);
+    keep_rows = 1'b0;
+    if (seen_count >= flush_row + FINAL_EXTRA_ROWS) fail("the input of B ended before its flush");
+    check_stream("flush_final_b");
+  endtask
+
+  // A second decode in flight when B's flush arrives is about 140 rows behind
+  // B's last row. Each pair puts those decodes within 103 - 12u rows before
+  // A's last row modulo 256 for every length the crossing can give (B is
+  // caught 19 to 24 rows after the write starts), so a flush that still took
+  // A's last row in its first cycles would write real tiles hard.
+  task automatic test_flush_final();
+    int a_rows [2] = '{20, 156};
+    int flush_rows [2] = '{320, 260};
+    write_ctrl(32'h3);
+    write_scale(FINAL_SCALE);
+    wait_ready();
+    foreach (a_rows[attempt]) final_attempt(a_rows[attempt], flush_rows[attempt]);
+    check_counters(1'b0);
+  endtask
+
   task automatic test_reset_core(input string first, input string second, input bit with_apb);
     int prefix;
     int reset_beat;
@@ -1054,19 +1182,76 @@ module sdfec_tb;
     check_counters(1'b0);
   endtask
 
+  // An APB reset alone, then STATUS read with its setup phase in the given
+  // apb_pclk cycle after apb_presetn rises. It must show the core's own state.
+  task automatic status_after_apb_reset(input int cycle, input bit flushing);
+    logic [31:0] status;
+    string state;
+    state = "ready";
+    if (flushing) state = "flushing";
+    apb_reset_pulse();
+    repeat (cycle - 1) @(posedge apb_pclk);
+    read_status(status);
+    if (status[CORE_IN_RESET] || status[READY] == flushing || status[FLUSHING] != flushing)
+      fail($sformatf("STATUS reads 0x%0h in cycle %0d after an APB reset, with the core %s",
+                     status[3:0], cycle, state));
+  endtask
+
+  // An APB reset alone, then counter reads from the given cycle after it.
+  // CORRECTIONS and FAILED read 0 until ROWS is read, then its snapshot.
+  task automatic counters_after_apb_reset(input logic [11:0] first, input int cycle);
+    int rows;
+    int unsigned earlier;
+    string when;
+    when = $sformatf("in cycle %0d after an APB reset", cycle);
+    earlier = rows_total;
+    apb_reset_pulse();
+    repeat (cycle - 1) @(posedge apb_pclk);
+    if (first == CORRECTIONS_ADDR) begin
+      check_held_counter(0, -1, when);
+      check_held_counter(1, -1, "before ROWS");
+    end else if (first == FAILED_ADDR) begin
+      check_held_counter(1, -1, when);
+      check_held_counter(0, -1, "before ROWS");
+    end
+    if (first == ROWS_ADDR) read_rows_snapshot(rows, {" ", when});
+    else read_rows_snapshot(rows, " after an APB reset");
+    check_held_counters(rows, $sformatf("at ROWS %0d after an APB reset", rows));
+    if (rows_begun <= earlier) fail("no row left on dout during a round of reads after an APB reset");
+  endtask
+
   task automatic test_reset_apb();
-    load_case("reset_apb", 400, 400, 1'b0);
+    logic [11:0] firsts [6] = '{ROWS_ADDR, ROWS_ADDR, CORRECTIONS_ADDR, FAILED_ADDR,
+                                 CORRECTIONS_ADDR, FAILED_ADDR};
+    int cycles [6] = '{1, 2, 1, 1, 2, 2};
+    load_case("reset_apb", RESET_APB_ROWS, RESET_APB_ROWS, 1'b0);
+    load_snapshots("reset_apb", RESET_APB_ROWS);
     fork
-      send_full_rate(0, 400);
+      send_full_rate(0, RESET_APB_ROWS);
       begin
         wait_cycles(2 * random_range(190, 210) + random_range(0, 1));
-        apb_reset_pulse();
+        status_after_apb_reset(1, 1'b0);
         read_expect(CTRL_ADDR, CTRL_RESET, "CTRL right after the APB reset");
         read_expect(SCALE_ADDR, SCALE_RESET, "SCALE right after the APB reset");
+        status_after_apb_reset(2, 1'b0);
+
+        // while rows leave
+        wait (seen_count >= 10);
+        foreach (firsts[round]) begin
+          counters_after_apb_reset(firsts[round], cycles[round]);
+          repeat (random_range(0, 2)) @(posedge apb_pclk);
+        end
       end
     join
-    wait_ready();
-    run_flush();
+
+    // and while a flush sends the last rows
+    write_register(CTRL_ADDR, ctrl_value | 32'h4, "CTRL");
+    wait_status(4'b1000, 4'b1000, "the flush to start");
+    status_after_apb_reset(1, 1'b1);
+    counters_after_apb_reset(ROWS_ADDR, 1);
+    wait_status(4'b1010, 4'b0000, "the end of the flush");
+    read_expect(CTRL_ADDR, CTRL_RESET, "CTRL after a flush");
+    wait_cycles(64);
     check_all_rows("reset_apb");
     check_counters(1'b0);
   endtask
@@ -1320,11 +1505,12 @@ module sdfec_tb;
       "scales": return 10000;
       "flush": return 16000;
       "reset_core", "reset_both", "start_clear": return 8000;
-      "reset_apb": return 6000;
+      "reset_apb": return 8000;
       "handshake": return 40000;
       "core_reset_apb": return 6000;
       "disabled": return 10000;
       "counter_snapshot": return 8000;
+      "flush_final": return 8000;
       default: return 0;
     endcase
   endfunction
@@ -1344,6 +1530,7 @@ module sdfec_tb;
       "start_clear": test_start_clear();
       "disabled": test_disabled();
       "counter_snapshot": test_counter_snapshot();
+      "flush_final": test_flush_final();
       default: ;
     endcase
   endtask
