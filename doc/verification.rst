@@ -13,9 +13,10 @@ and the layout, timing and power targets that sign-off does not judge.
 The results below come from release 1.1, one ``make signoff`` on a clean
 clone (runs/, release 1.1 record): its tile, which repeats the ECO variant of
 tile run H2 in timing, drop and layout (SIGNOFF PASS; its bench, which runs
-through the top, gives 513 cycles of row latency), its top (SIGNOFF OPEN, the die
-area alone open), and the own checks on the same databases, unless a row
-names another run.
+through the top, gives a row latency of 513 cycles for every row, as
+Hollyhock-SDFEC interface specification (Output) allows), its top (SIGNOFF
+OPEN, the die area alone open), and the own checks on the same databases,
+unless a row names another run.
 
 Testbench
 ---------
@@ -24,7 +25,8 @@ Each test is a ``+test=NAME`` run of the bench. It sends rows from the case
 files in ``tests/cases``, which ``model/make_cases.py`` writes from the
 reference model, compares every row on dout with the model, and ends with
 BENCH PASS or BENCH FAIL. The sign-off allows twelve runs, so ``reset_core``
-and ``reset_both`` share one (``+test=reset_core,reset_both``). Each test of
+and ``reset_both`` share one (``+test=reset_core,reset_both``), and so do
+``flush`` and ``flush_final``. Each test of
 such a run starts from its own power-on reset and draws the same random
 numbers as it would alone.
 
@@ -54,8 +56,14 @@ numbers as it would alone.
    * - ``reset_core``
      - a core reset in mid-traffic, then 300 rows
    * - ``reset_apb``
-     - an APB reset in mid-traffic, after which the registers read their
-       reset values
+     - The 1,100 rows of ``reset_apb`` at full rate with ten APB resets alone,
+       each followed by a read whose setup phase is in the first or second
+       apb_pclk cycle after apb_presetn rises. STATUS must show the core out
+       of reset with its own ready and flushing, and ROWS the running count
+       with no pslverr. CORRECTIONS and FAILED must read 0 with no wait state
+       until ROWS is read, then the model's sums at that count. CTRL and SCALE
+       read their reset values after the first reset, and the last two resets
+       fall in the closing flush, where STATUS must show flushing.
    * - ``reset_both``
      - both resets in mid-traffic, then 300 rows
    * - ``handshake``
@@ -70,6 +78,18 @@ numbers as it would alone.
    * - ``disabled``
      - Enable cleared and the core reset, 2,000 rows sent and none decoded,
        then enable set again
+   * - ``flush_final``
+     - At scales (4, 0), a stream A of 20 rows is flushed after its input has
+       stopped for 80 cycles, then a clean stream B (every LLR 7 or -7, up to
+       three weak errors a row) is flushed by a write after its row 320 at
+       full rate. Then the same with 156 rows of A and the write after row
+       260. Every row of both streams is checked against the model's stream
+       of the length caught. A second-decode scale of 0 writes every soft
+       real tile as 0, so a real tile written as hard decisions while a
+       later second decode still reads it changes rows on dout
+       (Hollyhock-SDFEC design specification, Final decisions). The lengths put
+       B's second decodes in flight at its flush within 103 - 12u rows before
+       A's last row modulo 256, for every length the crossing can give.
    * - ``counter_snapshot``
      - The 1,000 rows of ``counter_snapshot`` at full rate and scales (2, 0),
        a noisy stream in which six rows leave with a count of 15. In six
@@ -86,8 +106,10 @@ numbers as it would alone.
 Every test of release 1.1 passes at both levels on the RTL, and on the
 synthesized and the final netlist from three random starts and from all ones.
 ``counter_snapshot`` came later and has run on the top's RTL alone (bench runs
-B12 and B13 below). The tile's figures are those of its own sign-off, in which
-the top's bench runs with the tile's RTL or netlists in all eight places.
+B12 and B13 below), as have ``flush_final`` and the reads after an APB reset
+in ``reset_apb`` (bench run B15). The tile's figures are those of its own
+sign-off, in which the top's bench runs with the tile's RTL or netlists in all
+eight places.
 
 =========================  ===========  ==========================  ======================
 figure                     sign-off     tile, release 1.1           top, release 1.1
@@ -152,7 +174,9 @@ logic (the valid flag and the request on ROWS alone), so changes were planted
 in copies of ``sdfec_registers.sv`` and run through the twelve runs outside
 the sign-off. The first five were run with the bench of bench run B12 and not
 again since. The last two were run with the bench of bench run B13, in a
-Verilator build made with the options of ``make lane-monitors``.
+Verilator build made with the options of ``make lane-monitors``, and the last
+again with the bench and the mended RTL of bench run B15, in a Verilator build
+made with the sign-off's options.
 
 =============================================  ===============================
 planted change                                 result
@@ -170,22 +194,130 @@ the valid flag cleared through a synchronizer  B13: ``counter_snapshot`` fails,
 of the core reset that the APB reset does not  362 and 1 read after the APB
 reset                                          reset, before ROWS, and every
                                                other run passes
-``apb_rst`` taken out of the clear of the      B13: every run passes
-valid flag
+``apb_rst`` taken out of the clear of the      B13: every run passes.
+valid flag                                     B15: ``counter_snapshot`` and
+                                               ``reset_apb`` fail
 =============================================  ===============================
 
-The last change cannot be caught at the ports. The synchronizer that gives
-STATUS.core_in_reset is reset to 1 by ``apb_rst``, so the valid flag is
-cleared on the second apb_pclk edge of every APB reset in any case, and no
-counter read completes without pslverr between those edges. The change
-above it leaves the flag set through an APB reset, and the bench now catches
-it.
+The synchronizer that gives STATUS.core_in_reset has no reset, so an APB
+reset alone leaves core_in_reset at 0 and only ``apb_rst`` clears the valid
+flag. On this RTL the last two changes are the same logic, and the bench
+catches it. ``counter_snapshot`` fails as in B13, and ``reset_apb`` fails with
+4 errors, the first ``CORRECTIONS reads 363 in cycle 1 after an APB reset, the
+model gives 0``. The other ten runs pass. Only ``counter_snapshot`` shows it
+in FAILED, since no row of ``reset_apb`` fails.
 
 With release 1.1's registers (``eco/counter_snapshot.patch`` reversed), the
 bench of bench run B13 passes every run but ``counter_snapshot``, which fails
 with 45 errors in the same Verilator build (39 with the bench of bench run
 B12), the first ``read of CORRECTIONS after the power-on reset takes 3 wait
 states``.
+
+Bench runs B14 and B15
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two defects of the top's RTL were mended after bench run B13, and the bench
+got a test for each. The APB side's synchronizers of the core's reset, ready
+and flushing were reset by ``apb_rst``, the first to 1. For two apb_pclk
+cycles after an APB reset alone, STATUS therefore read 0x3 whatever the core
+was doing, and a read of ROWS, CORRECTIONS or FAILED ended at once with
+pslverr. The three synchronizers now have no reset. The same reset of
+core_in_reset had also cleared the valid flag of the counter snapshot on
+every APB reset, which is why B13 could not catch the last planted change
+above.
+
+In the scheduler, the last row of the stream that decides whether a second
+decode writes its real tile as hard decisions (Hollyhock-SDFEC design
+specification, Final decisions) was registered in the flush's first cycle.
+In that cycle it still held the last row of the stream flushed before, so a
+second decode writing back then could write a real tile hard while a later
+second decode still had to read it. The last row is now the row waiting for
+its even slot, else the last row taken. In ``flush_final`` the stale value
+was A's last row, so we chose A's lengths and B's flush points to put it on
+the decodes in flight at every crossing phase.
+
+Bench run B14 is ``signoff run signoff/sdfec_top.toml --only design,bench -j
+3`` in a clone of commit 0a047e6 (the bench of B15) with
+``rtl/top/sdfec_registers.sv`` and ``rtl/top/sdfec_scheduler.sv`` of commit
+0cbea2e, the RTL before the mends. The design check passes, and ten runs
+pass. Two fail:
+
+=====================  ======  ================================================
+run                    errors  first message
+=====================  ======  ================================================
+``reset_apb``          16      ``STATUS reads 0x3 in cycle 1 after an APB
+                               reset, with the core ready``
+``flush,flush_final``  23      ``flush_final_b of 342 rows, row 189 differs:
+                               got count 3 bits ...``, with bits 0 and 2 set
+                               that the model has clear
+=====================  ======  ================================================
+
+In ``reset_apb`` every read in the first two cycles after a reset fails:
+STATUS three times, each ROWS read with pslverr, no wait state and 0, and the
+first read of CORRECTIONS or FAILED in each round with pslverr. In
+``flush_final`` 5 rows of the first B and 18 of the second differ, and both
+A streams match. With one old file at a time, in a Verilator build with the
+sign-off's options, the old registers fail ``reset_apb`` alone and the old
+scheduler ``flush,flush_final`` alone. With a copy of the bench that starts
+B 0 to 12 clk cycles after an apb_pclk edge, the flushes caught B after 339
+to 344 and 279 to 284 rows. The old scheduler failed at every phase, with 3 to 5 and
+16 to 18 rows wrong, and the mended one passed at every phase.
+
+The bench's own new checks were each seen to fail once, in a copy of the
+bench or with a copy of the cases. A count of A one too high fails the row
+count of A, B's input stopped at the flush write fails both the check that
+B's input outlasts its flush and the lookup of the stream's length, rounds of
+reads after the input has stopped fail the check that rows leave during each
+round, and a ``flush_final_b/dout.hex`` cut short stops the run with
+``dout.hex ends inside a stream``.
+
+Bench run B15 is the command of B13 at ``-j 4`` on commit 0a047e6, the
+mended RTL with this bench, on 27 December 2026. Gate simulation and the
+tile's function checks were not run. The tile's design file lists neither
+``flush_final`` nor ``counter_snapshot``, and its ``reset_apb`` run, which now
+takes the longer test, has not been run with the tile's netlists.
+
+=========================  ===========  ===================  ===================  ===================
+figure                     sign-off     bench run B13        bench run B14        bench run B15
+                           bar
+=========================  ===========  ===================  ===================  ===================
+runs on the RTL            all          12 of 12, with 13    10 of 12, with 14    12 of 12, with 14
+                                        tests                tests                tests
+lines covered              90%          898 of 898           not run              899 of 899
+branches covered           90%          264 of 264           not run              266 of 266
+mutants caught             26 of 30     30 of 30             not run              30 of 30
+control mutants caught     14 of 20     18 of 20, 1 set      not run              18 of 20, 1 set
+                                        aside                                     aside
+simulation time, all runs  40 s         4.6 s                7.3 s                6.6 s
+=========================  ===========  ===================  ===================  ===================
+
+``flush,flush_final`` took 1.5 s of the 6.6 s and ``reset_apb`` 0.5 s. The
+draw leaves the survivors of B13, 93 and 105, and sets mutant 97 aside again.
+It puts no mutant into the mended lines. So changes were planted
+in copies of the mended files and run through the twelve runs with the bench
+of B15, in the same Verilator build as above.
+
+=============================================  =================================
+planted change                                 result
+=============================================  =================================
+the core-reset synchronizer reset to 1 by      ``reset_apb`` fails, 16 errors,
+``apb_rst`` again                              STATUS reads 0x7 in cycle 1
+the ready synchronizer reset by ``apb_rst``    ``reset_apb`` fails, STATUS reads
+                                               0x2 in cycles 1 and 2
+the flushing synchronizer reset by             ``reset_apb`` fails, STATUS reads
+``apb_rst``                                    0x2 in cycle 1 of the flush
+the last row counts phantom rows               ``flush,flush_final`` (325
+                                               errors) and ``scales`` fail
+the last row leaves out the row waiting for    every run passes
+its slot
+=============================================  =================================
+
+The last change cannot show. A second decode in flight is at least 127 rows
+behind the last row taken, and both values of the last row are then farther
+from it than any d(7 - u), which is at most 103, so no write changes.
+
+``make xprop`` passes on the mended RTL, whose three synchronizers have no
+reset (Four-state reset below).
 
 Own checks
 ----------
@@ -225,8 +357,8 @@ simulation checks.
      - ``xprop-fault`` removes the reset of dout_valid. Caught on the RTL of
        the first pass, with 50 unknown samples.
      - Passes on release 1.1, with no unknown control output at either
-       level, and on the RTL of bench run B13 with the reads of CORRECTIONS
-       and FAILED.
+       level, and on the RTL of bench runs B13 and B15 with the reads of
+       CORRECTIONS and FAILED.
    * - ``window-loop``
      - The loop from a decode's first SRAM read to its last write-back at
        every tile position, at most 38 cycles (Window loop below)
@@ -445,10 +577,15 @@ where the RTL would take the ``else`` arm, so the check errs on the
 pessimistic side.
 
 The top's figures below come from the RTL of top run 21e, with one ROWS read
-after reset and none of CORRECTIONS and FAILED, and from the RTL of bench run
-B13 with the reads above (``make xprop`` on 27 December 2026). The tile's RTL
-is the same in both. The B13 run took 156 s, of which the top took 150 s (28 s
-in Yosys, 78 s in Icarus's compiler and 44 s of simulation).
+after reset and none of CORRECTIONS and FAILED, from the RTL of bench run B13
+with the reads above, and from the mended RTL of bench run B15 (``make
+xprop`` on 27 December 2026, both). The tile's RTL is the same in all three.
+The B13 run took 156 s, of which the top took 150 s (28 s in Yosys, 78 s in
+Icarus's compiler and 44 s of simulation), and the one on the mended RTL 188 s while
+another sign-off run shared the machine. In the mended RTL the synchronizers
+of the core's reset, ready and flushing on apb_pclk have no reset. The check
+applies both resets together and no APB reset alone, and STATUS, pready and
+pslverr stay known.
 
 ==========  ===============  ============================================  =======
 level       RTL              samples after reset                           unknown
@@ -456,6 +593,8 @@ level       RTL              samples after reset                           unkno
 sdfec_top   top run 21e      1,023 clk and 84 apb_pclk, 40 rows sent on    0
                              dout
 sdfec_top   bench run B13    1,239 clk and 102 apb_pclk, 40 rows sent on   0
+                             dout, 6 reads of CORRECTIONS and FAILED
+sdfec_top   bench run B15    1,203 clk and 99 apb_pclk, 40 rows sent on    0
                              dout, 6 reads of CORRECTIONS and FAILED
 sdfec_tile  both             139 clk, with 42 lane samples under a         0
                              qualifier
@@ -752,6 +891,7 @@ tile, release 1.1 (the same mutants caught and missed)         29 of 30    14 of
 top, release 1.1                                               30 of 30    18 of 20
 top, bench run B12 (the same mutants caught and missed)        30 of 30  18 of 20
 top, bench run B13 (the same mutants caught and missed)        30 of 30  18 of 20
+top, bench run B15 (the same survivors)                        30 of 30  18 of 20
 =============================================================  ========  ========
 
 The tile's RTL has not changed since the RTL freeze, so its draw stands. The
