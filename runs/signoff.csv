@@ -8,13 +8,13 @@ sdfec_tile,cell_area_um2,5101.5
 sdfec_tile,core_area_um2,8519.44
 sdfec_tile,die_area_um2,8816.93
 sdfec_tile,excepted_endpoints,0
-sdfec_tile,exceptions,2
-sdfec_tile,hold_slack_ns,0.000563
+sdfec_tile,exceptions,1
+sdfec_tile,hold_slack_ns,0.004773
 sdfec_tile,period_ns,0.833
 sdfec_tile,power_mw,24.2711
-sdfec_tile,setup_slack_ns,0.026518
+sdfec_tile,setup_slack_ns,0.029848
 sdfec_tile,synth_cells,31384
-sdfec_tile,timed_endpoints,21142
+sdfec_tile,timed_endpoints,25944
 sdfec_tile,wire_length_um,214889
 sdfec_top,bench_decoded_bits_per_cycle,64
 sdfec_top,bench_idle_from_ns,932.644
