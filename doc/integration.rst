@@ -64,8 +64,8 @@ the rules ever hold more than one process model, since one SPEF a corner is
 then needed.
 
 Each mode SDC is the level's own SDC read as sign-off reads it, with the mode
-set (``scan_en`` or ``inner_scan_en`` held at 0 in func and at 1 in shift,
-and the scan clock period in shift), on the routed database with its
+set (``scan_en`` or ``inner_scan_en`` held at 0 in func and timed as an
+input in shift, and the scan clock period in shift), on the routed database with its
 parasitics, and then written out. Port delays are therefore written against
 one register's clock pin (``-reference_pin``), the one nearest the mean
 arrival at both corners, and the SDC reads only with the level's own
@@ -162,9 +162,12 @@ at FF), since the view holds the late arrival only and the tile's early
 analysis uses the low end of the libraries' pin capacitance ranges. The top's
 hold at every receiver of a tile output is optimistic by as much. The late
 clock-to-output and feedthrough arcs and the clock-tree arcs agree within 2.6
-ps. The view has no arc at all from ``inner_scan_en`` to ``outer_scan_en``,
-because the flow's SDC false-paths the late one and the writer keeps late
-paths only. Its early path takes 1,177 to 1,240 ps at SS.
+ps. In release 1.1 the view had no arc at all from ``inner_scan_en`` to
+``outer_scan_en``, because the flow's SDC false-paths the late one and the
+writer keeps late paths only. The views are now written without that false
+path, so they carry the feedthrough (1,288 to 1,352 ps at SS at the lowest
+load) and a setup and hold value for ``inner_scan_en`` (2,632 and 186 ps at
+SS), which the top's shift mode times (base run B3).
 
 The flat timing check reads the tiles from their netlists and sign-off's
 parasitics, so it does not share these errors. On release 1.1 it met hold by
@@ -300,11 +303,20 @@ apb_prdata, apb_pready, apb_pslverr       both   apb_pclk                 4,000 
 scan_in[19:0], scan_out[19:0]             func   clk       100 / 0        100 / 0
 scan_in[19:0], scan_out[19:0]             shift  clk       2,000 / 0      2,000 / 0
 scan_in[20], scan_out[20]                 both   apb_pclk  2,000 / 0      2,000 / 0
+scan_en                                   shift  clk       1,000 / 0
+scan_en                                   shift  apb_pclk  1,000 / 0
 ========================================  =====  ========  =============  ============
 
 A BUFx4 drives every input in the constraints (``BUFx4_ASAP7_75t_L`` in the
-written SDC), and every output is loaded with 5 fF. ``scan_en`` has no budget because each mode
-holds it constant. The two resets are asynchronous. ``rst_n`` must reach its
+written SDC), and every output is loaded with 5 fF. ``scan_en`` is held at 0
+in func. In shift it is timed against both clocks, through the feedthroughs
+of up to three tiles to the scan enables of the last one. On the placed top of
+base run B3 (estimated wires, SS) that path takes 1.5 ns from the port to the
+first tile, 1.42 to 1.45 ns through each tile and 2.63 ns of setup in the
+last tile's view. The chip therefore has 1,000 ps for it rather than the
+scan data's 2,000 ps, which missed setup by 707 ps there. With 1,000 ps the
+same estimate meets setup by 293 ps and hold by 57 ps. The routed figures are
+those of the base's sign-off. The two resets are asynchronous. ``rst_n`` must reach its
 synchronizer within one ``clk`` period of the port (833 ps in func) and
 ``apb_presetn`` within 10 ns, and neither has a hold check. Derates are 5%
 early and late, 10% on the SRAMs, whose model has a single typical view.

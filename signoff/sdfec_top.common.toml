@@ -49,11 +49,12 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
-# The scan enable is held at 0 in func; in shift it keeps the scan ports' budget against both clocks.
+# The scan enable is held at 0 in func. In shift it is timed against both clocks, with half the
+# scan data's budget outside, since three tiles' feedthroughs take most of the period.
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["din_*"]

@@ -107,13 +107,13 @@ set_input_delay {*}$apb_edge -max 2000 [get_ports {scan_in[20]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$apb_edge -max 2000 [get_ports {scan_out[20]}]
 set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[20]}]
-# The enable changes only while both clocks run at the shift period. In shift it keeps the scan
-# ports' 2,000 ps outside against each clock, and its path through up to three tiles' feedthroughs
-# to every SE pin and clock gate is timed, setup and hold, in the rest.
+# The enable changes only while both clocks run at the shift period, and is timed there against
+# each clock. It keeps 1,000 ps outside rather than the scan data's 2,000, because its path through
+# three tiles' feedthroughs into the last tile's enable tree takes about 8.6 ns of the 10 ns at SS.
 if {$sdfec_mode eq "shift"} {
-  set_input_delay {*}$core_edge -max 2000 [get_ports scan_en]
+  set_input_delay {*}$core_edge -max 1000 [get_ports scan_en]
   set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-  set_input_delay {*}$apb_edge -max 2000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$apb_edge -max 1000 -add_delay [get_ports scan_en]
   set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
 } elseif {$sdfec_mode eq "flow"} {
   set_input_delay {*}$core_edge -max 330 [get_ports scan_en]
