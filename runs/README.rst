@@ -132,6 +132,11 @@ top B1      global route               -1.7         --            +6.9      0   
 top B1      detailed route (stopped)   --           --            --        --              --
 tile B2     global route               +10.3        0             not run   0               --
 tile B2     detailed route             --           --            --        --              0
+tile B2     ECO variant, sign-off      +29.8        0             +4.8      --              0      5,133
+tile B3     global route               +10.3        0             not run   0               --
+tile B3     ECO variant, sign-off      +29.8        0             +4.8      --              0      5,133
+top B3      clock tree                 +19.8        0             not run   not run         --
+top B3      global route               +0.1         0             +12.9     0               --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -140,7 +145,9 @@ are release 1.1, one make signoff on a clean clone (release 1.1 record), whose
 top repeats top run 31 with the clock trims. Base runs B1 and B2 carry the
 spare groups of release 1.2 on release 1.1's RTL (spare cells record); top B1's
 route was stopped after its first iteration, with 40,486 router violations
-left. Tops 11 to 14 are the two-row
+left. Base run B3 adds the two mends of the top's RTL and the scan enable
+timed in shift; its top's global-route row is timed on placement parasitics
+of the routed guides' database, with hold at SS. Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between

@@ -2,7 +2,8 @@ Spare cells: the first base runs
 ================================
 
 The base of release 1.2 is release 1.1's RTL with spare groups in both levels
-(doc/integration.rst, Spare cells). We built it twice on 27 December 2026.
+(Hollyhock-SDFEC integration notes, Spare cells), and from base run B3 on
+with the mends described there. We built it three times on 27 December 2026.
 Base run B1 ran in a clean clone of 498f54d with later fixes pulled in as
 they were found, and the tile of base run B2 in a clean clone of 294ed12,
 which holds every fix. Both ran beside other work on the machine (a load of
@@ -79,9 +80,46 @@ the new figure (``signoff run --only power,record --record``, runs/signoff.csv),
 so the tile's next sign-off compares with it. Setup is met by +29.8 ps and
 hold by +4.8 ps (release 1.1: +26.5 and +0.6 ps).
 
+Base run B3
+-----------
+
+Base run B3 is the base as it stands after three mends: the APB side's
+synchronizers of the core's reset, ready and flushing without an APB reset,
+the scheduler's last row taken from the stream being flushed, and the scan
+enable timed in shift mode at both levels (Hollyhock-SDFEC integration notes,
+Port budgets). It ran on a fresh machine in a clean clone of 0cbea2e, pulled
+to later commits between stages that do not read them, from 21:50 on 27
+December 2026, beside a testbench run and a metal-change trial.
+
+The tile's RTL and flow settings did not change, and its layout is that of
+base run B2 figure for figure: +10.3 ps after global route, 0 router
+violations and 367,425 vias, 87 Vt swaps. Its detailed route took 58 min 47 s
+under the load (11.2 cores busy). Its views now carry the scan enable's
+arcs: 1,288 to 1,352 ps from ``inner_scan_en`` to ``outer_scan_en`` and a
+setup of 2,632 ps at SS.
+
+Its first sign-off passed 27 checks and failed the record on two figures that
+the shift mode's new paths move: 1 exception against 2 recorded (the shift
+mode's case analysis is gone) and 25,944 timed endpoints against 21,142. We
+recorded them (``signoff run --only timing,record --record``) and signed the
+tile off again: SIGNOFF PASS, 28 checks, setup +29.8 ps and hold +4.8 ps. In
+shift mode the enable meets setup by 6.73 ns and hold by 37.1 ps at SS (7.96
+ns and 16.3 ps at FF), worst at the clock gates' and the lanes' SE pins. The
+tile's layout checks pass, the spare-cell check with every placeable point
+within 12.31 um of a group.
+
+The top placed with +54.5 ps after detailed placement and +19.8 ps after the
+clock tree. Its global route had no overflow. The repair after it started
+from -114 ps on the router's estimate with 1,015 endpoints under its 20 ps
+margin, swapped 1,210 cells to a faster Vt and kept 110 hold buffers. Timed
+on placement parasitics, the stage's database meets setup by +0.1 ps and hold
+by +12.9 ps at SS in func. Its scan enable in shift, with the scan data's
+2,000 ps outside, missed setup by 707 ps at the last east tile. The enable
+now has 1,000 ps outside, which meets setup by 293 ps on the same estimate.
+
 Not run
 -------
 
-The top of base run B2, the base's sign-off at the top, the metal-only change
-and its sign-off are not run yet. The tile was not signed off again after the
-record, and its own checks other than the spare-cell check were not run.
+The base's sign-off at the top, the metal-only change and its sign-off are
+not run yet. The own checks other than the tile's layout checks and the
+tile's scan shift were not run on base run B3.
