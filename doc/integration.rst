@@ -167,7 +167,15 @@ ps. In release 1.1 the view had no arc at all from ``inner_scan_en`` to
 writer keeps late paths only. The views are now written without that false
 path, so they carry the feedthrough (1,288 to 1,352 ps at SS at the lowest
 load) and a setup and hold value for ``inner_scan_en`` (2,632 and 186 ps at
-SS), which the top's shift mode times (base run B3).
+SS), which the top's shift mode times (base run B3). On that tile the check
+fails in the same way, with 6,052 of 8,124 arcs a corner off, each with a
+named cause. The enable's setup value is 137.6 ps optimistic at SS (83.5 ps
+at FF), the 5% derate of its 2.6 ns path, and its early feedthrough lies
+177.5 ps after the tile's (94.8 ps at FF), since the view holds the late
+arrival only. The early side has nanoseconds to spare in shift. The setup
+side does not: the top's estimate of 293 ps (Port budgets) leaves about 155 ps once
+the derate is counted, and only the flat timing check, which reads the tile's
+netlist, times it without the views.
 
 The flat timing check reads the tiles from their netlists and sign-off's
 parasitics, so it does not share these errors. On release 1.1 it met hold by
