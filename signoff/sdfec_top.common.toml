@@ -1,4 +1,4 @@
-# The top as the base layout and the patched layout share it
+# Shared by the top's sign-off and that of its base layout before a metal-only change (eco/)
 
 # Window banks. The shipped model of the register file has the wrong ports.
 [[macro]]

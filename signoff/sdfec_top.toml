@@ -1,4 +1,4 @@
-# The top as released: the base layout with the counter change made in metal alone.
+# The top: the window, feeder, scheduler, output and registers, with eight tiles.
 # Power sources are the M9 straps under the pads of the plan's bump map (generated).
 include = ["signoff/sdfec_top.limits.toml", "signoff/sdfec_top.power.toml", "signoff/sdfec_top.common.toml"]
 design = "design.json"
@@ -6,16 +6,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/sdfec_top/results/asap7/sdfec_top/metal_eco_synth/1_2_yosys.v"
-odb = "build/sdfec_top/results/asap7/sdfec_top/metal_eco/6_final.odb"
-gds = "build/sdfec_top/results/asap7/sdfec_top/metal_eco/6_final.gds"
-
-# Metal-only change on the base layout: its cells and their places, fill too, and the pins and
-# outline stay as they were
-[frozen]
-start = "build/sdfec_top/results/asap7/sdfec_top/eco/6_final.odb"
-keep = ["base_layers", "pins", "outline"]
-reason = "the counter change is made in metal alone on spare cells of the base layout"
+synth = "build/sdfec_top/results/asap7/sdfec_top/base/1_2_yosys.v"
+odb = "build/sdfec_top/results/asap7/sdfec_top/eco/6_final.odb"
+gds = "build/sdfec_top/results/asap7/sdfec_top/eco/6_final.gds"
 
 [[crossing]]
 scheme = "other"

@@ -18,34 +18,12 @@ TOP_XP_CELLS := $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*xp[0-9]*\)_ASAP7_7
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef | sort -u))
 TOP_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) SDF* ICG* DFFHQx4*
 
-# The base layout is built from rtl/ with the counter change of eco/counter_snapshot.patch taken
-# out: release 1.1's RTL with the mends of the APB-side synchronizers and of the flush's last
-# row. The metal-only ECO brings it to rtl/.
-TOP_BASE_REGISTERS = $(TOP_WORK)/base_rtl/sdfec_registers.sv
-TOP_BASE_RTL = rtl/common/sdfec_pkg.sv $(filter-out %/sdfec_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
-  $(filter-out %/sdfec_registers.sv,$(sort $(wildcard rtl/top/*.sv))) $(TOP_BASE_REGISTERS)
-
-$(TOP_BASE_REGISTERS): rtl/top/sdfec_registers.sv eco/counter_snapshot.patch
-	mkdir -p $(dir $@)
-	patch -s -R -o - rtl/top/sdfec_registers.sv < eco/counter_snapshot.patch > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-# The base's design file for sign-off: design.json with that RTL, and without the bench run of
-# the one-snapshot counter reads, which release 1.1's registers do not make.
-TOP_BASE_DESIGN = $(dir $(TOP_BASE_REGISTERS))design.json
-$(TOP_BASE_DESIGN): design.json $(TOP_BASE_REGISTERS)
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [sys.argv[1] if name == "rtl/top/sdfec_registers.sv" else name for name in design["files"]]; \
-	  design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if run != "+test=counter_snapshot"]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(TOP_BASE_REGISTERS) $@
-
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/sdfec_top/config.mk WORK_HOME=$(TOP_WORK) \
-	NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TOP_VIEWS) TOP_RTL="$(TOP_BASE_RTL)" \
+	NUM_CORES=$(TOP_CORES) TILE_VIEWS=$(TOP_VIEWS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_SYNTH_INPUTS = $(filter $(TOP_BASE_RTL),$(wildcard rtl/common/*.sv rtl/top/*.sv)) $(TOP_BASE_REGISTERS) \
-  flow/sdfec_top/sdfec_top.sdc flow/sdfec_top/config.mk
+TOP_SYNTH_INPUTS = $(wildcard rtl/common/*.sv rtl/top/*.sv) flow/sdfec_top/sdfec_top.sdc flow/sdfec_top/config.mk
 
 # tile views for the top, from the tile as signed off (the ECO stage's variant of its routed
 # database); TILE_STAGE=3_place or 4_cts lets the top start before the tile is routed.
@@ -93,7 +71,7 @@ top-views: $(TOP_TILE_VIEWS)
 
 # flow stages
 .PHONY: top-synth top-floorplan top-place top-cts top-grt
-top-synth: $(TOP_TILE_VIEWS) $(TOP_BASE_REGISTERS)
+top-synth: $(TOP_TILE_VIEWS)
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth

@@ -1,4 +1,5 @@
-# The base layout of the top, with spare cells, before the metal-only change.
+# The base layout of the top, with spare cells, before a metal-only change. It is outside the
+# build: flow/sdfec_top/top.mk writes its RTL and design file at commit d47f562.
 # Power sources are the M9 straps under the pads of the plan's bump map (generated).
 include = ["signoff/sdfec_top.limits.toml", "signoff/sdfec_top.power.toml", "signoff/sdfec_top.common.toml"]
 # release 1.1's RTL and its bench runs, as the base layout was built from them (flow/sdfec_top/top.mk)
