@@ -22,12 +22,13 @@ current release and runs/release_1_0.rst the one before it.
 ## Release 1.2, in progress
 
 Release 1.2 brings spare cells into both levels, three mends of the top and
-one late functional change made in metal alone. Its top is not routed yet, so
-every figure below the heading Release 1.1 is still that release's.
+the counter change below, all laid out in one new run of the top from rtl/.
+That run has not reached sign-off yet, so every figure below the heading
+Release 1.1 is still that release's.
 
-- The late change: a ROWS read takes the snapshot of all three counters, and
-  CORRECTIONS and FAILED return that snapshot at once, with no wait state, and
-  read 0 after either reset until the first ROWS read (Hollyhock-SDFEC
+- The counter change: a ROWS read takes the snapshot of all three counters,
+  and CORRECTIONS and FAILED return that snapshot at once, with no wait state,
+  and read 0 after either reset until the first ROWS read (Hollyhock-SDFEC
   interface specification, Transfers). The bench's counter_snapshot run checks
   it (Hollyhock-SDFEC verification, bench runs B12 and B13).
 - The mends. The APB side's synchronizers of the core's reset, ready and
@@ -35,36 +36,33 @@ every figure below the heading Release 1.1 is still that release's.
   core-side registers answer from the first cycle. The scheduler's last row
   of the stream is the last row taken, or the one waiting for its slot, so a
   flush that starts while second decodes write back keeps soft every real
-  tile that a later decode still reads. The scan enable is timed in shift mode at both levels, with
-  1,000 ps outside at the top (Hollyhock-SDFEC integration notes, Port
-  budgets), and the tile's views carry its arcs. The bench's reset_apb and
-  flush_final runs fail on the RTL before the mends (bench run B14) and pass
-  after (B15).
-- The base layout is built from rtl/ with eco/counter_snapshot.patch taken
-  out, which is release 1.1's RTL with the two RTL mends (flow/sdfec_top/top.mk
-  writes it into the build folder). Release 1.1 itself stays buildable from
-  its commit, 67e8231. The tile's RTL is unchanged.
+  tile that a later decode still reads. The scan enable is timed in shift
+  mode at both levels, with 1,000 ps outside at the top (Hollyhock-SDFEC
+  integration notes, Port budgets), and the tile's views carry its arcs. The
+  bench's reset_apb and flush_final runs fail on the RTL before the mends
+  (bench run B14) and pass after (B15).
 - Both levels get spare groups after global placement (flow/common/spares.tcl;
   integration notes, Spare cells), checked by `make layout-spares-tile` and
   `layout-spares-top`. The scan shift check leaves unused spare flops out and
-  fails on one put to use off the chains.
-- signoff/sdfec_top_base.toml signs off the base, and signoff/sdfec_top.toml
-  the released top, the base with the counter change, under `[frozen]` with
-  base_layers, pins and outline kept. The metal-only ECO stage that builds it
-  is not in the repository yet.
+  fails on one put to use off the chains. The tile's RTL is unchanged.
+- The counter change was first to be made in metal alone on a base layout
+  built without it. That is not part of this build: eco/counter_snapshot.patch
+  (rtl/ back to the base's registers) and eco/sdfec_top_base.toml (the base's
+  sign-off) run at commit d47f562, where flow/sdfec_top/top.mk builds the base.
+  Release 1.1 itself stays buildable from its commit, 67e8231.
 - `make handoff-liberty` compares the tile's SS and FF Liberty arc by arc
-  with the tile's own timing. Release 1.1's tile fails it: its views are up
-  to 19.7 ps optimistic on setup and hold and 23.6 ps on the early clock to
-  output (signoff/pending; integration notes, Tile timing views against the
-  tile).
+  with the tile's own timing. It fails on release 1.1's tile and on the tile
+  of base run B3: the views are up to 137.6 ps optimistic on setup (the scan
+  enable), 19.7 ps on hold and 22 to 23.6 ps on the early clock to output
+  (signoff/pending; integration notes, Tile timing views against the tile).
 - The tile's flow and the top's detailed route run at 14 threads (8 in
   release 1.1, whose top route took 4 h 05 min of the release's 7 h 27 min).
 
-runs/spares_base.rst records the base runs. The tile of base run B3 (with the
-mends and the scan enable timed) is signed off: SIGNOFF PASS, 28 checks, setup
-+29.8 ps and hold +4.8 ps, and its layout checks pass. The top of base run B3
-reached detailed routing with no overflow after global route; it is not
-signed off.
+runs/spares_base.rst records the runs so far. The tile of base run B3 (the
+tile of release 1.2, with the scan enable timed) is signed off: SIGNOFF PASS,
+28 checks, setup +29.8 ps and hold +4.8 ps, and its layout checks pass. The
+top of base run B3, built without the counter change, reached detailed
+routing and was stopped. Top run 33, the top from rtl/, is not routed yet.
 
 ## Release 1.1
 
