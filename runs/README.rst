@@ -137,6 +137,7 @@ tile B3     global route               +10.3        0             not run   0   
 tile B3     ECO variant, sign-off      +29.8        0             +4.8      --              0      5,133
 top B3      clock tree                 +19.8        0             not run   not run         --
 top B3      global route               +0.1         0             +12.9     0               --
+top B3      detailed route (stopped)   --           --            --        --              --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a

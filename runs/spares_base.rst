@@ -117,9 +117,23 @@ by +12.9 ps at SS in func. Its scan enable in shift, with the scan data's
 2,000 ps outside, missed setup by 707 ps at the last east tile. The enable
 now has 1,000 ps outside, which meets setup by 293 ps on the same estimate.
 
+The top's detailed route at 14 threads took 81 min for its first iteration
+(00:30 to 01:51, beside a CI run and a Liberty comparison), against 37 min
+48 s for base run B1's, and started the second with 40,417 violations. We
+stopped it at 02:09, since the release's top is now laid out from rtl/ with
+the counter change (top run 33), so this base is not needed for the build.
+
+On the global-route database of base run B3, the metal-only change of the
+counter reads (a draft stage, not in the repository) found 36 changed points
+and a patch of 7 spare gates and 1 spare flop with 5 loads moved, which ABC
+proves equal to the new RTL's synthesis at all 23,976 points. The spare flop
+joins the APB chain after ``send_scale_second[1]``. With a reach of 2 um the
+same patch stops: "no free spare NAND2x1_ASAP7_75t_R within 2 um of (348.4,
+6.8) um, the nearest is 11.2 um away".
+
 Not run
 -------
 
-The base's sign-off at the top, the metal-only change and its sign-off are
-not run yet. The own checks other than the tile's layout checks and the
-tile's scan shift were not run on base run B3.
+The base's sign-off at the top, the metal-only change's route and its
+sign-off were not run. The own checks other than the tile's layout checks
+and the tile's scan shift were not run on base run B3.
