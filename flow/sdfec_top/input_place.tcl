@@ -4,6 +4,7 @@
 # whose D pin a din port drives stands in one of the top 20 rows of the center below its pin
 # instead, FIRM, so that no later legalization moves it.
 source flow/common/procs.tcl
+source $::env(TOP_FLOW_DIR)/geometry.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round($::env(TOP_INPUT_REACH) * $dbu)}]
@@ -38,12 +39,20 @@ foreach row [$block getRows] {
 }
 set rows [lrange [lsort -integer -decreasing -index 0 $rows] 0 19]
 
+# The band rows are cut at the center span's edges after global placement and get new taps
+# at their ends, so each register keeps 20 sites inside the span even where its pin lies at the
+# span's edge.
+lassign [sdfec_band_spans] - center_x0 center_x1 -
+set edge_margin [expr {20 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set center_x0 [expr {$center_x0 + $edge_margin}]
+set center_x1 [expr {$center_x1 - $edge_margin}]
+
 # fixed cells in those rows (taps, end caps) as x spans
 set frontier [dict create]
 set taken [dict create]
 foreach entry $rows {
   lassign $entry row_y row
-  dict set frontier $row_y [lindex [$row getOrigin] 0]
+  dict set frontier $row_y [expr {max([lindex [$row getOrigin] 0], $center_x0)}]
   dict set taken $row_y {}
 }
 foreach inst [$block getInsts] {
@@ -78,7 +87,11 @@ foreach register $registers {
         set x [expr {$row_x + (($span_x1 - $row_x + $site_width - 1) / $site_width) * $site_width}]
       }
     }
-    if {$x - ($pin_x - $width / 2) > $reach} continue
+    if {$x + $width > $center_x1} {
+      set x [expr {$row_x + (($center_x1 - $width - $row_x) / $site_width) * $site_width}]
+      if {$x < [dict get $frontier $row_y]} continue
+    }
+    if {abs($x - ($pin_x - $width / 2)) > $reach} continue
     $flop setOrient [$row getOrient]
     $flop setLocation $x $row_y
     $flop setPlacementStatus FIRM
