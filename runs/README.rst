@@ -138,6 +138,8 @@ tile B3     ECO variant, sign-off      +29.8        0             +4.8      --  
 top B3      clock tree                 +19.8        0             not run   not run         --
 top B3      global route               +0.1         0             +12.9     0               --
 top B3      detailed route (stopped)   --           --            --        --              --
+top 33      detailed placement         +67.7        0             not run   not run         --
+top 33      clock tree                 +4.4         0             not run   not run         --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -148,7 +150,8 @@ spare groups of release 1.2 on release 1.1's RTL (spare cells record); top B1's
 route was stopped after its first iteration, with 40,486 router violations
 left. Base run B3 adds the two mends of the top's RTL and the scan enable
 timed in shift; its top's global-route row is timed on placement parasitics
-of the routed guides' database, with hold at SS. Tops 11 to 14 are the two-row
+of the routed guides' database, with hold at SS. Top 33 is the top of
+release 1.2 from rtl/ on base run B3's tile. Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between

@@ -131,9 +131,22 @@ joins the APB chain after ``send_scale_second[1]``. With a reach of 2 um the
 same patch stops: "no free spare NAND2x1_ASAP7_75t_R within 2 um of (348.4,
 6.8) um, the nearest is 11.2 um away".
 
+Top run 33
+----------
+
+Top run 33 is the top of release 1.2 laid out from rtl/, with the counter
+change and the three mends, on the views of base run B3's tile, in the same
+clone from 02:09. Its first detailed placement stopped (DPL-0033): the band
+rows are cut at the center span's edges after global placement, and the
+westmost din register stood across the cut (``u_input.beat_llr[135]`` at
+311.904 um against the span's 312.444 um). In base run B3 the pins fell so
+that no register crossed it. The register placement now keeps 20 sites
+inside the span, and the top went on from global placement at 02:27: +67.7
+ps after detailed placement and +4.4 ps after the clock tree's repair.
+
 Not run
 -------
 
 The base's sign-off at the top, the metal-only change's route and its
-sign-off were not run. The own checks other than the tile's layout checks
+sign-off were not run. Top run 33 was not routed in detail or signed off. The own checks other than the tile's layout checks
 and the tile's scan shift were not run on base run B3.

@@ -63,6 +63,8 @@ tile of release 1.2, with the scan enable timed) is signed off: SIGNOFF PASS,
 28 checks, setup +29.8 ps and hold +4.8 ps, and its layout checks pass. The
 top of base run B3, built without the counter change, reached detailed
 routing and was stopped. Top run 33, the top from rtl/, is not routed yet.
+CI (`.ci/run`) passed on a clean clone of 477acc6: 6 of 6 steps in 22 min
+11 s, beside the top's flow.
 
 ## Release 1.1
 
