@@ -1,5 +1,6 @@
 # The base layout of the top, with spare cells, before a metal-only change. It is outside the
-# build: flow/sdfec_top/top.mk writes its RTL and design file at commit d47f562.
+# build: it runs at commit d47f562, as signoff/sdfec_top_base.toml, where flow/sdfec_top/top.mk
+# writes the base's RTL and design file.
 # Power sources are the M9 straps under the pads of the plan's bump map (generated).
 include = ["signoff/sdfec_top.limits.toml", "signoff/sdfec_top.power.toml", "signoff/sdfec_top.common.toml"]
 # release 1.1's RTL and its bench runs, as the base layout was built from them (flow/sdfec_top/top.mk)

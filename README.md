@@ -48,7 +48,8 @@ Release 1.1 is still that release's.
 - The counter change was first to be made in metal alone on a base layout
   built without it. That is not part of this build: eco/counter_snapshot.patch
   (rtl/ back to the base's registers) and eco/sdfec_top_base.toml (the base's
-  sign-off) run at commit d47f562, where flow/sdfec_top/top.mk builds the base.
+  sign-off) run at commit d47f562, where flow/sdfec_top/top.mk builds the base
+  and the sign-off file stands in signoff/.
   Release 1.1 itself stays buildable from its commit, 67e8231.
 - `make handoff-liberty` compares the tile's SS and FF Liberty arc by arc
   with the tile's own timing. It fails on release 1.1's tile and on the tile
