@@ -338,6 +338,34 @@ if {$moved || $resized} {
   lassign [branch_groups $block $port_net] groups loose
 }
 
+# Late SRAM branches, raised a level
+# An SRAM's buffer is a sibling of its nearest leaf buffer and stands at the SRAM's clock pins,
+# up to 70 um from that leaf. In the release 1.2 top (top run 34) 12 of the 16 SRAMs stayed 28
+# to 40 ps after the median, so their write ports, with 50 ps of hold in the SRAM's view, met
+# the lanes' early capture branches with a hold miss, and the hold buffers that the repair put
+# into the write-data cones took setup from the write-select paths that share them. A late
+# SRAM's buffer is moved from its leaf's input net to the net above the leaf's parent buffer,
+# which skips that buffer's delay; one that comes out early is padded below like any group.
+set raised 0
+dict for {key group} $groups {
+  lassign $group root arrivals
+  if {[mean_of $arrivals] <= $late_limit} continue
+  set sram_buffer [$root getInst]
+  if {![string match clkbuf_sram_* [$sram_buffer getName]]} continue
+  set parent [driver_of [$root getNet]]
+  if {$parent eq "" || ![is_buffer $parent]} continue
+  set upper [[$parent findITerm A] getNet]
+  if {$upper eq "NULL" || $upper eq $port_net} continue
+  $root disconnect
+  $root connect $upper
+  incr raised
+}
+if {$raised} {
+  puts "clock branches: $raised late SRAM buffers raised above their leaf's parent"
+  legal_timing
+  lassign [branch_groups $block $port_net] groups loose
+}
+
 # Target: the latest group that is not still late
 set target 0
 set left_late {}
