@@ -140,6 +140,13 @@ top B3      global route               +0.1         0             +12.9     0   
 top B3      detailed route (stopped)   --           --            --        --              --
 top 33      detailed placement         +67.7        0             not run   not run         --
 top 33      clock tree                 +4.4         0             not run   not run         --
+top 34      detailed placement         +67.7        0             not run   not run         --
+top 34      clock tree                 +4.4         0             repaired  not run         --
+top 34      global route               -23.0        -1,772.9      -24.1     0               --
+top 34      detailed route (stopped)   --           --            --        --              --
+top 35      clock tree                 +11.2        0             repaired  not run         --
+top 35      global route               +2.8         0             met       0               --
+top 35      detailed route (stopped)   --           --            --        --              --
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -151,7 +158,12 @@ route was stopped after its first iteration, with 40,486 router violations
 left. Base run B3 adds the two mends of the top's RTL and the scan enable
 timed in shift; its top's global-route row is timed on placement parasitics
 of the routed guides' database, with hold at SS. Top 33 is the top of
-release 1.2 from rtl/ on base run B3's tile. Tops 11 to 14 are the two-row
+release 1.2 from rtl/ on base run B3's tile. Top 34 is release 1.2's make signoff on a
+clean clone of 054bbb7, whose tile repeats tile B3 and signs off; its
+global-route row gives the repair's own figure and, in the hold column, what
+the hold fix left. Top 35 is top 34's placement with the late SRAM clock
+buffers raised a level, and its hold column says that the hold fix left no
+endpoint under 0 ps (spare cells record, top runs 34 and 35). Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between

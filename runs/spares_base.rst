@@ -144,6 +144,51 @@ that no register crossed it. The register placement now keeps 20 sites
 inside the span, and the top went on from global placement at 02:27: +67.7
 ps after detailed placement and +4.4 ps after the clock tree's repair.
 
+Top runs 34 and 35
+------------------
+
+Top run 34 is the release's make signoff on a clean clone of 054bbb7 with an
+empty build folder, started at 03:21 on 28 December 2026. The tile's flow
+(03:21 to 05:00, detailed route 52 min 59 s at 14 threads) repeated tile B3:
+367,425 vias, 87 Vt swaps, and a sign-off of SIGNOFF PASS, 28 checks, with
+the same setup (+29.8 ps), hold (+4.8 ps), timed endpoints and power as tile
+B3's record. The top's detailed placement gave +67.7 ps and the clock tree
++4.4 ps, as top run 33.
+
+Its global route (53 min 48 s) ended without overflow but with the timing
+not met: the repair after it stopped at -23.0 ps of setup with 527
+endpoints inside its 20 ps margin, and the hold fix after it left 24
+endpoints under 0 ps, worst -24.1 ps at bank 12's ``wdata_in[62]``, since
+each round took out again the 80 buffers that broke setup. All 24 are SRAM
+write ports. The clock-branch log gives the cause: 12 of the 16 SRAM clock
+buffers stayed 28 to 40 ps after the branch target (576.1 to 588.0 ps
+against 547.9 ps at SS). Each is a sibling of its nearest leaf buffer and
+stands at its SRAM's clock pins, up to 68 um from that leaf. A write port
+has 50 ps of hold in the SRAM's view, so registers on earlier branches, such
+as the lanes' capture registers, reach it with a hold miss. In a scratch
+session on the global-route database (guides read back, parasitics not the
+flow's own estimate), lane 1's ``capture_q[62]`` into bank 12's
+``wdata_in[62]`` missed hold by 13.5 ps at FF, with the SRAM clocked 85 ps
+after the register. The hold buffers that the
+repair put into the write-data cones also lie on the write-select paths from
+``u_window.u_write_final``, which share the same multiplexers, and those
+paths set the setup figure. We stopped the detailed route at 07:30 in its
+first iteration, since the timing was not nearly met.
+
+Top run 35 is top run 34's placement, in the same clone, with the clock
+branches changed (flow/sdfec_top/gate_balance.tcl, commit c36294d): a late
+SRAM buffer is moved from its leaf's input net to the net above the leaf's
+parent buffer. The clock tree stage (06:48 to 07:01) raised the 12 late
+buffers; the other 4 SRAMs then stood 14 to 18 ps after the target (562.4
+to 566.0 ps), and the group means spread from 528.1 to 577.6 ps (588.0 in
+run 34). Before its repair the tree missed setup by 121.7 ps with a TNS of
+-1,318.8 ps (run 34: -99.9 and -2,505.7 ps); after it, +11.2 ps. The global
+route (07:01 to 07:39, 37 min 34 s) had no overflow; its repair ended at
++2.8 ps of setup with 141 endpoints inside the margin, its hold repair at
++1.7 ps, and the hold fix kept 83 buffers and left no endpoint under 0 ps.
+That is the state in which release 1.1's top was routed (top run 31: -0.4
+ps, +6.3 ps). Its detailed route started at 07:41 at 14 threads.
+
 Not run
 -------
 

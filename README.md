@@ -59,13 +59,20 @@ Release 1.1 is still that release's.
 - The tile's flow and the top's detailed route run at 14 threads (8 in
   release 1.1, whose top route took 4 h 05 min of the release's 7 h 27 min).
 
-runs/spares_base.rst records the runs so far. The tile of base run B3 (the
-tile of release 1.2, with the scan enable timed) is signed off: SIGNOFF PASS,
-28 checks, setup +29.8 ps and hold +4.8 ps, and its layout checks pass. The
-top of base run B3, built without the counter change, reached detailed
-routing and was stopped. Top run 33, the top from rtl/, is not routed yet.
-CI (`.ci/run`) passed on a clean clone of 477acc6: 6 of 6 steps in 22 min
-11 s, beside the top's flow.
+The spare cells record in runs/ holds the runs so far. The tile of release 1.2 (the
+tile of base run B3, with the scan enable timed) is signed off: SIGNOFF PASS,
+28 checks, setup +29.8 ps and hold +4.8 ps, in base run B3 and again in top
+run 34, the release's `make signoff` on a clean clone of 054bbb7, whose tile
+came out with the same vias, swaps and sign-off figures; its layout checks
+pass (base run B3). Top run 34's top reached global route with -23.0 ps of
+setup and 24 SRAM write ports under 0 ps of hold, since 12 SRAM clock
+buffers stood 28 to 40 ps late, and its detailed route was stopped. The clock
+branches now raise a late SRAM buffer a level (top run 35, on the same
+placement): global route without overflow, +2.8 ps of setup after the
+repair and no endpoint under 0 ps of hold. The top's detailed route, its
+sign-off and the own checks on it have not run to the end yet.
+CI (`.ci/run`) passed on a clean clone of 054bbb7: 6 of 6 steps in 28 min
+23 s, beside the tile's flow.
 
 ## Release 1.1
 
