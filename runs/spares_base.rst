@@ -124,12 +124,13 @@ stopped it at 02:09, since the release's top is now laid out from rtl/ with
 the counter change (top run 33), so this base is not needed for the build.
 
 On the global-route database of base run B3, the metal-only change of the
-counter reads (a draft stage, not in the repository) found 36 changed points
-and a patch of 7 spare gates and 1 spare flop with 5 loads moved, which ABC
-proves equal to the new RTL's synthesis at all 23,976 points. The spare flop
-joins the APB chain after ``send_scale_second[1]``. With a reach of 2 um the
-same patch stops: "no free spare NAND2x1_ASAP7_75t_R within 2 um of (348.4,
-6.8) um, the nearest is 11.2 um away".
+counter reads (a draft stage, kept outside the build in eco/metal_eco.mk and
+the metal_eco scripts of flow/) found 36 changed points and a patch of 7 spare
+gates and 1 spare flop with 5 loads moved, which ABC proves equal to the new
+RTL's synthesis at all 23,976 points. The spare flop joins the APB chain after
+``send_scale_second[1]``. With a reach of 2 um the same patch stops: "no free
+spare NAND2x1_ASAP7_75t_R within 2 um of (348.4, 6.8) um, the nearest is 11.2
+um away".
 
 Top run 33
 ----------

@@ -50,6 +50,10 @@ Release 1.1 is still that release's.
   (rtl/ back to the base's registers) and eco/sdfec_top_base.toml (the base's
   sign-off) run at commit d47f562, where flow/sdfec_top/top.mk builds the base
   and the sign-off file stands in signoff/.
+  The draft of that metal-only stage (eco/metal_eco.mk and the metal_eco
+  scripts of flow/) stays outside the build and CI as well; it found and
+  proved the counter change's spare-cell patch on base run B3 and did not
+  route it, and its header says how it runs on a build of d47f562.
   Release 1.1 itself stays buildable from its commit, 67e8231.
 - `make handoff-liberty` compares the tile's SS and FF Liberty arc by arc
   with the tile's own timing. It fails on release 1.1's tile and on the tile
@@ -59,18 +63,18 @@ Release 1.1 is still that release's.
 - The tile's flow and the top's detailed route run at 14 threads (8 in
   release 1.1, whose top route took 4 h 05 min of the release's 7 h 27 min).
 
-The spare cells record in runs/ holds the runs so far. The tile of release 1.2 (the
-tile of base run B3, with the scan enable timed) is signed off: SIGNOFF PASS,
-28 checks, setup +29.8 ps and hold +4.8 ps, in base run B3 and again in top
-run 34, the release's `make signoff` on a clean clone of 054bbb7, whose tile
-came out with the same vias, swaps and sign-off figures; its layout checks
-pass (base run B3). Top run 34's top reached global route with -23.0 ps of
-setup and 24 SRAM write ports under 0 ps of hold, since 12 SRAM clock
+The spare cells record in runs/ holds the runs so far. The tile of release 1.2
+(the tile of base run B3, with the scan enable timed) is signed off: SIGNOFF
+PASS, 28 checks, setup +29.8 ps and hold +4.8 ps, in base run B3 and again in
+top run 34, the release's `make signoff` on a clean clone of 054bbb7, whose
+tile came out with the same vias, swaps and sign-off figures; its layout
+checks pass (base run B3). Top run 34's top reached global route with -23.0 ps
+of setup and 24 SRAM write ports under 0 ps of hold, since 12 SRAM clock
 buffers stood 28 to 40 ps late, and its detailed route was stopped. The clock
 branches now raise a late SRAM buffer a level (top run 35, on the same
-placement): global route without overflow, +2.8 ps of setup after the
-repair and no endpoint under 0 ps of hold. The top's detailed route, its
-sign-off and the own checks on it have not run to the end yet.
+placement): global route without overflow, +2.8 ps of setup after the repair
+and no endpoint under 0 ps of hold. The top's detailed route, its sign-off and
+the own checks on it have not run to the end yet.
 CI (`.ci/run`) passed on a clean clone of 054bbb7: 6 of 6 steps in 28 min
 23 s, beside the tile's flow.
 
