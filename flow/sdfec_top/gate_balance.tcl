@@ -340,12 +340,13 @@ if {$moved || $resized} {
 
 # Late SRAM branches, raised a level
 # An SRAM's buffer is a sibling of its nearest leaf buffer and stands at the SRAM's clock pins,
-# up to 70 um from that leaf. In the release 1.2 top (top run 34) 12 of the 16 SRAMs stayed 28
-# to 40 ps after the median, so their write ports, with 50 ps of hold in the SRAM's view, met
-# the lanes' early capture branches with a hold miss, and the hold buffers that the repair put
-# into the write-data cones took setup from the write-select paths that share them. A late
-# SRAM's buffer is moved from its leaf's input net to the net above the leaf's parent buffer,
-# which skips that buffer's delay; one that comes out early is padded below like any group.
+# up to 68 um from that leaf. In the release 1.2 top (top run 34) 12 of the 16 SRAMs stayed 28
+# to 40 ps after the target below, so their write ports, with 50 ps of hold in the SRAM's view,
+# met registers on earlier branches, such as the lanes' capture registers, with a hold miss, and
+# the hold buffers that the repair put into the write-data cones took setup from the
+# write-select paths that share them. A late SRAM's buffer is moved from its leaf's input net to
+# the net above the leaf's parent buffer, which skips that buffer's delay; one that comes out
+# early is padded below like any group.
 set raised 0
 dict for {key group} $groups {
   lassign $group root arrivals
