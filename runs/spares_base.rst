@@ -156,43 +156,47 @@ the same setup (+29.8 ps), hold (+4.8 ps), timed endpoints and power as tile
 B3's record. The top's detailed placement gave +67.7 ps and the clock tree
 +4.4 ps, as top run 33.
 
-Its global route (53 min 48 s) ended without overflow but with the timing
-not met: the repair after it stopped at -23.0 ps of setup with 527
-endpoints inside its 20 ps margin, and the hold fix after it left 24
-endpoints under 0 ps, worst -24.1 ps at bank 12's ``wdata_in[62]``, since
-each round took out again the 80 buffers that broke setup. All 24 are SRAM
-write ports. The clock-branch log gives the cause: 12 of the 16 SRAM clock
-buffers stayed 28 to 40 ps after the branch target (576.1 to 588.0 ps
-against 547.9 ps at SS). Each is a sibling of its nearest leaf buffer and
-stands at its SRAM's clock pins, up to 68 um from that leaf. A write port
-has 50 ps of hold in the SRAM's view, so registers on earlier branches, such
-as the lanes' capture registers, reach it with a hold miss. In a scratch
-session on the global-route database (guides read back, parasitics not the
-flow's own estimate), lane 1's ``capture_q[62]`` into bank 12's
-``wdata_in[62]`` missed hold by 13.5 ps at FF, with the SRAM clocked 85 ps
-after the register. The hold buffers that the
-repair put into the write-data cones also lie on the write-select paths from
-``u_window.u_write_final``, which share the same multiplexers, and those
-paths set the setup figure. We stopped the detailed route at 07:30 in its
-first iteration, since the timing was not nearly met.
+Its global route (53 min 48 s) ended without overflow but with the timing not
+met: the repair after it stopped at -23.0 ps of setup with 527 endpoints
+inside its 20 ps margin, and the hold fix after it left 24 endpoints under 0
+ps, worst -24.1 ps at bank 12's ``wdata_in[62]``, since each round took out
+again the 80 buffers that broke setup. All 24 are SRAM write ports. The
+clock-branch log gives the cause: 12 of the 16 SRAM clock buffers stayed 28 to
+40 ps after the branch target (576.1 to 588.0 ps against 547.9 ps at SS). Each
+is a sibling of its nearest leaf buffer and stands at its SRAM's clock pins,
+up to 68 um from that leaf. A write port has 50 ps of hold in the SRAM's view,
+so registers on earlier branches, such as the lanes' capture registers, reach
+it with a hold miss. In a scratch session on the global-route database (guides
+read back, parasitics not the flow's own estimate), lane 1's ``capture_q[62]``
+into bank 12's ``wdata_in[62]`` missed hold by 13.5 ps at FF, with the SRAM
+clocked 85 ps after the register. The hold buffers that the repair put into
+the write-data cones also lie on the write-select paths from
+``u_window.u_write_final``, which share the same multiplexers, and those paths
+set the setup figure. We stopped the detailed route at 06:45, four minutes
+into its first iteration, since the timing was not nearly met.
 
 Top run 35 is top run 34's placement, in the same clone, with the clock
 branches changed (flow/sdfec_top/gate_balance.tcl, commit c36294d): a late
 SRAM buffer is moved from its leaf's input net to the net above the leaf's
 parent buffer. The clock tree stage (06:48 to 07:01) raised the 12 late
-buffers; the other 4 SRAMs then stood 14 to 18 ps after the target (562.4
-to 566.0 ps), and the group means spread from 528.1 to 577.6 ps (588.0 in
-run 34). Before its repair the tree missed setup by 121.7 ps with a TNS of
+buffers; the other 4 SRAMs then stood 14 to 18 ps after the target (562.4 to
+566.0 ps), and the group means spread from 528.1 to 577.6 ps (588.0 in run
+34). Before its repair the tree missed setup by 121.7 ps with a TNS of
 -1,318.8 ps (run 34: -99.9 and -2,505.7 ps); after it, +11.2 ps. The global
-route (07:01 to 07:39, 37 min 34 s) had no overflow; its repair ended at
-+2.8 ps of setup with 141 endpoints inside the margin, its hold repair at
-+1.7 ps, and the hold fix kept 83 buffers and left no endpoint under 0 ps.
-That is the state in which release 1.1's top was routed (top run 31: -0.4
-ps, +6.3 ps). Its detailed route started at 07:41 at 14 threads.
+route (07:01 to 07:39, 37 min 34 s) had no overflow; its repair ended at +2.8
+ps of setup with 141 endpoints inside the margin, its hold repair at +1.7 ps,
+and the hold fix kept 83 buffers and left no endpoint under 0 ps. That is the
+state in which release 1.1's top was routed (top run 31: -0.4 ps, +6.3 ps).
+Its detailed route started at 07:41 at 14 threads, beside a CI run; its first
+iteration took 46 min 11 s (13.3 cores busy) and left 51,454 violations (top
+run 31: 36,854; base run B3's top: 40,417). The route was stopped in its
+second iteration by the end of the session, since route, ECO stage and
+sign-off would have ended after it.
 
 Not run
 -------
 
 The base's sign-off at the top, the metal-only change's route and its
-sign-off were not run. Top run 33 was not routed in detail or signed off. The own checks other than the tile's layout checks
-and the tile's scan shift were not run on base run B3.
+sign-off were not run. Top runs 33 to 35 were not routed in detail or signed
+off. The own checks other than the tile's layout checks and the tile's scan
+shift were not run on base run B3, and none ran on top runs 34 and 35.
