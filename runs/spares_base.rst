@@ -189,9 +189,9 @@ and the hold fix kept 83 buffers and left no endpoint under 0 ps. That is the
 state in which release 1.1's top was routed (top run 31: -0.4 ps, +6.3 ps).
 Its detailed route started at 07:41 at 14 threads, beside a CI run; its first
 iteration took 46 min 11 s (13.3 cores busy) and left 51,454 violations (top
-run 31: 36,854; base run B3's top: 40,417). The route was stopped after that
-iteration, at the end of the session, since route, ECO stage and sign-off
-would have ended after it.
+run 31: 36,854; base run B3's top: 40,417). We stopped the route at 08:49 in
+its second iteration, since route, ECO stage and sign-off would have ended
+after the session.
 
 Not run
 -------
