@@ -75,8 +75,9 @@ branches now raise a late SRAM buffer a level (top run 35, on the same
 placement): global route without overflow, +2.8 ps of setup after the repair
 and no endpoint under 0 ps of hold. The top's detailed route, its sign-off and
 the own checks on it have not run to the end yet.
-CI (`.ci/run`) passed on a clean clone of 054bbb7: 6 of 6 steps in 28 min
-23 s, beside the tile's flow.
+CI (`.ci/run`) passed on a clean clone of d155988: 6 of 6 steps in 76 min 46 s
+at the lowest priority beside the top's detailed route (on 054bbb7, 28 min 23
+s beside the tile's flow); later commits change records and a comment only.
 
 ## Release 1.1
 
