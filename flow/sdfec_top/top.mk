@@ -91,8 +91,34 @@ top-grt: top-cts
 # exactly.
 TOP_ROUTE_CORES ?= 14
 
-.PHONY: top-route top-final
-top-route: top-grt
+# The detailed route runs in two parts, each saving its database, so that it can span two
+# sessions of the machine: the flow's own step stops after its iteration TOP_ROUTE_FIRST_END
+# (counted from 0) and writes 5_2_route_first.odb with its violations; route_resume.tcl goes
+# on from there to 5_2_route.odb. The second part's first three passes rip up no routed net,
+# so they cost time but change nothing. Release 1.2's top took 5 h 17 min for its first ten
+# iterations in one part and did not fit one session. A clean build repeats both parts at
+# these counts.
+TOP_ROUTE_FIRST_END ?= 7
+TOP_ROUTE_RESUME_END ?= 64
+
+.PHONY: top-route-first top-route top-final
+top-route-first: top-grt
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_2_route_first.odb
+
+$(TOP_RESULTS)/5_2_route_first.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_FIRST_END) do-5_2_route
+	mv $(TOP_LOGS)/5_2_route.log $(TOP_LOGS)/5_2_route_first.log
+	mv $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_first_drc.rpt
+	mv $(TOP_RESULTS)/5_2_route.odb $@
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_first.odb flow/sdfec_top/route_resume.tcl
+	rm -f $@
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_RESUME_END=$(TOP_ROUTE_RESUME_END) \
+	  RUN_SCRIPT=flow/sdfec_top/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route run
+	@test -f $@ || { echo "top-route: route_resume.tcl wrote no $@"; exit 1; }
+
+top-route: top-route-first
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final: top-route
