@@ -226,6 +226,31 @@ eleventh iteration when the session's landing time came, and it was stopped
 there, so top run 35 has no routed database and was not
 signed off.
 
+The top's detailed route now runs in two parts, each saving its database
+(flow/sdfec_top/top.mk, commit ae4f597): the flow's own step stops after its
+iteration 7 and writes 5_2_route_first.odb with its violations, and
+flow/sdfec_top/route_resume.tcl reads that database and lets the router go on
+to 5_2_route.odb. The router reads the wires of the first part as the nets'
+routing; its first three passes of the second part rip up no routed net, and
+its repair passes reroute the nets that its check marks. On the flow's gcd
+example (a scratch folder, one thread) the first part stopped after iteration
+0 with 63 violations; the second read 49, kept them through its first three
+passes and had 0 after its fourth.
+
+The first part ran in the same clone at ae4f597 from 16:06 on 28 December, at
+14 threads, from top run 35's global route, with nothing else on the machine
+until CI started at 18:24. Its iterations, violations left after each and
+elapsed time:
+
+=========  ==========  ===========
+iteration  violations  elapsed
+=========  ==========  ===========
+0          51,454      49 min 34 s
+1          13,054      1 h 20 min
+=========  ==========  ===========
+
+The counts repeat the earlier two attempts'.
+
 Not run
 -------
 

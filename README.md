@@ -76,11 +76,13 @@ placement): global route without overflow, +2.8 ps of setup after the repair
 and no endpoint under 0 ps of hold. Its detailed route was started again from
 that global route at 3ca22f4 and stopped at the session's landing time in its
 eleventh iteration, after 5 h 17 min and with 729 violations left after the
-tenth. The top's detailed route, its sign-off and the own checks on it have
-not run to the end yet.
-CI (`.ci/run`) passed on a clean clone of 6352a58: 6 of 6 steps in 25 min 9 s
-beside the top's detailed route; later commits change run records and README
-text only.
+tenth. The top's detailed route therefore now runs in two parts, each saving
+its database (`make top-route-first`, `make top-route`); the first part of
+top run 35's route is described in the spare cells record. The second part,
+the top's sign-off and the own checks on it have not run yet.
+CI (`.ci/run`) passed on a clean clone of ae4f597: 6 of 6 steps in 35 min 50 s
+beside the first part of the top's detailed route; later commits change run
+records and README text only.
 
 ## Release 1.1
 
