@@ -148,6 +148,7 @@ top 35      clock tree                 +11.2        0             repaired  not 
 top 35      global route               +2.8         0             met       0               --
 top 35      detailed route (stopped)   --           --            --        --              --
 top 35      route again (stopped)      --           --            --        --              --
+top 35      route, first part          --           --            --        --              1,107
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -166,7 +167,9 @@ the hold fix left. Top 35 is top 34's placement with the late SRAM clock
 buffers raised a level, and its hold column says that the hold fix left no
 endpoint under 0 ps; its detailed route was stopped twice, the second time
 with 729 violations after ten iterations (spare cells record, top runs
-34 and 35). Tops 11 to 14 are the two-row
+34 and 35). Its route in two parts has run the first part, whose DRC column
+counts the router's violations in the database that part saved after its
+eighth iteration. Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between

@@ -247,9 +247,22 @@ iteration  violations  elapsed
 =========  ==========  ===========
 0          51,454      49 min 34 s
 1          13,054      1 h 20 min
+2          9,356       1 h 06 min
+3          3,809       33 min 24 s
+4          2,343       21 min 29 s
+5          1,730       14 min 55 s
+6          1,329       12 min 13 s
+7          1,107       12 min 04 s
 =========  ==========  ===========
 
-The counts repeat the earlier two attempts'.
+The counts repeat the earlier two attempts' iteration by iteration. The
+router took 4 h 51 min 20 s (56 h 49 min of CPU time, 11.7 threads busy on
+average, 27.8 GB peak), and the step wrote 5_2_route_first.odb at 21:01 after
+4 h 56 min in all, with 1,107 violations in its report and no antenna
+violation. Read back in a scratch session, every signal net of that database
+has a wire. CI ran beside iterations 1 and 2 (18:24 to 19:00), which took 10
+and 9 minutes longer than in the second attempt. The second part was not
+started, since it would not have ended before the session's landing time.
 
 Not run
 -------
@@ -257,5 +270,5 @@ Not run
 The base's sign-off at the top, the metal-only change's route and its
 sign-off were not run. Top runs 33 to 35 were not routed in detail or signed
 off; top run 35's detailed route was stopped twice, the second time in its
-eleventh iteration. The own checks other than the tile's layout checks and the tile's scan
+eleventh iteration, and its two-part route has run its first part only. The own checks other than the tile's layout checks and the tile's scan
 shift were not run on base run B3, and none ran on top runs 34 and 35.

@@ -77,9 +77,11 @@ and no endpoint under 0 ps of hold. Its detailed route was started again from
 that global route at 3ca22f4 and stopped at the session's landing time in its
 eleventh iteration, after 5 h 17 min and with 729 violations left after the
 tenth. The top's detailed route therefore now runs in two parts, each saving
-its database (`make top-route-first`, `make top-route`); the first part of
-top run 35's route is described in the spare cells record. The second part,
-the top's sign-off and the own checks on it have not run yet.
+its database (`make top-route-first`, `make top-route`). The first part of
+top run 35's route ran at ae4f597 and wrote its database with 1,107
+violations after its eighth iteration, in 4 h 56 min (spare cells record).
+The second part, the ECO stage, the top's sign-off and the own checks on it
+have not run yet.
 CI (`.ci/run`) passed on a clean clone of ae4f597: 6 of 6 steps in 35 min 50 s
 beside the first part of the top's detailed route; later commits change run
 records and README text only.
