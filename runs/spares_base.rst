@@ -261,8 +261,14 @@ average, 27.8 GB peak), and the step wrote 5_2_route_first.odb at 21:01 after
 4 h 56 min in all, with 1,107 violations in its report and no antenna
 violation. Read back in a scratch session, every signal net of that database
 has a wire. CI ran beside iterations 1 and 2 (18:24 to 19:00), which took 10
-and 9 minutes longer than in the second attempt. The second part was not
-started, since it would not have ended before the session's landing time.
+and 9 minutes longer than in the second attempt. The second part could not end before the session's landing time, so it
+ran from 21:07 as a probe only and was stopped at 21:45, after its first
+pass. That pass, in which the router rips up no routed net, took 31 min 44 s
+and counted 2,315 violations, against the 1,107 that the first part saved:
+434 of them are M1 metal spacing (152 after the first part's iteration 0) and
+802 M2 metal spacing. Whether the second part comes back to the first part's
+count, and how long its two further passes of that kind take, is not known;
+two such passes would add about an hour to the second part.
 
 Not run
 -------
