@@ -150,11 +150,23 @@ top-eco-swap: $(TOP_ECO_RESULTS)/6_1_fill.odb
 # second applies them to that database.
 # TOP_ECO_AFTER= leaves the routed database as it is, for a restart from a kept folder.
 TOP_ECO_AFTER ?= top-route
-$(TOP_ECO_RESULTS)/eco_swaps.txt: flow/common/eco_stage.tcl flow/common/eco.tcl flow/sdfec_top/eco_clock.tcl flow/sdfec_top/tile_table.tcl | $(TOP_ECO_AFTER)
+# The route repair first routes again the nets of the router's last violations
+# (route_repair.tcl), at the route's thread count, up to TOP_ROUTE_REPAIR_END iterations.
+TOP_ECO_START_DRC ?= $(TOP_REPORTS)/5_route_drc.rpt
+TOP_ROUTE_REPAIR_END ?= 16
+$(TOP_ECO_RESULTS)/eco_start.odb: flow/sdfec_top/route_repair.tcl | $(TOP_ECO_AFTER)
 	@test -f $(TOP_ECO_START)/5_2_route.odb || { echo "top-eco: no routed database in $(TOP_ECO_START)"; exit 1; }
+	@test -f $(TOP_ECO_START_DRC) || { echo "top-eco: no router report $(TOP_ECO_START_DRC)"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_ECO_START)/5_2_route.odb $(TOP_ECO_RESULTS)/eco_start.odb
+	rm -f $@
+	cp $(TOP_ECO_START)/5_2_route.odb $(TOP_ECO_RESULTS)/eco_routed.odb
+	cp $(TOP_ECO_START_DRC) $(TOP_ECO_RESULTS)/eco_routed_drc.rpt
 	cp $(TOP_ECO_START)/5_route.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
+	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_REPAIR_END=$(TOP_ROUTE_REPAIR_END) \
+	  RUN_SCRIPT=flow/sdfec_top/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair run
+	@test -f $@ || { echo "top-eco: route_repair.tcl wrote no $@"; exit 1; }
+
+$(TOP_ECO_RESULTS)/eco_swaps.txt: $(TOP_ECO_RESULTS)/eco_start.odb flow/common/eco_stage.tcl flow/common/eco.tcl flow/sdfec_top/eco_clock.tcl flow/sdfec_top/tile_table.tcl
 	$(TOP_ECO_ORFS) ECO_STEP=pick RUN_SCRIPT=flow/common/eco_stage.tcl RUN_LOG_NAME_STEM=6_0_eco_pick run
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/eco_swaps.txt
