@@ -149,6 +149,7 @@ top 35      global route               +2.8         0             met       0   
 top 35      detailed route (stopped)   --           --            --        --              --
 top 35      route again (stopped)      --           --            --        --              --
 top 35      route, first part          --           --            --        --              1,107
+top 35      route, second part         --           --            --        --              1
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -169,7 +170,8 @@ endpoint under 0 ps; its detailed route was stopped twice, the second time
 with 729 violations after ten iterations (spare cells record, top runs
 34 and 35). Its route in two parts has run the first part, whose DRC column
 counts the router's violations in the database that part saved after its
-eighth iteration. Tops 11 to 14 are the two-row
+eighth iteration; the second part's DRC column counts the one violation
+that its passes kept from iteration 33 on (spare cells record). Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between

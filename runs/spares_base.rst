@@ -270,6 +270,59 @@ and counted 2,315 violations, against the 1,107 that the first part saved:
 count, and how long its two further passes of that kind take, is not known;
 two such passes would add about an hour to the second part.
 
+The second part ran in the same clone, updated to ce7fbec, in a ``make
+signoff`` from 22:24 on 28 December, at 14 threads. That make signed the tile
+off again beside it (22:24 to 22:53: SIGNOFF PASS, 28 checks, with the same
+figures). The first passes repeated the probe's: 2,315 violations after each
+of the first three, which took 39 min 35 s, 30 min 39 s and 14 min 14 s.
+Then:
+
+=========  ==========  ===========
+iteration  violations  elapsed
+=========  ==========  ===========
+3          1,081       17 min 51 s
+4          900         10 min 49 s
+5          783         8 min 28 s
+6          743         7 min 04 s
+7          696         8 min 25 s
+8          664         8 min 46 s
+9          580         6 min 44 s
+10         518         6 min 50 s
+11         47          10 min 08 s
+12         26          14 min 35 s
+15         21          --
+20         6           --
+25         5           --
+30         4           --
+33 to 45   1           --
+=========  ==========  ===========
+
+After iteration 10, 413 of the 518 violations lay in the closed channel
+between tile w0 and the center (x 308.39 to 308.93 um), none in the east
+one: 159 M5 and 131 M3 shorts with the channel's obstruction, 42 V5 and 29
+V3 cut spacings and 36 M4 and M5 spacings, on 231 nets from the center to
+w0 (113 of them write-back data, 87 the outputs of the lanes' data registers). Each of these nets
+changes track inside the channel rather than in the center. On the M6 track
+at y 30.992 um, for example, the VSS via stacks at x 316.15 um leave the net
+3.7 um of the center before the first blockage. The 10 um of the center
+beside the west channel (x 312.4 to 322 um) hold 506 hold buffers, at 25 to
+37% cell area; the 4 um beside the east channel hold 128, at 10%. Iteration 11
+cleared all of them but 47 violations. From iteration 33 on, one violation was
+left, an M3 spacing between net ``_16543_`` and a VDD via at (408.871,
+36.736) um. The router's stubborn-tile passes, which came every three or four
+iterations from iteration 16 and took 2 to 22 minutes each, did not clear
+it. The second part writes its database only after its last iteration
+(TOP_ROUTE_RESUME_END, 64).
+
+The ECO stage now starts with a route repair (flow/sdfec_top/route_repair.tcl,
+commit d1c1e18): it reads the router's last report, removes the wires of
+every signal net named in a violation and lets the router route them again,
+keeping every other wire, and stops if a violation names only supply, fixed
+or do-not-touch nets or if any violation is left. On the flow's gcd example
+(scratch folder, one thread) three nets named in a planted report were routed
+again to 0 violations after the fourth iteration, and a report naming only
+VDD and VSS stopped it (FLW-0874).
+
 Not run
 -------
 
