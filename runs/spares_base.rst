@@ -311,8 +311,11 @@ cleared all of them but 47 violations. From iteration 33 on, one violation was
 left, an M3 spacing between net ``_16543_`` and a VDD via at (408.871,
 36.736) um. The router's stubborn-tile passes, which came every three or four
 iterations from iteration 16 and took 2 to 22 minutes each, did not clear
-it. The second part writes its database only after its last iteration
-(TOP_ROUTE_RESUME_END, 64).
+it; iteration 43's took 22 minutes and iteration 53's more than 35. The
+second part writes its database only after its last iteration
+(TOP_ROUTE_RESUME_END, then 64), so when we stopped it at 04:23 on 29
+December, in iteration 53, at the session's landing time, it had written
+none. The second part now ends after iteration 34.
 
 The ECO stage now starts with a route repair (flow/sdfec_top/route_repair.tcl,
 commit d1c1e18): it reads the router's last report, removes the wires of
@@ -329,5 +332,6 @@ Not run
 The base's sign-off at the top, the metal-only change's route and its
 sign-off were not run. Top runs 33 to 35 were not routed in detail or signed
 off; top run 35's detailed route was stopped twice, the second time in its
-eleventh iteration, and its two-part route has run its first part only. The own checks other than the tile's layout checks and the tile's scan
+eleventh iteration, and the second part of its two-part route was stopped in
+its iteration 53 with 1 violation, before writing its database. The own checks other than the tile's layout checks and the tile's scan
 shift were not run on base run B3, and none ran on top runs 34 and 35.

@@ -97,9 +97,11 @@ TOP_ROUTE_CORES ?= 14
 # on from there to 5_2_route.odb. The second part's first three passes rip up no routed net,
 # so they cost time but change nothing. Release 1.2's top took 5 h 17 min for its first ten
 # iterations in one part and did not fit one session. A clean build repeats both parts at
-# these counts.
+# these counts. The second part ends after iteration 34, since the router's later passes
+# cleared nothing on the top (spare cells record) and took up to 35 minutes each; what is left
+# goes to the route repair that starts the ECO stage (route_repair.tcl).
 TOP_ROUTE_FIRST_END ?= 7
-TOP_ROUTE_RESUME_END ?= 64
+TOP_ROUTE_RESUME_END ?= 34
 
 .PHONY: top-route-first top-route top-final
 top-route-first: top-grt

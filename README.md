@@ -80,11 +80,20 @@ tenth. The top's detailed route therefore now runs in two parts, each saving
 its database (`make top-route-first`, `make top-route`). The first part of
 top run 35's route ran at ae4f597 and wrote its database with 1,107
 violations after its eighth iteration, in 4 h 56 min (spare cells record).
-The second part, the ECO stage, the top's sign-off and the own checks on it
-have not run yet.
-CI (`.ci/run`) passed on a clean clone of ae4f597: 6 of 6 steps in 35 min 50 s
-beside the first part of the top's detailed route; later commits change run
-records and README text only.
+The second part ran at ce7fbec from 22:24: 518 violations after its
+iteration 10, most of them nets from the center to tile w0 changing track
+inside the closed west channel, 47 after iteration 11 and 1 from iteration 33
+on (an M3 spacing to a VDD via), which its later passes did not clear
+(spare cells record). The ECO stage therefore now starts with a route repair
+that routes again the nets named in the router's last violations, and the
+second part now ends after its iteration 34. The second part was stopped in
+its iteration 53 at the session's landing time, before it wrote its
+database, so the top has no routed database yet; the route repair, the ECO
+stage, the top's sign-off and the own checks on it have not run.
+CI (`.ci/run`) passed on a clean clone of d70eaf3: 6 of 6 steps in 24 min 25 s
+beside the second part of the top's detailed route; the later commit sets the
+second part's last iteration in flow/sdfec_top/top.mk, which no CI step reads,
+and changes README text and the spare cells record.
 
 ## Release 1.1
 
