@@ -19,81 +19,65 @@ doc/design_review.rst (the review table). runs/ holds the run table and the
 records of each run that decided something; runs/release_1_1.rst is the
 current release and runs/release_1_0.rst the one before it.
 
-## Release 1.2, in progress
+## Release 1.2, not yet laid out
 
-Release 1.2 brings spare cells into both levels, three mends of the top and
-the counter change below, all laid out in one new run of the top from rtl/.
-That run has not reached sign-off yet, so every figure below the heading
-Release 1.1 is still that release's.
+Release 1.2 is rtl/ and the constraints as they stand: three mends of the
+top, the counter change and spare cells in both levels. Its tile is signed
+off (SIGNOFF PASS, 28 checks, setup +29.8 ps and hold +4.8 ps, top run 34 on
+a clean clone of 054bbb7). The top with the mends is neither laid out nor
+signed off, so no layout of it can be handed off yet. The last finished
+layout of the top is that of commit 67e8231 (release 1.1, below), and every
+figure under the heading Release 1.1 is that layout's. It has three faults
+that rtl/ and the constraints now mend:
+
+1. A flush that starts while second decodes write back writes some real
+   tiles as hard decisions, so 5 to 18 rows leave with wrong bits and
+   correction counts on about half of such flushes. The scheduler compared
+   against the previous stream's last row (Hollyhock-SDFEC design
+   specification, Final decisions). rtl/top/sdfec_scheduler.sv now loads the
+   last row taken on every taken row.
+2. An APB reset alone makes the APB side report a core reset for two
+   `apb_pclk` cycles: STATUS reads 0x3 and ROWS, CORRECTIONS and FAILED end
+   with `apb_pslverr` (Hollyhock-SDFEC interface specification, Core reset
+   and APB). The synchronizers of the core's reset, ready and flushing in
+   rtl/top/sdfec_registers.sv no longer take the APB reset.
+3. The scan enable is timed in no sign-off mode, since both modes held it
+   constant. The constraints of both levels now time it in shift, with
+   1,000 ps outside at the top (Hollyhock-SDFEC integration notes, Port
+   budgets), and the tile's views carry its arcs.
+
+The bench's reset_apb and flush_final runs fail on the RTL before the mends
+(bench run B14) and pass after them (B15). The other changes of the release:
 
 - The counter change: a ROWS read takes the snapshot of all three counters,
   and CORRECTIONS and FAILED return that snapshot at once, with no wait state,
   and read 0 after either reset until the first ROWS read (Hollyhock-SDFEC
   interface specification, Transfers). The bench's counter_snapshot run checks
   it (Hollyhock-SDFEC verification, bench runs B12 and B13).
-- The mends. The APB side's synchronizers of the core's reset, ready and
-  flushing have no APB reset, so after an APB reset alone STATUS and the
-  core-side registers answer from the first cycle. The scheduler's last row
-  of the stream is the last row taken, or the one waiting for its slot, so a
-  flush that starts while second decodes write back keeps soft every real
-  tile that a later decode still reads. The scan enable is timed in shift
-  mode at both levels, with 1,000 ps outside at the top (Hollyhock-SDFEC
-  integration notes, Port budgets), and the tile's views carry its arcs. The
-  bench's reset_apb and flush_final runs fail on the RTL before the mends
-  (bench run B14) and pass after (B15).
 - Both levels get spare groups after global placement (flow/common/spares.tcl;
   integration notes, Spare cells), checked by `make layout-spares-tile` and
   `layout-spares-top`. The scan shift check leaves unused spare flops out and
   fails on one put to use off the chains. The tile's RTL is unchanged.
-- The counter change was first to be made in metal alone on a base layout
-  built without it. That is not part of this build: eco/counter_snapshot.patch
-  (rtl/ back to the base's registers) and eco/sdfec_top_base.toml (the base's
-  sign-off) run at commit d47f562, where flow/sdfec_top/top.mk builds the base
-  and the sign-off file stands in signoff/.
-  The draft of that metal-only stage (eco/metal_eco.mk and the metal_eco
-  scripts of flow/) stays outside the build and CI as well; it found and
-  proved the counter change's spare-cell patch on base run B3 and did not
-  route it, and its header says how it runs on a build of d47f562.
-  Release 1.1 itself stays buildable from its commit, 67e8231.
 - `make handoff-liberty` compares the tile's SS and FF Liberty arc by arc
   with the tile's own timing. It fails on release 1.1's tile and on the tile
-  of base run B3: the views are up to 137.6 ps optimistic on setup (the scan
+  of release 1.2: the views are up to 137.6 ps optimistic on setup (the scan
   enable), 19.7 ps on hold and 22 to 23.6 ps on the early clock to output
   (signoff/pending; integration notes, Tile timing views against the tile).
+- The top's detailed route runs in two parts, each saving its database
+  (`make top-route-first`, `make top-route`), and the top's ECO stage starts
+  with a route repair of the nets in the router's last violations.
 - The tile's flow and the top's detailed route run at 14 threads (8 in
-  release 1.1, whose top route took 4 h 05 min of the release's 7 h 27 min).
+  release 1.1).
 
-The spare cells record in runs/ holds the runs so far. The tile of release 1.2
-(the tile of base run B3, with the scan enable timed) is signed off: SIGNOFF
-PASS, 28 checks, setup +29.8 ps and hold +4.8 ps, in base run B3 and again in
-top run 34, the release's `make signoff` on a clean clone of 054bbb7, whose
-tile came out with the same vias, swaps and sign-off figures; its layout
-checks pass (base run B3). Top run 34's top reached global route with -23.0 ps
-of setup and 24 SRAM write ports under 0 ps of hold, since 12 SRAM clock
-buffers stood 28 to 40 ps late, and its detailed route was stopped. The clock
-branches now raise a late SRAM buffer a level (top run 35, on the same
-placement): global route without overflow, +2.8 ps of setup after the repair
-and no endpoint under 0 ps of hold. Its detailed route was started again from
-that global route at 3ca22f4 and stopped at the session's landing time in its
-eleventh iteration, after 5 h 17 min and with 729 violations left after the
-tenth. The top's detailed route therefore now runs in two parts, each saving
-its database (`make top-route-first`, `make top-route`). The first part of
-top run 35's route ran at ae4f597 and wrote its database with 1,107
-violations after its eighth iteration, in 4 h 56 min (spare cells record).
-The second part ran at ce7fbec from 22:24: 518 violations after its
-iteration 10, most of them nets from the center to tile w0 changing track
-inside the closed west channel, 47 after iteration 11 and 1 from iteration 33
-on (an M3 spacing to a VDD via), which its later passes did not clear
-(spare cells record). The ECO stage therefore now starts with a route repair
-that routes again the nets named in the router's last violations, and the
-second part now ends after its iteration 34. The second part was stopped in
-its iteration 53 at the session's landing time, before it wrote its
-database, so the top has no routed database yet; the route repair, the ECO
-stage, the top's sign-off and the own checks on it have not run.
-CI (`.ci/run`) passed on a clean clone of d70eaf3: 6 of 6 steps in 24 min 25 s
-beside the second part of the top's detailed route; the later commit sets the
-second part's last iteration in flow/sdfec_top/top.mk, which no CI step reads,
-and changes README text and the spare cells record.
+The counter change was first to be made in metal alone on a base layout
+built without it. That is not part of this build: eco/counter_snapshot.patch
+(rtl/ back to the base's registers) and eco/sdfec_top_base.toml (the base's
+sign-off) run at commit d47f562, where flow/sdfec_top/top.mk builds the base
+and the sign-off file stands in signoff/. The draft of that metal-only stage
+(eco/metal_eco.mk and the metal_eco scripts of flow/) stays outside the build
+and CI as well, and its header says how it runs on a build of d47f562.
+Release 1.1 itself stays buildable from its commit, 67e8231. The spare cells
+record in runs/ holds the runs of release 1.2 so far.
 
 ## Release 1.1
 
@@ -232,7 +216,7 @@ platform), Yosys with read_slang, Verilator and Python 3 with NumPy.
 | `make layout-checks`, `make flat-timing`, `make skew`, `make idle-power` | starting utilization, SLVT share, hold buffers, channel nets, wires over tiles, clock-pin slew; flat timing and skew across the hierarchy; idle power of each level |
 | `make power-sources`, `make power-sources-check` | sign-off's feed points from the bump map, written from each level's grid; the check compares the committed ones with a fresh copy |
 | `make top-floorplan-ir` | static drop of the top's floorplan grid before placement, each SRAM at its own view's 6.6 mW as sign-off counts it |
-| `make top-route-first`, `make top-route` | the top's detailed route in two parts, each saving its database: the flow's step to its eighth iteration (5_2_route_first.odb, with violations), then the router going on from there (5_2_route.odb), so that the route can span two sessions |
+| `make top-route-first`, `make top-route` | the top's detailed route in two parts, each saving its database: the flow's step to its third iteration (5_2_route_first.odb, with violations), then the router going on from there (5_2_route.odb), so that the route can span two sessions |
 | `make tile-eco`, `make top-eco` | the timing ECO on the routed database: Vt swaps only, every wire kept; at the top it starts with a route repair (flow/sdfec_top/route_repair.tcl) that routes again the signal nets named in the router's last violations, and stops if any remain |
 | `make layout-pictures` | the committed layout pictures of the final databases in runs/pictures |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, mode SDCs and the tile pin map in build/handoff, read back and compared |
