@@ -94,13 +94,14 @@ TOP_ROUTE_CORES ?= 14
 # The detailed route runs in two parts, each saving its database, so that it can span two
 # sessions of the machine: the flow's own step stops after its iteration TOP_ROUTE_FIRST_END
 # (counted from 0) and writes 5_2_route_first.odb with its violations; route_resume.tcl goes
-# on from there to 5_2_route.odb. The second part's first three passes rip up no routed net,
-# so they cost time but change nothing. Release 1.2's top took 5 h 17 min for its first ten
-# iterations in one part and did not fit one session. A clean build repeats both parts at
-# these counts. The second part ends after iteration 34, since the router's later passes
-# cleared nothing on the top (spare cells record) and took up to 35 minutes each; what is left
-# goes to the route repair that starts the ECO stage (route_repair.tcl).
-TOP_ROUTE_FIRST_END ?= 7
+# on from there to 5_2_route.odb. The first part's three rip-up-all iterations take about
+# 3 h at 14 threads on release 1.2's top, which fits one session after the tile's flow
+# and the top's stages up to global route. The second part's first three passes rip up no
+# routed net, so they cost time but change nothing. A clean build repeats both parts at these
+# counts. The second part ends after iteration 34, since the router's later passes cleared
+# nothing on the top (spare cells record) and took up to 35 minutes each; what is left goes to
+# the route repair that starts the ECO stage (route_repair.tcl).
+TOP_ROUTE_FIRST_END ?= 2
 TOP_ROUTE_RESUME_END ?= 34
 
 .PHONY: top-route-first top-route top-final
