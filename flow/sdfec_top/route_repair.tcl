@@ -7,6 +7,7 @@
 # it may reroute (only supply, fixed or do-not-touch nets), or if any remain after it.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] route_steps.tcl]
 
 set report $::env(RESULTS_DIR)/eco_routed_drc.rpt
 set out $::env(RESULTS_DIR)/eco_start.odb
@@ -52,7 +53,12 @@ foreach violation $violations {
   lassign $violation kind names
   set picked 0
   foreach name $names {
+    # The report drops the escapes of bus brackets that the database keeps in flat names.
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set name [string map {[ \\[ ] \\]} $name]
+      set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 873 "The report names net $name, which the database does not hold"
     }
@@ -93,10 +99,9 @@ append_env_var options VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var options VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var options DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var options REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend options -droute_end_iter $::env(TOP_ROUTE_REPAIR_END) -verbose 1
+lappend options -verbose 1 -output_drc $::env(REPORTS_DIR)/6_0_route_repair_drc.rpt
 
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_route_repair_drc.rpt {*}$options
-set left [drt::detailed_route_num_drvs]
+set left [route_steps $options $::env(TOP_ROUTE_REPAIR_PASSES)]
 utl::info FLW 877 "Route repair: $left violations after the router"
 if {$left > 0} {
   utl::error FLW 878 "Route repair left $left violations ($::env(REPORTS_DIR)/6_0_route_repair_drc.rpt)"

@@ -1,10 +1,11 @@
 # Second part of the top's detailed route: the router goes on from the first part's database.
 # The first part is the flow's own detailed route step, ended after TOP_ROUTE_FIRST_END
-# iterations (top.mk). Every net then has a wire. The router reads those wires as the nets'
-# routing: its rip-up-all passes skip routed nets, and its repair passes reroute the nets that
-# its check marks, as in an uninterrupted run. The channel stage's wires are fixed in both parts.
+# iterations (top.mk). Every net then has a wire, which the router keeps, and its repair
+# passes reroute the nets that its check marks. The channel stage's wires are fixed in both
+# parts.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] route_steps.tcl]
 load_design 5_2_route_first.odb 5_1_grt.sdc
 source_step_tcl PRE DETAIL_ROUTE
 
@@ -22,12 +23,10 @@ append_env_var options VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var options VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var options DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var options REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend options -droute_end_iter $::env(TOP_ROUTE_RESUME_END) -verbose 1 -drc_report_iter_step 5
+lappend options -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log
 
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log {*}$options
-
-set violations [drt::detailed_route_num_drvs]
+set violations [route_steps $options $::env(TOP_ROUTE_RESUME_PASSES)]
 utl::info FLW 861 "Detailed route, second part: $violations violations"
 source_step_tcl POST DETAIL_ROUTE
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

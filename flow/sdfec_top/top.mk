@@ -95,14 +95,14 @@ TOP_ROUTE_CORES ?= 14
 # sessions of the machine: the flow's own step stops after its iteration TOP_ROUTE_FIRST_END
 # (counted from 0) and writes 5_2_route_first.odb with its violations; route_resume.tcl goes
 # on from there to 5_2_route.odb. The first part's three rip-up-all iterations take about
-# 3 h at 14 threads on release 1.2's top, which fits one session after the tile's flow
-# and the top's stages up to global route. The second part's first three passes rip up no
-# routed net, so they cost time but change nothing. A clean build repeats both parts at these
-# counts. The second part ends after iteration 34, since the router's later passes cleared
-# nothing on the top (spare cells record) and took up to 35 minutes each; what is left goes to
-# the route repair that starts the ECO stage (route_repair.tcl).
+# 3 h at 14 threads on release 1.2's top, which fits one session after the tile's flow and
+# the top's stages up to global route. The second part runs the router a pass at a time
+# (route_steps.tcl): one incremental pass that finds the violations, then up to
+# TOP_ROUTE_RESUME_PASSES repair passes. Release 1.2's top cleared its closed-channel
+# violations in the ninth repair pass; what is left goes to the route repair that starts the
+# ECO stage (route_repair.tcl). A clean build repeats both parts at these counts.
 TOP_ROUTE_FIRST_END ?= 2
-TOP_ROUTE_RESUME_END ?= 34
+TOP_ROUTE_RESUME_PASSES ?= 9
 
 .PHONY: top-route-first top-route top-final
 top-route-first: top-grt
@@ -114,9 +114,10 @@ $(TOP_RESULTS)/5_2_route_first.odb: $(TOP_RESULTS)/5_1_grt.odb
 	mv $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_first_drc.rpt
 	mv $(TOP_RESULTS)/5_2_route.odb $@
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_first.odb flow/sdfec_top/route_resume.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_first.odb flow/sdfec_top/route_resume.tcl \
+  flow/sdfec_top/route_steps.tcl
 	rm -f $@
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_RESUME_END=$(TOP_ROUTE_RESUME_END) \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_RESUME_PASSES=$(TOP_ROUTE_RESUME_PASSES) \
 	  RUN_SCRIPT=flow/sdfec_top/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route run
 	@test -f $@ || { echo "top-route: route_resume.tcl wrote no $@"; exit 1; }
 
@@ -154,10 +155,11 @@ top-eco-swap: $(TOP_ECO_RESULTS)/6_1_fill.odb
 # TOP_ECO_AFTER= leaves the routed database as it is, for a restart from a kept folder.
 TOP_ECO_AFTER ?= top-route
 # The route repair first routes again the nets of the router's last violations
-# (route_repair.tcl), at the route's thread count, up to TOP_ROUTE_REPAIR_END iterations.
+# (route_repair.tcl), at the route's thread count, with up to TOP_ROUTE_REPAIR_PASSES repair
+# passes.
 TOP_ECO_START_DRC ?= $(TOP_REPORTS)/5_route_drc.rpt
-TOP_ROUTE_REPAIR_END ?= 16
-$(TOP_ECO_RESULTS)/eco_start.odb: flow/sdfec_top/route_repair.tcl | $(TOP_ECO_AFTER)
+TOP_ROUTE_REPAIR_PASSES ?= 21
+$(TOP_ECO_RESULTS)/eco_start.odb: flow/sdfec_top/route_repair.tcl flow/sdfec_top/route_steps.tcl | $(TOP_ECO_AFTER)
 	@test -f $(TOP_ECO_START)/5_2_route.odb || { echo "top-eco: no routed database in $(TOP_ECO_START)"; exit 1; }
 	@test -f $(TOP_ECO_START_DRC) || { echo "top-eco: no router report $(TOP_ECO_START_DRC)"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -165,7 +167,7 @@ $(TOP_ECO_RESULTS)/eco_start.odb: flow/sdfec_top/route_repair.tcl | $(TOP_ECO_AF
 	cp $(TOP_ECO_START)/5_2_route.odb $(TOP_ECO_RESULTS)/eco_routed.odb
 	cp $(TOP_ECO_START_DRC) $(TOP_ECO_RESULTS)/eco_routed_drc.rpt
 	cp $(TOP_ECO_START)/5_route.sdc $(TOP_ECO_RESULTS)/eco_start.sdc
-	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_REPAIR_END=$(TOP_ROUTE_REPAIR_END) \
+	$(TOP_ECO_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_ROUTE_REPAIR_PASSES=$(TOP_ROUTE_REPAIR_PASSES) \
 	  RUN_SCRIPT=flow/sdfec_top/route_repair.tcl RUN_LOG_NAME_STEM=6_0_route_repair run
 	@test -f $@ || { echo "top-eco: route_repair.tcl wrote no $@"; exit 1; }
 
