@@ -94,14 +94,14 @@ TOP_ROUTE_CORES ?= 14
 # The detailed route runs in two parts, each saving its database, so that it can span two
 # sessions of the machine: the flow's own step stops after its iteration TOP_ROUTE_FIRST_END
 # (counted from 0) and writes 5_2_route_first.odb with its violations; route_resume.tcl goes
-# on from there to 5_2_route.odb. The first part's three rip-up-all iterations take about
-# 3 h at 14 threads on release 1.2's top, which fits one session after the tile's flow and
-# the top's stages up to global route. The second part runs the router a pass at a time
+# on from there to 5_2_route.odb. The first part's eight iterations took 4 h 51 min at 14
+# threads on the machine of top run 35 and are about twice as fast on the present one, where
+# the tile's flow and the top's stages up to global route take about 1 h 20 min. The second part runs the router a pass at a time
 # (route_steps.tcl): one incremental pass that finds the violations, then up to
 # TOP_ROUTE_RESUME_PASSES repair passes. Release 1.2's top cleared its closed-channel
 # violations in the ninth repair pass; what is left goes to the route repair that starts the
 # ECO stage (route_repair.tcl). A clean build repeats both parts at these counts.
-TOP_ROUTE_FIRST_END ?= 2
+TOP_ROUTE_FIRST_END ?= 7
 TOP_ROUTE_RESUME_PASSES ?= 9
 
 .PHONY: top-route-first top-route top-final

@@ -216,7 +216,7 @@ platform), Yosys with read_slang, Verilator and Python 3 with NumPy.
 | `make layout-checks`, `make flat-timing`, `make skew`, `make idle-power` | starting utilization, SLVT share, hold buffers, channel nets, wires over tiles, clock-pin slew; flat timing and skew across the hierarchy; idle power of each level |
 | `make power-sources`, `make power-sources-check` | sign-off's feed points from the bump map, written from each level's grid; the check compares the committed ones with a fresh copy |
 | `make top-floorplan-ir` | static drop of the top's floorplan grid before placement, each SRAM at its own view's 6.6 mW as sign-off counts it |
-| `make top-route-first`, `make top-route` | the top's detailed route in two parts, each saving its database: the flow's step to its third iteration (5_2_route_first.odb, with violations), then the router going on from there (5_2_route.odb), so that the route can span two sessions |
+| `make top-route-first`, `make top-route` | the top's detailed route in two parts, each saving its database: the flow's step to its eighth iteration (5_2_route_first.odb, with violations), then the router going on from there (5_2_route.odb), so that the route can span two sessions |
 | `make tile-eco`, `make top-eco` | the timing ECO on the routed database: Vt swaps only, every wire kept; at the top it starts with a route repair (flow/sdfec_top/route_repair.tcl) that routes again the signal nets named in the router's last violations, and stops if any remain |
 | `make layout-pictures` | the committed layout pictures of the final databases in runs/pictures |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, mode SDCs and the tile pin map in build/handoff, read back and compared |
