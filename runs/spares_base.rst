@@ -326,6 +326,43 @@ or do-not-touch nets or if any violation is left. On the flow's gcd example
 again to 0 violations after the fourth iteration, and a report naming only
 VDD and VSS stopped it (FLW-0874).
 
+Top runs 36 and 37
+------------------
+
+The second part and the route repair now run the router a pass at a time
+(flow/sdfec_top/route_steps.tcl, commit b98c6f5). The second part starts with
+one incremental pass that keeps every routed net and rebuilds the check's
+markers, then runs up to 9 repair passes (TOP_ROUTE_RESUME_PASSES); the route
+repair runs up to 21 (TOP_ROUTE_REPAIR_PASSES). The repair passes go in
+rounds of seven tile offsets (0 to -6) with costs that rise from round to
+round, and each pass writes its violation count (FLW-0880). On a four-lane
+case of the flow's gcd example (scratch folder, two threads) the second part
+went from 218 violations to 17 and 0, and the route repair cleared 254
+planted violations on 123 nets. At a fixed thread count the passes repeat
+exactly. The first part again ends after its iteration 7 (commit cd3838c).
+
+The machine was replaced before 29 December, and the new one ran the flow
+about twice as fast. Top run 36 was a clean clone of cd3838c with an empty
+build folder on 29 December: the tile came out as tile B3 (detailed route 24
+min 42 s at 14 threads, 367,425 vias, 87 Vt swaps) and signed off with the
+same figures, and the top reached global route as top run 35 (+2.8 ps of
+setup after repair, hold +1.7 ps, 83 hold-fix buffers, no overflow). Its
+route's first part started at 10:48 and ended with that session, so top
+run 36 has no routed database.
+
+The machine was replaced again before 30 December. Top run 37 is ``make
+top-grt`` on a clean clone of cd3838c with an empty build folder, from 01:24
+on 30 December at 14 threads for the tile and 6 for the top, then the top's
+detailed route in the same clone. The tile's detailed route took 24 min 30 s
+(367,425 vias, 0 violations), its ECO stage made 87 Vt swaps, and its
+sign-off (6 jobs, beside the top's global route, 02:24 to 02:44) gave SIGNOFF
+PASS sdfec_tile, 28 checks, setup +29.8 ps, hold +4.8 ps, 25,944 timed
+endpoints, 24.271 mW, as tile B3. The top's global route took 21 min 30 s,
+with no overflow; its repair ended at +2.849 ps and its hold repair at +1.673
+ps, and the hold fix kept 83 buffers with no endpoint under 0 ps, as in top
+run 35. The route's first part started at 02:44 at 14 threads and left
+51,454 violations after its iteration 0, as before.
+
 Not run
 -------
 
