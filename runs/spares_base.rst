@@ -360,8 +360,50 @@ PASS sdfec_tile, 28 checks, setup +29.8 ps, hold +4.8 ps, 25,944 timed
 endpoints, 24.271 mW, as tile B3. The top's global route took 21 min 30 s,
 with no overflow; its repair ended at +2.849 ps and its hold repair at +1.673
 ps, and the hold fix kept 83 buffers with no endpoint under 0 ps, as in top
-run 35. The route's first part started at 02:44 at 14 threads and left
-51,454 violations after its iteration 0, as before.
+run 35. The route's first part started at 02:44 at 14 threads and wrote
+5_2_route_first.odb at 04:29 (1 h 45 min 25 s; 11.8 threads busy on average,
+27.8 GB peak), with the same counts as before:
+
+=========  ==========  ===========
+iteration  violations  elapsed
+=========  ==========  ===========
+0          51,454      20 min 44 s
+1          13,054      28 min 19 s
+2          9,356       20 min 48 s
+3          3,809       11 min 42 s
+4          2,343       7 min 46 s
+5          1,730       5 min 21 s
+6          1,329       4 min 34 s
+7          1,107       4 min 05 s
+=========  ==========  ===========
+
+The second part (route_resume.tcl in step mode) started at 04:29. Its
+incremental pass took 802 s and counted 2,315 violations, the count of the
+router's own first passes on this database. Its nine repair passes:
+
+====  ==========  =======
+pass  violations  elapsed
+====  ==========  =======
+0     1,093       1,142 s
+1     906         292 s
+2     842         298 s
+3     758         236 s
+4     719         260 s
+5     648         199 s
+6     592         182 s
+7     517         181 s
+8     493         223 s
+====  ==========  =======
+
+It wrote 5_2_route.odb at 05:34 with 493 violations, 399 of them in the
+closed channel between tile w0 and the center (x 305 to 310 um) as in top
+run 35, and 80 near x 405 to 425 um at the SRAMs of banks 2 and 3: 321
+shorts, 72 cut spacings, 67 metal spacings and 33 end-of-line rules, on
+308 nets. The router's own loop had 518 after its iteration 10 and 47 after
+its iteration 11; these nine passes, in the first two cost rounds, did not
+come down that far. The route repair of the ECO stage took the 306 signal
+nets named in them from 05:39; after their wires were removed, its
+incremental pass counted 2,989 violations (1,025 s).
 
 Not run
 -------
