@@ -173,7 +173,7 @@ named cause. The enable's setup value is 137.6 ps optimistic at SS (83.5 ps
 at FF), the 5% derate of its 2.6 ns path, and its early feedthrough lies
 177.5 ps after the tile's (94.8 ps at FF), since the view holds the late
 arrival only. The early side has nanoseconds to spare in shift. The setup
-side does not: the top's estimate of 293 ps (Port budgets) leaves about 155 ps once
+side does not: the placed estimate of 293 ps (Port budgets) leaves about 155 ps once
 the derate is counted, and only the flat timing check, which reads the tile's
 netlist, times it without the views.
 
@@ -318,13 +318,15 @@ scan_en                                   shift  apb_pclk  1,000 / 0
 A BUFx4 drives every input in the constraints (``BUFx4_ASAP7_75t_L`` in the
 written SDC), and every output is loaded with 5 fF. ``scan_en`` is held at 0
 in func. In shift it is timed against both clocks, through the feedthroughs
-of up to three tiles to the scan enables of the last one. On the placed top of
-base run B3 (estimated wires, SS) that path takes 1.5 ns from the port to the
-first tile, 1.42 to 1.45 ns through each tile and 2.63 ns of setup in the
-last tile's view. The chip therefore has 1,000 ps for it rather than the
-scan data's 2,000 ps, which missed setup by 707 ps there. With 1,000 ps the
-same estimate meets setup by 293 ps and hold by 57 ps. The routed figures are
-those of the base's sign-off. The two resets are asynchronous. ``rst_n`` must reach its
+of up to three tiles to the scan enables of the last one. The budget comes
+from an estimate on the placed top of base run B3 (estimated wires, SS; spare
+cells record), a layout that the present flow no longer builds: there the path
+took 1.5 ns from the port to the first tile, 1.42 to 1.45 ns through each tile
+and 2.63 ns of setup in the last tile's view. The scan data's 2,000 ps missed
+setup by 707 ps on that estimate, and 1,000 ps met setup by 293 ps and hold by
+57 ps. No routed figure exists: the top with these constraints has not been
+routed clean or signed off, and release 1.1's sign-off held the enable
+constant in both modes. The two resets are asynchronous. ``rst_n`` must reach its
 synchronizer within one ``clk`` period of the port (833 ps in func) and
 ``apb_presetn`` within 10 ns, and neither has a hold check. Derates are 5%
 early and late, 10% on the SRAMs, whose model has a single typical view.

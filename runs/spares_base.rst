@@ -403,14 +403,45 @@ shorts, 72 cut spacings, 67 metal spacings and 33 end-of-line rules, on
 its iteration 11; these nine passes, in the first two cost rounds, did not
 come down that far. The route repair of the ECO stage took the 306 signal
 nets named in them from 05:39; after their wires were removed, its
-incremental pass counted 2,989 violations (1,025 s).
+incremental pass counted 2,989 violations (1,025 s). Its repair passes:
+
+====  ==========  =======
+pass  violations  elapsed
+====  ==========  =======
+0     1,500       1,479 s
+1     1,033       402 s
+2     867         271 s
+3     808         257 s
+4     689         251 s
+5     652         235 s
+6     623         187 s
+7     564         207 s
+8     528         161 s
+9     497         168 s
+10    478         148 s
+11    458         118 s
+12    450         101 s
+====  ==========  =======
+
+The route repair was still running at 07:05, in its pass 13, when the
+session's landing time came; the passes of the third cost round (14 to 20)
+had not run. With about 450 violations left after 12 passes, it was on
+course to stop with violations, so the ECO stage, the top's sign-off, the
+own checks and the hand-off did not run on top run 37. A clean build now
+takes about 4 h 15 min to the end of the route's second part on this
+machine (01:24 to 05:34), and the route repair took more than 1 h 25 min,
+so the flow from an empty build does not reach the top's sign-off within
+one session unless the route comes out cleaner. The closed west channel
+is where the violations stay: the router's own loop cleared it in its
+iteration 11 in top run 35, which the step mode's first two cost rounds
+did not repeat.
 
 Not run
 -------
 
 The base's sign-off at the top, the metal-only change's route and its
-sign-off were not run. Top runs 33 to 35 were not routed in detail or signed
+sign-off were not run. Top runs 33 to 37 were not routed clean or signed
 off; top run 35's detailed route was stopped twice, the second time in its
 eleventh iteration, and the second part of its two-part route was stopped in
 its iteration 53 with 1 violation, before writing its database. The own checks other than the tile's layout checks and the tile's scan
-shift were not run on base run B3, and none ran on top runs 34 and 35.
+shift were not run on base run B3, and none ran on top runs 34 to 37.

@@ -98,9 +98,10 @@ TOP_ROUTE_CORES ?= 14
 # threads on the machine of top run 35 and are about twice as fast on the present one, where
 # the tile's flow and the top's stages up to global route take about 1 h 20 min. The second part runs the router a pass at a time
 # (route_steps.tcl): one incremental pass that finds the violations, then up to
-# TOP_ROUTE_RESUME_PASSES repair passes. Release 1.2's top cleared its closed-channel
-# violations in the ninth repair pass; what is left goes to the route repair that starts the
-# ECO stage (route_repair.tcl). A clean build repeats both parts at these counts.
+# TOP_ROUTE_RESUME_PASSES repair passes; what is left goes to the route repair that starts the
+# ECO stage (route_repair.tcl). A clean build repeats both parts at these counts. On release
+# 1.2's top the nine passes left 493 violations, most of them in the closed channel west of
+# the center, and the route repair had not cleared them (spare cells record, top run 37).
 TOP_ROUTE_FIRST_END ?= 7
 TOP_ROUTE_RESUME_PASSES ?= 9
 
