@@ -154,7 +154,7 @@ top 36      global route               +2.8         0             met       0   
 top 37      global route               +2.8         0             met       0               --
 top 37      route, first part          --           --            --        --              1,107
 top 37      route, second part         --           --            --        --              493
-top 37      route repair (stopped)     --           --            --        --              450
+top 37      route repair (failed)      --           --            --        --              356
 ==========  =========================  ===========  ============  ========  ==============  =====  =========
 
 Tile H is the revised outline (73.5 x 119.9 um) and tile H2 the same with a
@@ -179,8 +179,8 @@ eighth iteration; the second part's DRC column counts the one violation
 that its passes kept from iteration 33 on (spare cells record). Tops 36
 and 37 are clean clones of cd3838c on new machines, which repeat top 35 to
 its global route; top 36's route ended with its session, and top 37's second
-part ran in step mode and its route repair was stopped after its pass 12
-(spare cells record, top runs 36 and 37). Tops 11 to 14 are the two-row
+part ran in step mode and its route repair ended with 356 violations after
+its 21 passes (spare cells record, top runs 36 and 37). Tops 11 to 14 are the two-row
 center of the revised outline (two-row center record): 11a on the first-pass
 RTL with the clock band open during placement, 11b with the clock gates of
 the idle-power change, 12 on the routed tile's views, 13 with the gaps between

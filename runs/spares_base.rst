@@ -421,13 +421,21 @@ pass  violations  elapsed
 10    478         148 s
 11    458         118 s
 12    450         101 s
+13    437         143 s
+14    393         113 s
+15    376         95 s
+16    370         89 s
+17    365         82 s
+18    361         74 s
+19    360         68 s
+20    356         76 s
 ====  ==========  =======
 
-The route repair was still running at 07:05, in its pass 13, when the
-session's landing time came; the passes of the third cost round (14 to 20)
-had not run. With about 450 violations left after 12 passes, it was on
-course to stop with violations, so the ECO stage, the top's sign-off, the
-own checks and the hand-off did not run on top run 37. A clean build now
+The route repair stopped at 07:19 with 356 violations (FLW-0878), 348 of
+them in the closed channel west of the center (x 305 to 310 um) and 8
+elsewhere: 243 shorts, 70 cut spacings, 33 metal spacings and 10 end-of-line
+rules. The ECO stage therefore failed as it is written to, and the top's
+sign-off, the own checks and the hand-off did not run on top run 37. A clean build now
 takes about 4 h 15 min to the end of the route's second part on this
 machine (01:24 to 05:34), and the route repair took more than 1 h 25 min,
 so the flow from an empty build does not reach the top's sign-off within

@@ -101,7 +101,7 @@ TOP_ROUTE_CORES ?= 14
 # TOP_ROUTE_RESUME_PASSES repair passes; what is left goes to the route repair that starts the
 # ECO stage (route_repair.tcl). A clean build repeats both parts at these counts. On release
 # 1.2's top the nine passes left 493 violations, most of them in the closed channel west of
-# the center, and the route repair had not cleared them (spare cells record, top run 37).
+# the center, and the route repair left 356 of them (spare cells record, top run 37).
 TOP_ROUTE_FIRST_END ?= 7
 TOP_ROUTE_RESUME_PASSES ?= 9
 
